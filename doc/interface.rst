@@ -1,0 +1,314 @@
+Criffel-LRC interface
+=====================
+
+This document gives what is seen at the ports and registers of
+``criffel_lrc`` and of its partition ``lrc_stripe``. The function behind
+them is defined in :doc:`plan`. All signals are active high unless their
+name ends in ``_n``.
+
+Top-level ports
+---------------
+
+=====================  ===  =====  =========  ==========================================
+port                   dir  width  clock      function
+=====================  ===  =====  =========  ==========================================
+core_clk               in   1      --         datapath clock, 8 ns
+cfg_clk                in   1      --         register port clock, 20 ns
+core_rst_n             in   1      async      core domain reset
+cfg_rst_n              in   1      async      register port reset
+cin_valid              in   1      core_clk   census word valid
+cin_ready              out  1      core_clk   census word accepted when both are high
+cin_data               in   64     core_clk   census word, see below
+cin_row                in   11     core_clk   image row of the word
+cin_col                in   11     core_clk   image column of the word
+mo_valid               out  1      core_clk   map word valid
+mo_ready               in   1      core_clk   map word taken when both are high
+mo_data                out  64     core_clk   four columns of both maps
+mo_stripe              out  2      core_clk   stripe of the word
+mo_row                 out  11     core_clk   image row of the word
+mo_col                 out  11     core_clk   image column of the word's first entry
+reg_req                in   1      cfg_clk    register request
+reg_ack                out  1      cfg_clk    register acknowledge
+reg_we                 in   1      cfg_clk    write when high, read when low
+reg_addr               in   16     cfg_clk    byte address
+reg_wdata              in   32     cfg_clk    write data
+reg_rdata              out  32     cfg_clk    read data, valid while reg_ack is high
+tck                    in   1      --         TAP clock, 50 ns
+tms                    in   1      tck        TAP mode select
+tdi                    in   1      tck        TAP data in
+tdo                    out  1      tck        TAP data out, changes on the falling edge
+trst_n                 in   1      async      TAP reset
+test_mode              in   1      static     scan test mode
+scan_en                in   1      static     scan shift enable
+scan_in                in   40     core_clk   scan chain inputs
+scan_out               out  40     core_clk   scan chain outputs
+=====================  ===  =====  =========  ==========================================
+
+Census input
+------------
+
+``cin_data`` carries one census pair for one stripe:
+
+=========  ==================================
+bits       field
+=========  ==================================
+23:0       left census ``L[cin_col]``
+47:24      right census ``R[cin_col]``
+49:48      stripe index ``k``
+63:50      zero, ignored
+=========  ==================================
+
+Stripe ``k``'s stream covers the columns ``480k - 49`` to ``480k + 528``
+(``480k - (D + 1)`` to ``480k + 480 + D``), clipped to ``0 .. 1919``.
+Columns in the overlap are sent once in each stream that needs them.
+
+The order of words is part of the interface:
+
+* within a stripe, the columns of a row ascend by one, without repeats or
+  gaps, and each stripe's row starts at its first column;
+* the four streams can be interleaved in any way, word by word or in bursts;
+* no word of the next row is sent before every word of the current row of
+  every stripe, and the next row's tag is the current tag plus one, or 0.
+
+A word that breaks the order is dropped, and sets ``STATUS.ORDER_ERROR`` and
+records its stripe in ``STATUS.ERROR_STRIPE``. A stream that has broken the
+order is not resynchronized: the stripe waits for the missing words, and
+only a core reset recovers. The row time of 3,700 cycles holds for this order
+with ``mo_ready`` held high.
+
+``cin_ready`` is low while the core domain is in reset, after an accepted
+MBIST start, and when the word's stripe cannot take it.
+
+Map output
+----------
+
+Each map word carries four consecutive columns ``c`` to ``c + 3`` of one
+stripe and row, with ``c = mo_col``, a multiple of 4:
+
+=========  ==============================
+bits       field
+=========  ==============================
+7:0        left map entry of column c
+15:8       right map entry of column c
+23:16      left entry of column c + 1
+31:24      right entry of column c + 1
+47:32      column c + 2, same layout
+63:48      column c + 3, same layout
+=========  ==============================
+
+A map entry is ``{label[1:0], disparity[5:0]}`` with the labels of
+:doc:`plan` (0 valid, 1 occluded, 2 mismatch, 3 unfilled).
+
+Each stripe emits 120 words a row in ascending column order. Words of
+different stripes are interleaved by a round-robin arbiter, so the order
+between stripes is free and a consumer sorts by ``mo_stripe``, ``mo_row`` and
+``mo_col``. Once ``mo_valid`` is high, the word and its tags hold until it is
+taken. ``mo_valid`` is low while the core domain is in reset.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge slave on ``cfg_clk``.
+The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
+``reg_req``; they must hold until ``reg_ack`` rises. The slave performs the
+access in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid
+for a read. The master then lowers ``reg_req`` and the slave lowers
+``reg_ack``. A new request may start once ``reg_ack`` is low. An access
+takes about ten ``cfg_clk`` cycles.
+
+Addresses are byte addresses of 32-bit registers. An address that is not
+listed reads as zero, and a write to it is acknowledged and has no effect.
+
+=======  ==========  ====  =====================================================
+address  name        type  content
+=======  ==========  ====  =====================================================
+0x0000   ID          RO    0x4C524301
+0x0004   CONFIG      RW    [1:0] PASSES, reset 3; 2 or 3 passes, 0 and 1 act as 2
+                           [14:8] MARGIN, reset 8; fallback cost margin
+                           [16] TOLERANCE, reset 1; consistency tolerance of 1
+0x0008   STATUS      mixed [0] ORDER_ERROR, sticky, write 1 to clear
+                           [3:2] ERROR_STRIPE, stripe of the first order error
+                           [4] IDLE, RO; no row in flight
+                           [8] MBIST_RUNNING, RO
+                           [9] MBIST_DONE, RO
+0x000C   ROW_COUNT   RO    [15:0] rows completed since reset, wrapping
+0x0010   ROW_CYCLES  RO    [15:0] cycles from the start of the last completed
+                           row's first pass to its last map word entering the
+                           map FIFOs
+=======  ==========  ====  =====================================================
+
+CONFIG is sampled by each partition when a row's first pass starts, so a
+write takes effect at the next row. Where a write to STATUS clears
+ORDER_ERROR in the cycle in which a new order error sets it, the flag is
+set. ERROR_STRIPE is written only when ORDER_ERROR goes from 0 to 1.
+
+TAP
+---
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
+Capture-IR loads ``0101``. There is no boundary-scan register, so EXTEST
+and SAMPLE/PRELOAD are not implemented and their codes select BYPASS.
+
+=============  ======  =====  ==============================================
+instruction    code    DR     function
+=============  ======  =====  ==============================================
+IDCODE         0001    32     0x14C52001; selected after TAP reset
+MBIST_START    1000    1      Update-DR with 1 requests an MBIST start
+MBIST_STATUS   1001    28     capture: [0] done, [1] pass, [2] refused,
+                              [3] running, [27:4] fail flags
+BYPASS         1111    1      also every other code
+=============  ======  =====  ==============================================
+
+Fail flag ``4 + 6k + m`` belongs to macro ``m`` of stripe ``k``:
+
+==  ==========================
+m   macro
+==  ==========================
+0   left candidates, bank 0
+1   left candidates, bank 1
+2   right candidates, bank 0
+3   right candidates, bank 1
+4   left working map
+5   right working map
+==  ==========================
+
+An MBIST start request is accepted when ``STATUS.IDLE`` is high: census
+input stops (``cin_ready`` low), and March C- runs on all 24 macros at
+once. ``done`` rises at the end, and ``pass`` is high when no fail flag is
+set. A request while a row is in flight is refused: ``refused`` is set and
+nothing else changes. A request while a test runs or after one has ended is
+ignored. After a test the datapath stays stopped until a core reset, which
+also clears the MBIST status. The status can be read through the TAP at any
+time, because the TAP has its own clock and reset.
+
+Resets
+------
+
+=============  ==========  =========================================================
+reset          min. length effect
+=============  ==========  =========================================================
+core_rst_n     4 core_clk  clears the datapath, the register file, the MBIST controller
+                           and the core side of the register port
+cfg_rst_n      4 cfg_clk   clears the cfg_clk side of the register port
+trst_n         1 tck       clears the TAP to Test-Logic-Reset with IDCODE selected
+=============  ==========  =========================================================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The lengths cover the synchronizer and the
+registered reset distribution to the partitions. Each reset can be applied
+alone:
+
+* While the core domain is in reset, ``cin_ready`` and ``mo_valid`` are low
+  and a register request waits for its acknowledge. A register access that
+  is in flight when the core reset asserts is performed after the reset
+  ends, against the reset register values. A census or map word in flight is
+  lost, and the source must restart at a row's first column after the reset.
+* While the cfg side is in reset, ``reg_ack`` is low and requests are
+  ignored. An access in flight in the core domain completes there, and its
+  acknowledge is dropped. The master repeats the access after the reset.
+* A TAP reset leaves a running MBIST running, and its result can be read
+  afterwards.
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition. ``stripe_id`` is
+tied at the instance.
+
+==============  ===  =====  =======================================================
+port            dir  width  function
+==============  ===  =====  =======================================================
+core_clk        in   1      clock
+rst_n           in   1      synchronized core reset
+stripe_id       in   2      stripe index ``k``
+cs_valid        in   1      census word valid
+cs_ready        out  1      census word accepted when both are high
+cs_data         in   48     left census [23:0], right census [47:24]
+cs_row          in   11     row tag
+cs_col          in   11     column tag
+ms_valid        out  1      map word valid
+ms_ready        in   1      map word taken when both are high
+ms_data         out  64     map word, layout as ``mo_data``
+ms_row          out  11     row tag
+ms_col          out  11     first column of the word
+sm_row_ready    out  1      a complete candidate row waits for the solver
+sm_cmd_valid    in   1      solver command, one cycle
+sm_cmd          in   3      1 claim pass, 2 confirm pass, 3 labelling, 4 output
+sm_bounds       in   28     output pass bounds, see below
+sm_done         out  1      one cycle when the command has finished
+sm_summary      out  26     labelling result, see below
+smw_valid       in   1      west seam access
+smw_op          in   1      0 read, 1 check
+smw_addr        in   9      left pixel index within the stripe
+smw_e1          in   6      for a check, ``e1`` of the partner in the west stripe
+smw_rvalid      out  1      read data valid
+smw_rdata       out  8      ``{state[1:0], d[5:0]}`` of the left pixel
+sme_valid       in   1      east seam access
+sme_op          in   1      0 read, 1 claim
+sme_addr        in   9      right pixel index within the stripe
+sme_cd          in   6      for a claim, the disparity ``cd``
+sme_rvalid      out  1      read data valid
+sme_rdata       out  7      ``{claimed, e1[5:0]}`` of the right pixel
+cfg_passes      in   2      CONFIG.PASSES
+cfg_margin      in   7      CONFIG.MARGIN
+cfg_tolerance   in   1      CONFIG.TOLERANCE
+idle            out  1      no row in flight: front end, solver and map FIFO empty
+bist_en         in   1      macros in BIST mode
+bist_men        in   1      macro enable
+bist_wen        in   1      write
+bist_ren        in   1      read and compare
+bist_addr       in   9      word address
+bist_data       in   1      data background: write value, or expected read value
+bist_clear      in   1      clears the fail flags
+bist_fail       out  6      sticky fail flag of each macro
+test_mode       in   1      scan test mode
+scan_en         in   1      scan shift enable
+scan_in         in   8      scan chain inputs
+scan_out        out  8      scan chain outputs
+==============  ===  =====  =======================================================
+
+Solver commands
+~~~~~~~~~~~~~~~
+
+The seam resolver drives every partition with the same command in the same
+cycle. A command is given only after ``sm_row_ready`` (for the first pass of
+a row) or ``sm_done`` of the previous command, from all four partitions. The
+sequence for one row is ``P - 1`` claim passes, one confirm pass, one
+labelling pass and one output pass, with seam accesses between commands. Seam
+accesses are made only between ``sm_done`` and the next command.
+
+The left-map state in ``smw_rdata[7:6]`` is 0 pending, 1 valid, 2 valid by
+seam, 3 invalid. A check applies the seam left-check rule of :doc:`plan` to
+the pixel with the given ``e1``. A claim writes a claim with ``cd`` to the
+right pixel. Reads return data on ``smw_rvalid`` or ``sme_rvalid`` exactly 5
+cycles after the request, and a read sees every earlier check or claim.
+One access per port can be made every cycle.
+
+After a labelling pass ``sm_summary`` holds, until the next command:
+
+=======  ===========================================
+bits     field
+=======  ===========================================
+0        the stripe's left map has a valid entry
+6:1      disparity of its first (westmost) valid entry
+12:7     disparity of its last (eastmost) valid entry
+13       the stripe's right map has a valid entry
+19:14    first valid right disparity
+25:20    last valid right disparity
+=======  ===========================================
+
+With the output command, ``sm_bounds`` gives the nearest valid disparity
+outside the stripe, each as ``{exists, d[5:0]}``: [6:0] left map west,
+[13:7] left map east, [20:14] right map west, [27:21] right map east.
+
+MBIST port
+~~~~~~~~~~
+
+The port is registered on entry, so the macros see a command two cycles
+after the controller drives it. ``bist_en`` switches every macro to its BIST
+pins. The collar holds every macro's enables low in the cycle in which its
+BIST_EN changes and in the cycle after. A read with ``bist_ren`` compares all
+data bits of each macro against ``bist_data`` once the read data is
+registered, and sets that macro's fail flag on a difference. The fail flags
+reach ``bist_fail`` four cycles after the read command enters the port. The
+two-port macros are tested through port A.

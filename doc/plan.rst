@@ -1,0 +1,310 @@
+Criffel-LRC design specification
+================================
+
+Criffel-LRC computes the left and right disparity maps of a rectified stereo
+pair from 24-bit census signatures, checks the two maps against each other,
+labels occluded and mismatched pixels and fills them from their background
+side. It is the solver of the broadcast stereo conversion chip, built in IHP
+SG13G2 with ``core_clk`` at 125 MHz. The 1920-column image is cut into four
+stripes of 480 columns. Each stripe is processed by one instance of the
+hardened partition ``lrc_stripe``, and the top level ``criffel_lrc`` holds the
+logic that joins the stripes.
+
+The ports, registers and protocols are given in :doc:`interface`. This
+document defines the function, the schedule, the floorplan and the clocking.
+
+Parameters
+----------
+
+======================  =========  ==============================================
+name                    value      note
+======================  =========  ==============================================
+image width ``W``       1920       four stripes of ``S`` = 480 columns
+disparity range ``D``   48         accepted 32 to 64, multiple of 16
+cost lanes              16         disparities evaluated per cycle
+window                  5 pixels   one row, offsets -2 to +2
+census                  24 bits    per pixel and image
+map entry               8 bits     2-bit label and 6-bit disparity
+======================  =========  ==============================================
+
+``D`` is a default parameter value of ``lrc_stripe`` and is never overridden
+at an instance. The value of 48 follows from the outline limit (see
+`Floorplan`_).
+
+Function
+--------
+
+The function is defined per image row. ``L[x]`` and ``R[x]`` are the left and
+right census of column ``x``. A census outside ``0 .. W-1`` reads as zero.
+
+Matching cost
+~~~~~~~~~~~~~
+
+For a left pixel ``x`` and a disparity ``d`` the cost is the Hamming distance
+summed over the window::
+
+    C(x, d) = sum over k = -2 .. 2 of popcount(L[x+k] xor R[x-d+k])
+
+It lies in 0 to 120. The pair ``(x, d)`` is a candidate when ``0 <= d < D``
+and ``0 <= x - d``.
+
+Left winner-take-all
+~~~~~~~~~~~~~~~~~~~~
+
+For each left pixel ``x`` the best candidate ``d1`` has the least cost
+``c1``. The second-best ``d2`` has the least cost ``c2`` among the other
+candidates. Ties go to the lower disparity. Where ``x`` has a single
+candidate (``x = 0``), ``d2 = d1`` and ``c2 = 127``, which means no second
+candidate.
+
+Right diagonal minima
+~~~~~~~~~~~~~~~~~~~~~
+
+For each right pixel ``r`` the candidates are ``(r + e, e)`` with
+``0 <= e < D`` and ``r + e < W``. The best ``e1`` and second-best ``e2``
+(costs ``k1`` and ``k2``) are chosen by the same rules. Only ``e1`` is used
+by the solver. ``e2`` and the costs are kept in the candidate memory for
+observation through the seam port and for later use.
+
+Consistency and uniqueness passes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each left pixel has a state, a current disparity ``d`` and a current
+candidate (first or second). Each right pixel has a claim, which is either
+empty or holds the disparity ``cd`` of the left pixel ``r + cd`` that owns
+it. At the start of a row every left pixel is *pending* on its first
+candidate and every claim is empty.
+
+The solver runs ``P`` ascending passes (``P`` = 2 or 3, register
+``CONFIG.PASSES``). Passes 1 to ``P - 1`` are claim passes and pass ``P`` is
+the confirm pass. Every pass visits the stripe's 480 left pixels in
+ascending order, and each visit sees the result of every earlier visit. A
+visit of pixel ``x`` with state ``s`` and disparity ``d`` does the following.
+
+1. An invalid pixel is left as it is.
+2. ``r = x - d`` is the partner. If ``r`` lies in the west neighbour's
+   stripe, the visit changes nothing and the pixel is handled by the seam
+   step after the pass.
+3. ``cons`` is true when ``|d - e1(r)| <= T``, where ``T`` is 1, or 0 when
+   ``CONFIG.TOLERANCE`` is clear. ``own`` is true when ``r`` has a claim with
+   ``cd = d``.
+4. A *valid* pixel stays valid if ``own``. Otherwise its claim was taken,
+   and it fails with reason *occluded*.
+5. A pixel that is *valid by seam* stays as it is.
+6. A *pending* pixel in a claim pass: if not ``cons`` it fails with reason
+   *mismatch*. If ``r`` has no claim, or its claimant is worse
+   (``|d - e1(r)| < |cd - e1(r)|``), the pixel takes the claim
+   (``cd = d``) and becomes valid. Otherwise it fails with reason
+   *occluded*.
+7. A *pending* pixel in the confirm pass fails with reason *mismatch* if not
+   ``cons``, and with reason *occluded* otherwise. No claim is taken or
+   changed in the confirm pass.
+
+When a pixel fails on its first candidate and a second exists with
+``c2 <= c1 + M`` (``M`` is ``CONFIG.MARGIN``), it becomes pending on the
+second candidate, ``d = d2``. Otherwise it becomes invalid and keeps the
+reason. The confirm pass can therefore leave pixels pending, and these count
+as invalid with their last reason.
+
+Because claims can only move in claim passes and every valid pixel is
+checked against its claim in the confirm pass, a left pixel that is valid
+after the confirm pass owns its partner.
+
+Seam step
+~~~~~~~~~
+
+After each pass the top's seam resolver handles each of the three seams.
+At the seam between stripes ``k - 1`` and ``k`` (``b = 480k``):
+
+* Left checks, for every pixel ``x`` of stripe ``k`` that is pending or
+  valid by seam and whose partner ``r = x - d`` is below ``b``: a pending
+  pixel becomes valid by seam when ``|d - e1(r)| <= T`` and fails with
+  reason *mismatch* otherwise. The same fallback rule applies. No claim is
+  taken, so uniqueness holds within a stripe only.
+* Right checks, after the left checks, for every right pixel ``r`` of stripe
+  ``k - 1`` with ``r + e1(r) >= b``, no claim, and a partner
+  ``x = r + e1(r)`` in stripe ``k`` that is valid or valid by seam with
+  ``|d(x) - e1(r)| <= T``: ``r`` gets the claim ``cd = d(x)``.
+
+A right check never replaces an existing claim. The seam step after the
+confirm pass runs too, so a pixel whose partner lies across the seam can
+still be found consistent there.
+
+Labelling and fill
+~~~~~~~~~~~~~~~~~~
+
+After the last seam step the final labels are:
+
+======  ==============  ===================================================
+label   name            meaning
+======  ==============  ===================================================
+0       valid           left: valid or valid by seam. right: claimed
+1       occluded        left: failed on a claim. right: unclaimed
+2       mismatch        left: failed the consistency check
+3       unfilled        no valid pixel in the whole row of that map
+======  ==============  ===================================================
+
+A valid left entry carries ``d``, and a valid right entry carries its own
+``e1(r)``. An invalid entry of either map is filled with the lower of the
+nearest valid disparities to its west and to its east in the same map and
+row, searched across stripes. Where only one side has a valid pixel, that
+value is used. Where the whole row of the map has none, the entry is label 3
+with disparity 0.
+
+The fill is computed in two steps. A descending labelling pass in each
+partition stores in every invalid entry the nearest valid disparity to its
+east within the stripe, and reports the stripe's first and last valid
+disparity of each map. The seam resolver turns these into a west bound and
+an east bound for each stripe and map, which the ascending output pass uses
+at the stripe's edges.
+
+Schedule and throughput
+-----------------------
+
+The front end of a partition spends ``D/16`` cycles on each left column from
+``480k`` to ``480k + 479 + D - 1`` (clipped to the image). The extra
+``D - 1`` columns complete the right diagonal minima of the stripe's own right
+pixels, so the left and right candidates of a row are complete inside the
+partition. At ``D = 48`` a stripe stream carries up to 578 census words a row
+and the front end needs about 1,580 cycles.
+
+The candidate memories are ping-pong: the solver works on row ``N - 1``
+while the front end fills row ``N``. The solver's schedule for one row is
+
+=============================  ===========================================
+step                           cycles at D = 48, ``P`` = 3
+=============================  ===========================================
+pass 1, seam step              480 + loop latency, then the seam step
+pass 2, seam step              the same
+pass 3 (confirm), seam step    the same
+labelling pass                 480 + latency
+bound exchange                 a few cycles
+output pass                    480 + latency, four columns a word
+=============================  ===========================================
+
+The row must complete within 3,700 cycles, the 1080i59.94 line period
+(29.66 us at 125 MHz). The workload run of the testbench measures it and
+prints ``FIGURE row_cycles N``. The output pass issues a map update only when
+the stripe's map FIFO has room for all updates in flight, so a macro read is
+never stalled. Time with ``mo_ready`` low comes out of the margin.
+
+Solver loop
+-----------
+
+One update handles one left pixel ``x`` and has exactly four cycles from
+the left-map read to both writes:
+
+=====  ==================================================================
+edge   action
+=====  ==================================================================
+E0     left map and left candidates sample address ``x``
+E1     left entry and candidates registered, partner ``x - d`` formed
+E2     right map and right candidates sample the partner
+E3     right entry registered; fallback, margin test and address matches
+       against the updates in flight are ready
+E4     decision done, both maps sample their writes
+=====  ==================================================================
+
+A new update starts every cycle, so update ``j`` can read a right-map entry
+that update ``j - 1`` or ``j - 2`` writes. The write of ``j - 2`` lands on
+the edge of the read of ``j``, which the two-port macro leaves undefined.
+The loop therefore applies a bypass after the read register, from the
+registered writes of updates ``j - 1`` and ``j - 2``. An RTL assertion holds
+the read-to-write distance at four cycles. The left map needs no bypass,
+because each pass writes every address once and in ascending order.
+
+Clocks, resets and modes
+------------------------
+
+=========  ========  ===========================================
+clock      period    use
+=========  ========  ===========================================
+core_clk   8 ns      datapath, partitions, register file, MBIST
+cfg_clk    20 ns     register port, asynchronous to core_clk
+tck        50 ns     TAP, asynchronous to both
+=========  ========  ===========================================
+
+Setup uncertainty is 0.24 ns and hold uncertainty 50 ps in every mode.
+
+=========  =========================================================
+mode       clocks and conditions
+=========  =========================================================
+func       core_clk 8 ns, cfg_clk 20 ns, tck 50 ns, scan_en and
+           test_mode low
+mbist      as func, with the BIST path timed (macro BIST pins live)
+shift      core_clk and cfg_clk at 40 ns, tck 50 ns, scan_en and
+           test_mode high
+capture    core_clk and cfg_clk at 20 ns, tck 50 ns, scan_en low,
+           test_mode high
+=========  =========================================================
+
+Every mode is closed at the slow corner (1.08 V, 125 C) and the fast corner
+(1.32 V, -40 C).
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-stage synchronizer: ``core_rst_n``, ``cfg_rst_n`` and ``trst_n``. The
+partitions take the synchronized core reset from the top. ``test_mode``
+selects the reset pins directly and forces clock gates open.
+
+Test
+----
+
+There are forty scan chains, eight in each partition instance and eight in
+the top level. Chains never leave their level, chain lengths at a level lie
+within 2% of each other, and each chain is ordered by placement. A lockup
+latch sits at every hop between clock-tree branches. TAP registers are not
+scanned. No chain ends on a synchronizer's first stage.
+
+MBIST runs March C- on all 24 macros in parallel::
+
+    up-or-down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up-or-down (r0)
+
+It is started and read through the TAP. A start is accepted only while the
+datapath is idle. Afterwards the datapath restarts only through a core
+reset.
+
+Floorplan
+---------
+
+The outline is 1.3 wide to 1 high. The four partitions sit in a 2 x 2 grid
+with the top level in a north-south spine between the two columns. The
+partition's pins are on its west edge, so the east instances are placed R0
+and the west instances MY, and every pin faces the spine. Census pins enter
+at the west end of the 40 um channel between the north and south partitions;
+maps leave at its east end. The south end of the spine holds the register
+port, the MBIST controller, the TAP and the clock and reset roots.
+
+A 160 x 160 um keep-out for the chip's process monitor (no cells, no Metal1
+to Metal4) is centred 50 um east of the die's vertical centre line, with its
+lower edge 400 um above the south edge.
+
+Inside a partition the six macros form two rows of three, along the north
+and south edges. The north row is placed R0 and the south row MX, so every
+macro's pins face the logic band between them. From west to east a row
+holds the two candidate macros and then the working map. The front end is
+placed at the west end of the band, next to the partition pins, and the
+solver at the east end, next to the working maps.
+
+Utilization is standard-cell area over the core area left after the macros
+and their 10 um halos. Six macros with halos take 0.572 mm2, so a
+partition's area is its cell area divided by 0.62, plus 0.572 mm2. The
+largest 1.3 to 1 die under 7 mm2 (about 3.01 x 2.32 mm) admits partitions of
+about 1.30 x 1.11 mm and so about 0.53 mm2 of cells each, after scan, clock
+tree and repair. That sets ``D = 48``.
+
+Power
+-----
+
+Partitions route signals on Metal1 to Metal4 and carry their grid on Metal5
+(east-west, across the macros' Metal4 supply pins) and TopMetal1
+(north-south, the partition's supply pins). The top routes up to Metal5 and
+carries its grid on TopMetal1 (north-south, in the spine and margins) and
+TopMetal2 (east-west, over the whole die, joined to each partition's
+TopMetal1). Each rail enters at six TopMetal2 taps, three on the north edge
+and three on the south.
+
+The static IR-drop limit of 2% applies at 1.25 times the heavier of
+full-rate operation and MBIST on all macros, and in shift. The top carries
+the current north-south on its own TopMetal1 and takes 1.6%. A partition is
+fed over its whole TopMetal1 and takes 0.4%. At the measured workload power
+these are 1.28% and 0.32%.
