@@ -66,18 +66,28 @@ The order of words is part of the interface:
 
 * within a stripe, the columns of a row ascend by one, without repeats or
   gaps, and each stripe's row starts at its first column;
-* the four streams can be interleaved in any way, word by word or in bursts;
+* the four streams can be interleaved in any way;
 * no word of the next row is sent before every word of the current row of
   every stripe, and the next row's tag is the current tag plus one, or 0.
 
 A word that breaks the order is dropped, and sets ``STATUS.ORDER_ERROR`` and
 records its stripe in ``STATUS.ERROR_STRIPE``. A stream that has broken the
 order is not resynchronized: the stripe waits for the missing words, and
-only a core reset recovers. The row time of 3,700 cycles holds for this order
-with ``mo_ready`` held high.
+only a core reset recovers.
+
+Each stripe has an 8-word FIFO and its front end takes one word every
+``D/16`` = 3 cycles, so the four streams together take about 4 words in 3
+cycles. The row time of 3,700 cycles is guaranteed with ``mo_ready`` held
+high when no stripe receives more than 8 words in a row while another stripe
+has words left in the current row (word-by-word round robin, or bursts of at
+most 8). Any other legal interleaving is accepted but can stall the port,
+because a stripe whose FIFO is full holds ``cin_ready`` low. Sending one
+stripe's whole row before the next takes about 6,300 cycles a row.
 
 ``cin_ready`` is low while the core domain is in reset, after an accepted
-MBIST start, and when the word's stripe cannot take it.
+MBIST start, and when the word's stripe cannot take it. After a core reset it
+stays low until the partitions have cleared their right working maps (about
+520 cycles).
 
 Map output
 ----------
@@ -137,8 +147,9 @@ address  name        type  content
                            map FIFOs
 =======  ==========  ====  =====================================================
 
-CONFIG is sampled by each partition when a row's first pass starts, so a
-write takes effect at the next row. Where a write to STATUS clears
+CONFIG is sampled once a row, in the cycle in which the seam resolver
+issues the row's first pass. The partitions and the seam resolver both work
+from that copy, so a write takes effect at the next row. Where a write to STATUS clears
 ORDER_ERROR in the cycle in which a new order error sets it, the flag is
 set. ERROR_STRIPE is written only when ORDER_ERROR goes from 0 to 1.
 
@@ -174,8 +185,12 @@ m   macro
 
 An MBIST start request is accepted when ``STATUS.IDLE`` is high: census
 input stops (``cin_ready`` low), and March C- runs on all 24 macros at
-once. ``done`` rises at the end, and ``pass`` is high when no fail flag is
-set. A request while a row is in flight is refused: ``refused`` is set and
+once. ``done`` rises no earlier than 8 cycles after the last read command,
+so every fail flag has arrived, and ``pass`` is high when no fail flag is
+set. The status word is held in core-domain registers that stop changing
+when ``done`` rises, and the TAP captures it through synchronizers, so a
+capture after ``done`` reads a settled word. A test takes about 5,200
+cycles. A request while a row is in flight is refused: ``refused`` is set and
 nothing else changes. A request while a test runs or after one has ended is
 ignored. After a test the datapath stays stopped until a core reset, which
 also clears the MBIST status. The status can be read through the TAP at any
@@ -203,11 +218,23 @@ alone:
   is in flight when the core reset asserts is performed after the reset
   ends, against the reset register values. A census or map word in flight is
   lost, and the source must restart at a row's first column after the reset.
+* ``reg_ack`` and ``reg_rdata`` are held in cfg_clk registers, so once
+  ``reg_ack`` is high it stays high, with its data, until ``reg_req`` falls,
+  whatever the core domain does. An access whose acknowledge has not
+  reached ``reg_ack`` when the core reset asserts is performed after the
+  reset ends. Because every register write is idempotent (CONFIG is
+  overwritten and STATUS is write-1-to-clear), an access performed twice
+  across a reset leaves the same state as one.
 * While the cfg side is in reset, ``reg_ack`` is low and requests are
   ignored. An access in flight in the core domain completes there, and its
   acknowledge is dropped. The master repeats the access after the reset.
 * A TAP reset leaves a running MBIST running, and its result can be read
   afterwards.
+* A core reset during MBIST stops the test at once. The macros can see an
+  access within one cycle of their BIST_EN change, which their datasheet
+  forbids, so their contents are undefined afterwards. The datapath does not
+  rely on them: the right working maps are cleared after every core reset
+  and every other memory is written before it is read.
 
 Partition ports
 ---------------
@@ -306,9 +333,12 @@ MBIST port
 
 The port is registered on entry, so the macros see a command two cycles
 after the controller drives it. ``bist_en`` switches every macro to its BIST
-pins. The collar holds every macro's enables low in the cycle in which its
-BIST_EN changes and in the cycle after. A read with ``bist_ren`` compares all
+pins. The controller keeps ``bist_men`` low for two cycles before it changes
+``bist_en`` and for two cycles after, and the collar also holds every
+macro's enables low in the cycle in which its BIST_EN changes and in the
+cycle after. ``bist_en`` stays high after the test until a core reset. A read with ``bist_ren`` compares all
 data bits of each macro against ``bist_data`` once the read data is
 registered, and sets that macro's fail flag on a difference. The fail flags
 reach ``bist_fail`` four cycles after the read command enters the port. The
-two-port macros are tested through port A.
+two-port macros are written through port B's BIST pins and read through
+port A's, as the solver uses them.

@@ -75,6 +75,11 @@ empty or holds the disparity ``cd`` of the left pixel ``r + cd`` that owns
 it. At the start of a row every left pixel is *pending* on its first
 candidate and every claim is empty.
 
+Every claim is cleared between rows. The labelling pass rewrites every
+right-map entry with the current row's tag, so pass 1 of the next row reads
+it as empty, and after each core reset the solver clears the whole right map
+before it accepts its first row.
+
 The solver runs ``P`` ascending passes (``P`` = 2 or 3, register
 ``CONFIG.PASSES``). Passes 1 to ``P - 1`` are claim passes and pass ``P`` is
 the confirm pass. Every pass visits the stripe's 480 left pixels in
@@ -210,7 +215,13 @@ that update ``j - 1`` or ``j - 2`` writes. The write of ``j - 2`` lands on
 the edge of the read of ``j``, which the two-port macro leaves undefined.
 The loop therefore applies a bypass after the read register, from the
 registered writes of updates ``j - 1`` and ``j - 2``. An RTL assertion holds
-the read-to-write distance at four cycles. The left map needs no bypass,
+the read-to-write distance at four cycles.
+
+Macro read data is registered beside the macro's pins, in the SRAM wrapper,
+and only then travels to the solver and through the bank multiplexer. At the
+slow corner the macro's clock to output (6.25 to 6.55 ns, plus 5% derate)
+and 0.24 ns of uncertainty leave no room for a millimetre of wire in the
+same cycle. The left map needs no bypass,
 because each pass writes every address once and in ascending order.
 
 Clocks, resets and modes

@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan (:doc:`plan` and :doc:`interface`) was reviewed against the
+requirements before the RTL was integrated. The review worked concrete cases
+through the plan with the kit's LEF, Liberty and datasheet figures, and
+reported only faults that it could show. The plan carries every fix below.
+The first nine rows concern the architecture, and the last eight the
+specification written from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 34 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - At D = 64 a partition needs 0.6 mm2 of cells. With 0.572 mm2 of
+       macros and halos the 1.3 to 1 die exceeds 7 mm2 (about 7.97 mm2).
+     - high
+     - Partition area is cell area / 0.62 plus 0.572 mm2. D = 48.
+     - First synthesis cell count, floorplan outline figures
+   * - A left pixel near the west edge of a stripe has its partner up to 47
+       columns into the neighbour, beyond the 512-entry working map.
+     - high
+     - The loop addresses only its own 480 entries. The seam resolver checks
+       cross-seam partners through the seam ports after every pass.
+     - Testbench case ``seams``
+   * - With 6.25 to 6.55 ns from clock to read data, a decision in the third
+       cycle of the update is impossible, and on a slanted surface the
+       partner is read before the previous update has written it.
+     - high
+     - Decision from E3 to E4, writes at E4, bypass after the read register
+       from the writes of updates j - 1 and j - 2.
+     - Testbench case ``slant``, RTL assertion on the read-to-write distance
+   * - An occluded run from column 100 to 160 must be filled from column 161,
+       which an ascending pass reads 60 cycles after it emits column 100.
+     - high
+     - Descending labelling pass stores the east bound, the seam resolver
+       carries bounds across stripes, the output pass takes the lower bound.
+     - Testbench cases ``seams`` and ``workload``
+   * - With two columns to a 64-bit word the output pass takes 960 cycles,
+       and a stall would hold macro reads in flight.
+     - medium
+     - 8-bit entries, four columns a word. Reads are issued only with room
+       in the map FIFO for everything in flight.
+     - Testbench cases ``workload`` (row_cycles) and ``stalls``
+   * - A source that runs one stripe a row ahead fills both candidate banks
+       and deadlocks the row barrier. A repeated overlap column shifts the
+       window silently.
+     - medium
+     - The census order is part of the interface, checked by the
+       demultiplexer, with a sticky error flag.
+     - Testbench case ``order``
+   * - An MBIST start during solver pass 2 raises BIST_EN while the working
+       maps are written, which the macro datasheet forbids.
+     - medium
+     - A start is accepted only while idle, enables are held low around each
+       BIST_EN change, and the datapath restarts only by core reset.
+     - Testbench case ``mbist``, MBIST simulation of the final netlist
+   * - An equal split of the IR-drop limit gives the top 1.0%, where about
+       1.0% is expected, and the partition 1.0%, where 0.03% is expected.
+     - medium
+     - 1.6% at the top and 0.4% in a partition at 1.25 times the load.
+     - Sign-off ``ir`` at each level, own MBIST and shift drop runs
+   * - Boundary paths between the top and a partition miss hold by about
+       0.5 ns with 0.8 ns of skew, costing 1.2 to 1.7% of the top's area in
+       delay cells.
+     - medium
+     - The top's tree is balanced to each partition's Liberty clock latency
+       per corner.
+     - Flat timing in every mode and corner, hold-buffer area figure
+   * - Sending one stripe's whole row before the next needs about 6,300
+       cycles a row. Meeting 3,700 for any burst length would need about 230
+       words of FIFO per stripe.
+     - high
+     - The row time is guaranteed for bursts of at most 8 words (the FIFO
+       depth) and word-by-word round robin. Other orders are accepted.
+     - Testbench cases ``workload`` and ``stalls``
+   * - Claims of row N - 1 (or of the state before a core reset) survive into
+       row N, so a pixel fails as occluded against a stale claim.
+     - high
+     - Every right-map entry carries the row's tag and is rewritten by the
+       labelling pass. The right map is cleared after each core reset.
+     - Testbench cases ``workload`` (several rows) and ``resets``
+   * - Candidate macros at the west end, solver at the east end: macro clock
+       to output plus a millimetre of wire leaves no setup slack.
+     - medium
+     - Read data is registered beside the macro pins, in the SRAM wrapper.
+     - Placed timing of the partition
+   * - The last fail flag reaches the controller about 5 cycles after the
+       last read, so a TAP capture can read done and pass together before
+       it.
+     - medium
+     - ``done`` rises 8 cycles after the last read, and the status word is
+       frozen when it rises.
+     - Testbench case ``mbist`` with a failing macro model (collar test)
+   * - A stuck address bit on port B of a working map corrupts the solver,
+       yet March C- through port A alone passes.
+     - medium
+     - The two-port macros are written through port B and read through
+       port A, as in function.
+     - Collar unit test
+   * - A core reset after the acknowledge but before the request falls
+       performs a write twice, or drops ``reg_ack`` while ``reg_req`` is high.
+     - medium
+     - ``reg_ack`` and ``reg_rdata`` are held on the cfg side until the
+       request falls. Writes are idempotent.
+     - Testbench case ``resets``
+   * - TOLERANCE changed from 1 to 0 during pass 2 changes the seam
+       resolver's right checks in the middle of a row.
+     - medium
+     - CONFIG is sampled once a row, and the partitions and the seam
+       resolver use that copy.
+     - Testbench case ``config``
+   * - A core reset during MBIST clears BIST_EN within a cycle of the last
+       access.
+     - low
+     - No fix. The macros' contents are undefined afterwards, and the
+       datapath clears or writes every memory before it reads it.
+     - Stated in :doc:`interface`, Resets
