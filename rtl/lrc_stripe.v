@@ -431,7 +431,7 @@ module lrc_stripe #(
       smw_rdata_reg  <= 8'd0;
       sme_rvalid_reg <= 1'b0;
       sme_rdata_reg  <= 7'd0;
-      idle_reg       <= 1'b0;
+      idle_reg       <= 1'b1;
     end else begin
       row_ready_reg  <= row_ready;
       done_reg       <= solver_done;

@@ -15,8 +15,8 @@ module lrc_top_idle (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quiet <= 3'd0;
-      idle  <= 1'b0;
+      quiet <= 3'b111;
+      idle  <= 1'b1;
     end else begin
       if (activity)
         quiet <= 3'd0;
