@@ -1,0 +1,62 @@
+BENCH_DIR ?= build/bench
+BENCH_OBJ ?= $(BENCH_DIR)/obj
+BENCH_BIN = $(BENCH_OBJ)/Vcriffel_lrc_tb
+BENCH_PERIOD ?= 8
+BENCH_JOBS ?= 4
+
+# one entry per run, plusargs joined by commas
+BENCH_RUNS ?= test=workload test=slant test=seams test=stalls,seed=1 test=stalls,seed=2 \
+              test=order test=regs test=config test=resets test=mbist
+
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MACROS := $(sort $(shell grep -ho 'RM_IHPSG13_[0-9A-Za-z_]*' rtl/*.v 2>/dev/null))
+BENCH_MACRO_FILES = $(foreach macro,$(BENCH_MACROS),$(SRAM_DIR)/$(macro).v) \
+                    $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                    $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_CELL_FILES = $(if $(shell grep -l sg13g2_slgcp_1 rtl/*.v 2>/dev/null),tb/criffel_lrc_cells.sv)
+BENCH_DUT_FILES ?= $(wildcard rtl/*.v) $(BENCH_MACRO_FILES) $(BENCH_CELL_FILES)
+BENCH_TB_FILES = tb/criffel_lrc_tb.sv
+
+BENCH_VERILATOR_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module criffel_lrc_tb \
+                        --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                        +define+FUNCTIONAL
+
+.PHONY: cases bench bench-build xcheck
+
+cases:
+	cd model && python3 -m unittest -q test_lrc_model
+	python3 model/gen_cases.py
+
+$(BENCH_BIN): $(BENCH_TB_FILES) $(BENCH_DUT_FILES)
+	@mkdir -p $(BENCH_OBJ)
+	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_OBJ) $(BENCH_TB_FILES) $(BENCH_DUT_FILES) \
+	  > $(BENCH_OBJ)/build.log 2>&1 || (tail -40 $(BENCH_OBJ)/build.log; exit 1)
+
+bench-build: $(BENCH_BIN)
+
+# every run starts from the project root and must end on BENCH PASS
+bench: $(BENCH_BIN)
+	@failed=0; total_start=$$(date +%s.%N); \
+	for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BIN) $$args > $(BENCH_DIR)/$$run.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v -E '^- |^FIGURE |^$$' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$run.log; then \
+	    printf '%-26s pass %6.1f s\n' "$$run" $$seconds; \
+	  else \
+	    printf '%-26s FAIL %6.1f s  %s\n' "$$run" $$seconds "$$(grep -m1 -E 'ERROR|BENCH FAIL|%Error|Assertion' $(BENCH_DIR)/$$run.log)"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$failed
+
+-include tools/sim.mk
+
+XCHECK_FILES = tb/xcheck_tb.sv $(BENCH_DUT_FILES)
+
+xcheck:
+	@mkdir -p $(BENCH_DIR)/xcheck
+	$(call SIM_FOUR_STATE,xcheck_tb,$(XCHECK_FILES),$(BENCH_DIR)/xcheck)
