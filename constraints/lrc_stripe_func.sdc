@@ -1,0 +1,4 @@
+set core_period 8.0
+set scan_shift 0
+set test_enable 0
+source [file join [file dirname [info script]] lrc_stripe.sdc]

@@ -1,0 +1,8 @@
+# port buffers at their pins
+source $::env(FLOW_LIB)/ports.tcl
+pull_port_buffers
+
+# scan chains by placement
+source $::env(FLOW_LIB)/scan.tcl
+scan::scan_stitch 8 {scan_in[%d]} {scan_out[%d]}
+global_connect

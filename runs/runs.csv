@@ -1,0 +1,8 @@
+run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
+lrc_stripe_01,finish,0.236,0.000,0.036,0,0,546280,outline from the synthesized area at 62%; sign-off setup 0.174 hold 0.025
+lrc_stripe_02a,finish,0.275,0.000,0.006,,,,leaf clusters of 7; routing took 0.09 ns of hold at the memories' inputs
+lrc_stripe_02b,finish,0.299,0.000,0.119,,,585937,hold margin of 0.2 ns everywhere; rejected for its area
+lrc_stripe_02c,finish,0.296,0.000,0.022,,,548310,0.2 ns hold uncertainty at the memories' clock pins (flow hold includes it); sign-off setup 0.279 hold 0.115
+lrc_stripe_03,finish,-0.576,-7.294,0.050,,,,lockup latch put on a repeater that logic shares
+lrc_stripe_04,finish,0.333,0.000,0.051,0,0,548393,lockups on scan-only wires; sign-off setup 0.259 hold 0.097; DRC and LVS pass; port buffers far from pins
+lrc_stripe_05,finish,0.324,0.000,0.010,0,0,545596,port buffers at pins; antenna margin; lockups beside their clock drivers; sign-off setup 0.292 hold 0.122; DRC and LVS pass
