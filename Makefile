@@ -140,3 +140,5 @@ $(STRIPE_STAMPS)/gds: $(STRIPE_STAMPS)/finish $(STRIPE_FLOW_COMMON) FORCE
 
 # equivalence with the synthesized netlist
 include tools/equiv.mk
+
+include ci.mk

@@ -66,3 +66,8 @@ input_ns = [0.1, 9.6]
 output_ns = [0.0, 9.6]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_passes", "cs_col"]
+reason = "the solver commands name claim and confirm passes, so the pass count is not needed inside the partition, and the census column order is checked at the top, so the front end counts columns itself"

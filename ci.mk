@@ -1,0 +1,54 @@
+# continuous integration: function checks, both levels through detailed
+# routing, the flow gates, equivalence and the early sign-off of each level
+
+CI = build/ci
+CI_PENDING = signoff/pending
+STRIPE_MACRO_LIST = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
+
+# $(call flow_gate,level,database,sdc,extra libs,router report)
+flow_gate = CHECK_MACROS="$(STRIPE_MACRO_LIST)" CHECK_EXTRA_LIBS="$(4)" CHECK_DB=$(2) CHECK_SDC=$(3) \
+	CHECK_REPORT=$(CI)/$(1)_flow.txt FLOW_HOME=$(FLOW_HOME) \
+	$(call pnr_script,flow/lib/flow_checks.tcl,$(CI)/$(1)_flow.log) && \
+	$(PYTHON) scripts/check_flow.py $(1) $(CI)/$(1)_flow.txt $(CI)/$(1)_flow.log $(5) $(CI_PENDING)
+
+.PHONY: ci ci-function ci-stripe ci-top
+
+ci: ci-function ci-stripe ci-top
+	@echo "ci: function, lrc_stripe and criffel_lrc passed"
+	@echo "3 passed, 0 failed"
+
+ci-function:
+	@mkdir -p $(CI)
+	signoff run signoff/lrc_stripe.toml --only lock,design,bench,mutants --out $(CI)/lrc_stripe_function
+	signoff run signoff/criffel_lrc.toml --only lock,design,bench,mutants --out $(CI)/criffel_lrc_function
+
+ci-stripe:
+	@mkdir -p $(CI)
+	$(MAKE) --no-print-directory lrc_stripe-finish lrc_stripe-views lrc_stripe-equiv
+	$(call flow_gate,lrc_stripe,$(STRIPE_RESULTS)/6_final.odb,constraints/lrc_stripe_func.sdc,,$(STRIPE)/reports/ihp-sg13g2/lrc_stripe/base/5_route_drc.rpt)
+	signoff run signoff/lrc_stripe.toml --early $(STRIPE)/3_place.def --out $(CI)/lrc_stripe_early
+
+ci-top:
+	@mkdir -p $(CI)
+	$(MAKE) --no-print-directory criffel_lrc-take-views
+	$(MAKE) --no-print-directory criffel_lrc-finish criffel_lrc-check-floorplan
+	$(call flow_gate,criffel_lrc,$(TOP_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_SLOW_LIB),$(TOP_REPORTS)/5_route_drc.rpt)
+	signoff run signoff/criffel_lrc.toml --early $(TOP_BUILD)/3_place.def --out $(CI)/criffel_lrc_early
+
+# the README's picture of the routed partition
+.PHONY: pictures
+pictures: $(STRIPE_STAMPS)/finish
+	$(call stripe_def,6_final)
+	$(call stripe_picture,6_final)
+	convert $(STRIPE)/6_final.png -resize 640x -colors 64 runs/lrc_stripe_layout.png
+
+# the whole sign-off: both levels from the checkout to GDS, then the sign-off
+# command at each level and the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory lrc_stripe-gds lrc_stripe-views lrc_stripe-equiv
+	signoff run signoff/lrc_stripe.toml
+	$(MAKE) --no-print-directory criffel_lrc-take-views
+	$(MAKE) --no-print-directory criffel_lrc-gds criffel_lrc-flat-timing
+	signoff run signoff/criffel_lrc.toml
+	$(MAKE) --no-print-directory xcheck lrc_stripe-scan-sim criffel_lrc-scan-sim
