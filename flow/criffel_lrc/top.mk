@@ -1,0 +1,174 @@
+TOP_ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW         := $(TOP_ROOT)/flow/criffel_lrc
+TOP_BUILD        := $(TOP_ROOT)/build/criffel_lrc
+FLOW_HOME        ?= /opt/orfs/flow
+TOP_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_THREADS      ?= 8
+TOP_VARIANT      ?= base
+TOP_DONT_USE      = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlh* \
+                    sg13g2_dll* sg13g2_ebufn*
+
+include $(TOP_ROOT)/tools/top.mk
+
+# partition views
+# The partition's views are taken into build/criffel_lrc/stripe by
+# criffel_lrc-take-views, so that its own rebuilds do not change a run under
+# way. Without them the stand-in serves.
+TOP_STRIPE_BUILD ?= $(TOP_ROOT)/build/lrc_stripe
+TOP_STRIPE_TAKEN  = $(TOP_BUILD)/stripe
+ifneq ($(wildcard $(TOP_STRIPE_TAKEN)/lrc_stripe.lef),)
+  TOP_STRIPE_VIEWS ?= $(TOP_STRIPE_TAKEN)
+else
+  TOP_STRIPE_VIEWS ?= $(TOP_BUILD)/stub
+endif
+TOP_STRIPE_LEF      = $(TOP_STRIPE_VIEWS)/lrc_stripe.lef
+TOP_STRIPE_SLOW_LIB = $(TOP_STRIPE_VIEWS)/lrc_stripe_slow.lib
+TOP_STRIPE_FAST_LIB = $(TOP_STRIPE_VIEWS)/lrc_stripe_fast.lib
+TOP_STRIPE_TYP_LIB  = $(TOP_STRIPE_VIEWS)/lrc_stripe_typ.lib
+TOP_STRIPE_GDS      = $(wildcard $(TOP_STRIPE_VIEWS)/lrc_stripe.gds)
+TOP_STRIPE_NETLIST  = $(wildcard $(TOP_STRIPE_VIEWS)/lrc_stripe_final.v)
+TOP_STRIPE_SPEF     = $(wildcard $(TOP_STRIPE_VIEWS)/lrc_stripe_final.spef)
+export TOP_STRIPE_LEF TOP_STRIPE_SLOW_LIB TOP_STRIPE_FAST_LIB TOP_STRIPE_TYP_LIB TOP_STRIPE_GDS
+
+TOP_WORK    = $(TOP_BUILD)/flow
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/criffel_lrc/$(TOP_VARIANT)
+TOP_LOGS    = $(TOP_WORK)/logs/ihp-sg13g2/criffel_lrc/$(TOP_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/ihp-sg13g2/criffel_lrc/$(TOP_VARIANT)
+TOP_SYNTH   = $(TOP_BUILD)/synth
+TOP_LEFS    = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_STRIPE_LEF)
+
+# the die follows the partition's size
+TOP_DIE_AREA  = $(shell python3 $(TOP_FLOW)/outline.py --die $(TOP_STRIPE_LEF))
+TOP_CORE_AREA = $(shell python3 $(TOP_FLOW)/outline.py --core $(TOP_STRIPE_LEF))
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW)/config.mk FLOW_VARIANT=$(TOP_VARIANT) \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) $(TOP_ORFS_TOOLS) \
+  TOP_DIE_AREA="$(TOP_DIE_AREA)" TOP_CORE_AREA="$(TOP_CORE_AREA)"
+
+TOP_RTL = $(wildcard $(TOP_ROOT)/rtl/*.v)
+TOP_SDC = $(wildcard $(TOP_ROOT)/constraints/criffel_lrc*.sdc)
+
+# $(call top_stage,orfs targets,log name)
+top_stage = mkdir -p $(TOP_BUILD)/logs && ulimit -v 25000000 && \
+  ( time $(TOP_ORFS) $(1) ) > $(TOP_BUILD)/logs/$(2).log 2>&1 || \
+  { tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
+
+# $(call top_picture,stage,wires)
+top_picture = klayout -zz -r $(TOP_ROOT)/flow/criffel_lrc/picture.py -rd def=$(TOP_BUILD)/$(1).def \
+  -rd lefs="$(TOP_LEFS)" -rd png=$(TOP_BUILD)/$(1).png -rd wires=$(2) > $(TOP_BUILD)/logs/$(1)_picture.log 2>&1
+
+# $(call top_check,stage) holds a stage's DEF to the floorplan targets
+top_check = python3 $(TOP_ROOT)/scripts/check_top_floorplan.py --def $(TOP_BUILD)/$(1).def \
+  --config $(TOP_FLOW)/config.mk --stripe-lef $(TOP_STRIPE_LEF) --cell-lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+.PHONY: criffel_lrc-take-views criffel_lrc-stub criffel_lrc-synth criffel_lrc-floorplan criffel_lrc-place criffel_lrc-cts \
+        criffel_lrc-grt criffel_lrc-route criffel_lrc-finish criffel_lrc-gds criffel_lrc-flat-timing \
+        criffel_lrc-ir criffel_lrc-check-floorplan criffel_lrc-clean
+
+# the partition's latest complete views
+TOP_STRIPE_SOURCES = $(TOP_STRIPE_BUILD)/views/lrc_stripe.lef $(TOP_STRIPE_BUILD)/views/lrc_stripe_slow.lib \
+  $(TOP_STRIPE_BUILD)/views/lrc_stripe_fast.lib $(TOP_STRIPE_BUILD)/views/lrc_stripe_typ.lib \
+  $(TOP_STRIPE_BUILD)/lrc_stripe.gds $(TOP_STRIPE_BUILD)/lrc_stripe_final.v
+criffel_lrc-take-views:
+	for file in $(TOP_STRIPE_SOURCES); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+	mkdir -p $(TOP_STRIPE_TAKEN)
+	for file in $(TOP_STRIPE_SOURCES); do cmp -s $$file $(TOP_STRIPE_TAKEN)/$$(basename $$file) || \
+	  cp $$file $(TOP_STRIPE_TAKEN)/; done
+	cmp -s $(TOP_STRIPE_BUILD)/results/ihp-sg13g2/lrc_stripe/base/6_final.spef $(TOP_STRIPE_TAKEN)/lrc_stripe_final.spef || \
+	  cp $(TOP_STRIPE_BUILD)/results/ihp-sg13g2/lrc_stripe/base/6_final.spef $(TOP_STRIPE_TAKEN)/lrc_stripe_final.spef
+	ls -l $(TOP_STRIPE_TAKEN)
+
+# stand-in views of the partition, as large as its latest floorplan
+TOP_STRIPE_FLOORPLAN = $(wildcard $(TOP_STRIPE_BUILD)/2_floorplan.def)
+criffel_lrc-stub: $(TOP_BUILD)/stub/lrc_stripe.lef
+$(TOP_BUILD)/stub/lrc_stripe.lef: $(TOP_FLOW)/stripe_stub.py $(TOP_ROOT)/doc/interface.rst $(TOP_STRIPE_FLOORPLAN)
+	python3 $(TOP_FLOW)/stripe_stub.py --interface $(TOP_ROOT)/doc/interface.rst --out $(TOP_BUILD)/stub \
+	  $(if $(TOP_STRIPE_FLOORPLAN),--size-from $(TOP_STRIPE_FLOORPLAN))
+
+# synthesis
+criffel_lrc-synth: $(TOP_RESULTS)/1_2_yosys.v
+
+$(TOP_SYNTH)/criffel_lrc.v: $(TOP_RTL) $(TOP_SDC) $(TOP_STRIPE_SLOW_LIB) $(TOP_ROOT)/tools/top.mk
+	mkdir -p $(TOP_SYNTH)
+	{ echo 'set ::sdc_mode flow'; cat $(TOP_ROOT)/constraints/criffel_lrc.sdc; } > $(TOP_SYNTH)/criffel_lrc.sdc
+	$(call top_synthesize,$(TOP_SYNTH))
+	tail -4 $(TOP_SYNTH)/synth_results.txt
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_SYNTH)/criffel_lrc.v
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_SYNTH)/criffel_lrc.v $@
+	cp $(TOP_SYNTH)/criffel_lrc.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+
+# layout, one database a stage
+TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl $(TOP_FLOW)/supply_taps.tcl \
+  $(TOP_FLOW)/tracks.tcl $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/scan_swap.tcl \
+  $(TOP_ROOT)/flow/lib/scan.tcl $(TOP_STRIPE_LEF)
+
+criffel_lrc-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN_INPUTS)
+	$(call top_stage,do-1_synth do-floorplan,2_floorplan)
+	$(call top_def,2_floorplan)
+	$(call top_check,2_floorplan)
+	$(call top_picture,2_floorplan,0)
+
+criffel_lrc-place: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/scan_branch.tcl
+	$(call top_stage,do-place,3_place)
+	$(call top_def,3_place)
+	$(call top_check,3_place)
+	$(call top_picture,3_place,0)
+
+criffel_lrc-cts: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/clock_tree.tcl $(TOP_SDC)
+	$(call top_stage,do-cts,4_cts)
+
+# global route is judged by its paths, congestion and picture before detailed routing
+criffel_lrc-grt: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/diodes.tcl
+	$(call top_stage,do-5_1_grt,5_1_grt)
+	$(call top_def,5_1_grt)
+	$(call top_picture,5_1_grt,1)
+
+criffel_lrc-route: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/antennas.tcl
+	$(call top_stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
+
+criffel_lrc-finish: $(TOP_RESULTS)/6_final.def
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb
+	$(call top_stage,do-finish,6_finish)
+	$(call top_def,6_final)
+	$(call top_check,6_final)
+
+criffel_lrc-gds: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_STRIPE_GDS)
+	$(call top_stage,do-gds,6_gds)
+
+# timing across both levels, every mode at both corners
+criffel_lrc-flat-timing: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(TOP_BUILD)/flat
+	for corner in slow fast; do \
+	  for mode in func mbist shift capture; do \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_DIR=$(TOP_BUILD)/flat FLAT_ROOT=$(TOP_ROOT) \
+	    FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    FLAT_STRIPE_NETLIST=$(TOP_STRIPE_NETLIST) FLAT_STRIPE_SPEF=$(TOP_STRIPE_SPEF) \
+	    FLAT_STRIPE_LIB=$(TOP_STRIPE_VIEWS)/lrc_stripe_$$corner.lib \
+	    $(call top_timing,$(TOP_FLOW)/flat_timing.tcl,$(TOP_BUILD)/flat/$$mode.$$corner.log) || exit 1; \
+	  done; \
+	done
+	grep -h "^flat" $(TOP_BUILD)/flat/*.log
+
+# static drop at the workload, with the partitions at the power of their
+# own sign-off run; the drop at 1.25 times the load is 1.25 times this one
+TOP_STRIPE_MW ?= 40
+criffel_lrc-ir: $(TOP_RESULTS)/6_final.def
+	mkdir -p $(TOP_BUILD)/ir
+	IR_STRIPE_MW=$(TOP_STRIPE_MW) IR_DB=$(TOP_RESULTS)/6_final.odb IR_ROOT=$(TOP_ROOT) IR_DIR=$(TOP_BUILD)/ir \
+	  $(call top_timing,$(TOP_FLOW)/ir_drop.tcl,$(TOP_BUILD)/ir/ir.log)
+	grep "Total power\|Percentage drop" $(TOP_BUILD)/ir/ir.log
+
+criffel_lrc-check-floorplan:
+	$(call top_check,3_place)
+
+criffel_lrc-clean:
+	rm -rf $(TOP_WORK) $(TOP_SYNTH) $(TOP_BUILD)/logs
