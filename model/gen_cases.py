@@ -109,6 +109,25 @@ class Row:
         for i, r in enumerate(range(r0 - 2, r0 + 4)):
             self.right[r] = even if i % 2 == 0 else odd
 
+    def biased(self, first, last, p_left, p_right):
+        """Census bits set with the given odds, so that costs run high and
+        the second candidate often costs exactly 63."""
+        for values, p in ((self.left, p_left), (self.right, p_right)):
+            bits = self.rng.random((last - first, 24)) < p
+            values[first:last] = (bits * (1 << np.arange(24))).sum(axis=1)
+
+    def seam_claim(self, b):
+        """Pixel b matches b - 40 exactly and takes it by a right check after
+        pass 1. Pixel b - 1 fails on disparity 20 and falls back to 39, one off
+        e1 = 40, so in pass 2 it must lose to the claim cd = 40."""
+        value = int(self.texture(1)[0])
+        self.left[b - 2:b + 3] = value
+        self.right[b - 42:b - 37] = value
+        self.left[b - 3] = value ^ 0x000101
+        patch = self.left[b - 3:b + 2].copy()
+        self.right[b - 23:b - 18] = patch
+        self.left[b - 18:b - 13] = patch
+
     def blank(self, first, last):
         """Left pixels of first .. last-1 find no consistent partner.
 
@@ -246,6 +265,92 @@ def smooth_rows():
     return rows
 
 
+def edge_candidates(left, right):
+    """Candidates as if the columns west of the image carried bit 1 of L[0]."""
+    table = m.cost_table(left, right)
+    bit = int(left[0] >> 1) & 1
+    table[0, 0] += 2 * bit
+    table[1, :2] += bit
+    x = np.arange(m.W)
+    d1, c1, d2, c2 = m.best_two(table, np.minimum(x + 1, m.D))
+    diagonal = np.full((m.W, m.D), m.BIG, dtype=np.int32)
+    for e in range(m.D):
+        diagonal[:m.W - e, e] = table[e:, e]
+    e1, _, _, _ = m.best_two(diagonal, np.minimum(m.W - x, m.D))
+    return m.Candidates(d1, c1, d2, c2, e1)
+
+
+class VariantSolver(m.Solver):
+    """The solver with one rule changed, to show that a row depends on it."""
+
+    def __init__(self, cand, config, variant):
+        super().__init__(cand, *m.decode_config(config))
+        self.variant = variant
+        self.seam = False
+
+    def fail(self, x, reason, step):
+        if (self.variant == "seam_fallback_63" and self.seam and not self.second[x]
+                and int(self.cand.c2[x]) == 63):
+            self.reason[x] = reason
+            self.state[x] = m.INVALID
+            return
+        super().fail(x, reason, step)
+
+    def seam_step(self, step, last):
+        before = self.claim.copy()
+        self.seam = True
+        super().seam_step(step, last)
+        self.seam = False
+        if self.variant == "seam_claim_cd":
+            new = (before < 0) & (self.claim >= 0)
+            self.claim[new] &= ~8
+
+
+VARIANTS = ["edge_padding", "seam_fallback_63", "seam_claim_cd"]
+
+
+def variant_changes(row, config, variant):
+    """True when the row's maps change under the variant."""
+    cand = m.candidates(row.left, row.right)
+    left, right = m.Solver(cand, *m.decode_config(config)).run()
+    if variant == "edge_padding":
+        other = m.Solver(edge_candidates(row.left, row.right), *m.decode_config(config))
+    else:
+        other = VariantSolver(cand, config, variant)
+    left2, right2 = other.run()
+    return not (np.array_equal(left, left2) and np.array_equal(right, right2))
+
+
+def border_rows():
+    rows = []
+    for index in range(2):
+        row = Row(800 + index)
+        row.planes(10 + 9 * index, [(700, 780, 31), (1200, 1260, 4)])
+        row.seam_claim(480)
+        base = (row.left.copy(), row.right.copy())
+        # the seam regions and then the first columns, each drawn until it shows its event
+        for offset, variant in ((0, "seam_fallback_63"), (500, "edge_padding")):
+            for seed in range(100):
+                row.rng = np.random.default_rng(1000 * index + offset + seed)
+                row.left[:], row.right[:] = base
+                if variant == "edge_padding":
+                    row.left[:6] = row.texture(6)
+                    row.right[:6] = row.texture(6)
+                    row.left[0] |= 2
+                else:
+                    row.biased(860, 1060, 0.7, 0.3)
+                    row.biased(1340, 1540, 0.7, 0.3)
+                if variant_changes(row, m.CONFIG_RESET, variant):
+                    break
+            else:
+                raise RuntimeError("no borders row shows " + variant)
+            base = (row.left.copy(), row.right.copy())
+        if not all(variant_changes(row, m.CONFIG_RESET, v) for v in VARIANTS):
+            raise RuntimeError("a borders row lost an event")
+        rows.append(row)
+    return rows
+
+
 SCENES = {
     "scene": scene_rows,
     "slant": slant_rows,
@@ -254,6 +359,7 @@ SCENES = {
     "noise": noise_rows,
     "decoy": decoy_rows,
     "smooth": smooth_rows,
+    "borders": border_rows,
 }
 
 CASES = [
@@ -271,6 +377,7 @@ CASES = [
     ("random_mix", "random", m.encode_config(passes=0, margin=127, tolerance=0)),
     ("noise_wide", "noise", m.encode_config(passes=2, margin=127)),
     ("decoy_m0", "decoy", m.encode_config(margin=0)),
+    ("borders", "borders", m.CONFIG_RESET),
 ]
 
 
