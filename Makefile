@@ -4,6 +4,7 @@ include tools/tools.mk
 -include flow/criffel_lrc/top.mk
 -include tb/bench.mk
 -include tools/sim.mk
+-include tb/scan.mk
 
 PYTHON ?= python3
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
