@@ -71,3 +71,10 @@ load_ff = 10
 what = "unread_input"
 names = ["cfg_passes", "cs_col"]
 reason = "the solver commands name claim and confirm passes, so the pass count is not needed inside the partition, and the census column order is checked at the top, so the front end counts columns itself"
+
+# the partition's own bench drives its ports directly: MBIST port timing, the
+# collar's hold around BIST_EN changes, bank ping-pong and seam reads
+[[extra_bench]]
+top = "lrc_stripe_tb"
+files = ["tb/lrc_stripe_tb.sv"]
+plusargs = ["+test=mbist", "+test=rows"]
