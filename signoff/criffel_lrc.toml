@@ -72,3 +72,69 @@ workload = "test=workload"
 # the kit's extra rules on a 7 mm2 die take over an hour; they run at release
 [decks]
 extra_rules = false
+
+# test modes: test_mode takes every reset pin straight to the flops, and all
+# clocks come from the tester at one period, so reset and scan paths cross
+# without synchronizers by design
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["core_rst_n", "cfg_rst_n", "trst_n"]
+reason = "test_mode selects the reset pins directly; the tester holds them inactive through shift and capture"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["u_reg_file.xfer_rdata", "u_reg_port.xfer_we", "u_reg_port.xfer_wdata", "u_reg_port.xfer_addr", "u_reg_port.state"]
+reason = "in shift and capture every clock runs from the tester at one period and phase"
+
+# resets: asynchronous assertion, two-stage synchronous release in each domain
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["core_rst_n"]
+to = ["u_core_reset.sync_stage1", "u_core_reset.sync_stage2"]
+reason = "core reset pin, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset.sync_stage1", "u_cfg_reset.sync_stage2"]
+reason = "register-port reset pin, released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["trst_n"]
+to = ["u_tap_reset.sync_stage1", "u_tap_reset.sync_stage2"]
+reason = "TAP reset pin, released through its synchronizer"
+
+# handshakes and status levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done", "u_mbist.fail_flags", "u_mbist.refused", "u_mbist.running", "u_mbist.start_ack", "u_reg_file.xfer_ack", "u_reg_port.xfer_req", "u_tap.mbist_start_req"]
+reason = "four-phase register handshake, MBIST start request and MBIST status levels, each through two stages; the status is frozen before done rises"
+
+# register data held stable while the handshake crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_we", "u_reg_port.xfer_wdata", "u_reg_port.xfer_addr"]
+reason = "request fields held by the cfg side from before the request rises until the acknowledge returns; captured after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.xfer_rdata"]
+reason = "read data held by the core side from before the acknowledge rises until the request falls; captured after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["u_reg_port.state"]
+to = ["scan_out"]
+reason = "the last flop of the top's first scan chain; scan_out is read by the tester only in shift mode"
+
+[[allow]]
+what = "unread_input"
+names = ["cin_data", "reg_wdata"]
+reason = "cin_data[63:50] are zero by the interface and ignored; write-data bits that no register field holds are dropped"
