@@ -51,4 +51,10 @@ signoff:
 	$(MAKE) --no-print-directory criffel_lrc-take-views
 	$(MAKE) --no-print-directory criffel_lrc-gds criffel_lrc-flat-timing
 	signoff run signoff/criffel_lrc.toml
-	$(MAKE) --no-print-directory xcheck lrc_stripe-scan-sim criffel_lrc-scan-sim
+	$(MAKE) --no-print-directory xcheck lrc_stripe-scan-sim criffel_lrc-scan-sim hold-share
+
+# hold-repair buffers under 2% of each level's cell area
+.PHONY: hold-share
+hold-share:
+	$(PYTHON) scripts/hold_buffer_share.py 2 $(STRIPE)/lrc_stripe_final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+	$(PYTHON) scripts/hold_buffer_share.py 2 $(TOP_BUILD)/6_final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef

@@ -25,7 +25,19 @@ estimate_parasitics -global_routing
 set setup_file $::env(CHECK_REPORT).setup
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $setup_file
 set handle [open $setup_file]
-set findings [llength [regexp -all -inline -line {^\s*\S} [read $handle]]]
+set findings 0
+foreach line [split [read $handle] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} { continue }
+
+    # an input port that drives nothing has no path to constrain
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"} {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0} { continue }
+    }
+    incr findings
+}
 close $handle
 puts $out "unconstrained_endpoints $findings"
 
