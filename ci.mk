@@ -58,3 +58,24 @@ signoff:
 hold-share:
 	$(PYTHON) scripts/hold_buffer_share.py 2 $(STRIPE)/lrc_stripe_final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 	$(PYTHON) scripts/hold_buffer_share.py 2 $(TOP_BUILD)/6_final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlists, SPEF, SDC
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: $(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds
+	$(MAKE) --no-print-directory criffel_lrc-take-views criffel_lrc-gds
+	mkdir -p $(HANDOFF)/criffel_lrc $(HANDOFF)/lrc_stripe
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF)/criffel_lrc \
+	  VIEW_STRIPE_DIR=$(TOP_STRIPE_TAKEN) VIEW_SDC=constraints/criffel_lrc_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(call pnr_script,flow/criffel_lrc/views.tcl,$(HANDOFF)/criffel_lrc/$$corner.log) || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/criffel_lrc/criffel_lrc.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/criffel_lrc/criffel_lrc.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/criffel_lrc/criffel_lrc.spef
+	cp constraints/criffel_lrc*.sdc $(HANDOFF)/criffel_lrc/
+	cp $(STRIPE)/views/lrc_stripe.lef $(STRIPE)/views/lrc_stripe_*.lib $(STRIPE)/lrc_stripe.gds $(HANDOFF)/lrc_stripe/
+	cp $(STRIPE)/lrc_stripe_final.v $(HANDOFF)/lrc_stripe/lrc_stripe.v
+	cp $(STRIPE_RESULTS)/6_final.spef $(HANDOFF)/lrc_stripe/lrc_stripe.spef
+	cp constraints/lrc_stripe*.sdc $(HANDOFF)/lrc_stripe/
+	ls -l $(HANDOFF)/*
