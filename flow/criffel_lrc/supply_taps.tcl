@@ -32,7 +32,9 @@ foreach net_name {VDD VSS} {
   $bterm setIoType INOUT
   $bterm setSpecial
   foreach share $tap_positions {
-    set x [expr {round([$die xMin] + $share * ([$die xMax] - [$die xMin]))}]
+    # on the 10 nm grid, so both pin edges land on the 5 nm drawing grid
+    set grid [expr {round(0.01 * $dbu)}]
+    set x [expr {$grid * round(([$die xMin] + $share * ([$die xMax] - [$die xMin])) / double($grid))}]
     set x0 [expr {$x - $tap_width / 2}]
     set x1 [expr {$x0 + $tap_width}]
     foreach strap [list $lowest $highest] {
