@@ -171,7 +171,8 @@ The front end of a partition spends ``D/16`` cycles on each left column from
 ``D - 1`` columns complete the right diagonal minima of the stripe's own right
 pixels, so the left and right candidates of a row are complete inside the
 partition. At ``D = 48`` a stripe stream carries up to 578 census words a row
-and the front end needs about 1,580 cycles.
+and the front end needs about 1,640 cycles, which include a fill of ``D``
+cycles and four columns that prime the sliding window sums.
 
 The candidate memories are ping-pong: the solver works on row ``N - 1``
 while the front end fills row ``N``. The solver's schedule for one row is
