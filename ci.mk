@@ -32,7 +32,7 @@ ci-top:
 	@mkdir -p $(CI)
 	$(MAKE) --no-print-directory criffel_lrc-take-views
 	$(MAKE) --no-print-directory criffel_lrc-finish criffel_lrc-check-floorplan
-	$(call flow_gate,criffel_lrc,$(TOP_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_SLOW_LIB),$(TOP_REPORTS)/5_route_drc.rpt)
+	$(call flow_gate,criffel_lrc,$(TOP_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(TOP_REPORTS)/5_route_drc.rpt)
 	signoff run signoff/criffel_lrc.toml --early $(TOP_BUILD)/3_place.def --out $(CI)/criffel_lrc_early
 
 # the README's picture of the routed partition
