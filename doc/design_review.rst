@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan (:doc:`plan` and :doc:`interface`) was reviewed against the
+The plan (the design specification and the interface document) was reviewed against the
 requirements before the RTL was integrated. The review worked concrete cases
 through the plan with the kit's LEF, Liberty and datasheet figures, and
 reported only faults that it could show. The plan carries every fix below.
@@ -119,4 +119,4 @@ specification written from it.
      - low
      - No fix. The macros' contents are undefined afterwards, and the
        datapath clears or writes every memory before it reads it.
-     - Stated in :doc:`interface`, Resets
+     - Stated in the interface document, Resets

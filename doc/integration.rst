@@ -3,7 +3,7 @@ Integration notes
 
 Criffel-LRC is delivered as one hardened block, ``criffel_lrc``, that
 contains four placed and routed copies of the partition ``lrc_stripe``. The
-chip sees only the top level's ports, which are listed in :doc:`interface`.
+chip sees only the top level's ports, which are listed in the interface document.
 
 Views
 -----
@@ -32,7 +32,7 @@ Clocks and resets
 ``core_clk``, ``cfg_clk`` and ``tck`` are independent and asynchronous to one
 another. The block synchronizes every crossing itself, so the chip must not
 add timing relations between them. Each reset can be asserted at any time;
-its minimum length and effect are given in :doc:`interface`, Resets.
+its minimum length and effect are given in the interface document, Resets.
 ``core_rst_n`` must also be asserted after an MBIST run before the datapath
 is used again.
 
@@ -49,7 +49,7 @@ registers are not on any chain, so the TAP can run MBIST while the chains are
 idle.
 
 MBIST is started with the TAP instruction MBIST_START and read back with
-MBIST_STATUS, as :doc:`interface`, TAP, describes. It needs ``core_clk`` at
+MBIST_STATUS, as the interface document, TAP, describes. It needs ``core_clk`` at
 its functional period and the datapath idle.
 
 Floorplan

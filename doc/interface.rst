@@ -3,7 +3,7 @@ Criffel-LRC interface
 
 This document gives what is seen at the ports and registers of
 ``criffel_lrc`` and of its partition ``lrc_stripe``. The function behind
-them is defined in :doc:`plan`. All signals are active high unless their
+them is defined in the design specification. All signals are active high unless their
 name ends in ``_n``.
 
 Top-level ports
@@ -107,7 +107,7 @@ bits       field
 =========  ==============================
 
 A map entry is ``{label[1:0], disparity[5:0]}`` with the labels of
-:doc:`plan` (0 valid, 1 occluded, 2 mismatch, 3 unfilled).
+the design specification (0 valid, 1 occluded, 2 mismatch, 3 unfilled).
 
 Each stripe emits 120 words a row in ascending column order. Words of
 different stripes are interleaved by a round-robin arbiter, so the order
@@ -129,23 +129,23 @@ takes about ten ``cfg_clk`` cycles.
 Addresses are byte addresses of 32-bit registers. An address that is not
 listed reads as zero, and a write to it is acknowledged and has no effect.
 
-=======  ==========  ====  =====================================================
-address  name        type  content
-=======  ==========  ====  =====================================================
-0x0000   ID          RO    0x4C524301
-0x0004   CONFIG      RW    [1:0] PASSES, reset 3; 2 or 3 passes, 0 and 1 act as 2
-                           [14:8] MARGIN, reset 8; fallback cost margin
-                           [16] TOLERANCE, reset 1; consistency tolerance of 1
-0x0008   STATUS      mixed [0] ORDER_ERROR, sticky, write 1 to clear
-                           [3:2] ERROR_STRIPE, stripe of the first order error
-                           [4] IDLE, RO; no row in flight
-                           [8] MBIST_RUNNING, RO
-                           [9] MBIST_DONE, RO
-0x000C   ROW_COUNT   RO    [15:0] rows completed since reset, wrapping
-0x0010   ROW_CYCLES  RO    [15:0] cycles from the start of the last completed
-                           row's first pass to its last map word entering the
-                           map FIFOs
-=======  ==========  ====  =====================================================
+=======  ==========  =====  =====================================================
+address  name        type   content
+=======  ==========  =====  =====================================================
+0x0000   ID          RO     0x4C524301
+0x0004   CONFIG      RW     [1:0] PASSES, reset 3; 2 or 3 passes, 0 and 1 act as 2
+                            [14:8] MARGIN, reset 8; fallback cost margin
+                            [16] TOLERANCE, reset 1; consistency tolerance of 1
+0x0008   STATUS      mixed  [0] ORDER_ERROR, sticky, write 1 to clear
+                            [3:2] ERROR_STRIPE, stripe of the first order error
+                            [4] IDLE, RO; no row in flight
+                            [8] MBIST_RUNNING, RO
+                            [9] MBIST_DONE, RO
+0x000C   ROW_COUNT   RO     [15:0] rows completed since reset, wrapping
+0x0010   ROW_CYCLES  RO     [15:0] cycles from the start of the last completed
+                            row's first pass to its last map word entering the
+                            map FIFOs
+=======  ==========  =====  =====================================================
 
 CONFIG is sampled once a row, in the cycle in which the seam resolver
 issues the row's first pass. The partitions and the seam resolver both work
@@ -199,14 +199,14 @@ time, because the TAP has its own clock and reset.
 Resets
 ------
 
-=============  ==========  =========================================================
-reset          min. length effect
-=============  ==========  =========================================================
-core_rst_n     4 core_clk  clears the datapath, the register file, the MBIST controller
-                           and the core side of the register port
-cfg_rst_n      4 cfg_clk   clears the cfg_clk side of the register port
-trst_n         1 tck       clears the TAP to Test-Logic-Reset with IDCODE selected
-=============  ==========  =========================================================
+=============  ===========  =========================================================
+reset          min. length  effect
+=============  ===========  =========================================================
+core_rst_n     4 core_clk   clears the datapath, the register file, the MBIST controller
+                            and the core side of the register port
+cfg_rst_n      4 cfg_clk    clears the cfg_clk side of the register port
+trst_n         1 tck        clears the TAP to Test-Logic-Reset with IDCODE selected
+=============  ===========  =========================================================
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The lengths cover the synchronizer and the
@@ -305,7 +305,7 @@ labelling pass and one output pass, with seam accesses between commands. Seam
 accesses are made only between ``sm_done`` and the next command.
 
 The left-map state in ``smw_rdata[7:6]`` is 0 pending, 1 valid, 2 valid by
-seam, 3 invalid. A check applies the seam left-check rule of :doc:`plan` to
+seam, 3 invalid. A check applies the seam left-check rule of the design specification to
 the pixel with the given ``e1``. A claim writes a claim with ``cd`` to the
 right pixel. Reads return data on ``smw_rvalid`` or ``sme_rvalid`` exactly 5
 cycles after the request, and a read sees every earlier check or claim.

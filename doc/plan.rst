@@ -10,7 +10,7 @@ stripes of 480 columns. Each stripe is processed by one instance of the
 hardened partition ``lrc_stripe``, and the top level ``criffel_lrc`` holds the
 logic that joins the stripes.
 
-The ports, registers and protocols are given in :doc:`interface`. This
+The ports, registers and protocols are given in the interface document. This
 document defines the function, the schedule, the floorplan and the clocking.
 
 Parameters
