@@ -27,7 +27,8 @@ module lrc_sram_2p512x16 (
   reg  [15:0] a_dout_reg;
   reg  [15:0] b_dout_reg;
 
-  // port b stays idle in test, with its mode pin following port a
+  // in test as in function, port a reads and port b writes, so march c- also
+  // covers the write port's decoder and data path
   RM_IHPSG13_2P_512x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (a_men & ~hold),
@@ -40,11 +41,11 @@ module lrc_sram_2p512x16 (
     .A_BM        ({16{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men & ~hold),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
+    .A_BIST_MEN  (bist_men & bist_ren & ~hold),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b1),
     .A_BIST_ADDR (bist_addr),
-    .A_BIST_DIN  (bist_din),
+    .A_BIST_DIN  (16'd0),
     .A_BIST_BM   ({16{1'b1}}),
     .B_CLK       (clk),
     .B_MEN       (b_men & ~hold),
@@ -57,11 +58,11 @@ module lrc_sram_2p512x16 (
     .B_BM        ({16{1'b1}}),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_en),
-    .B_BIST_MEN  (1'b0),
-    .B_BIST_WEN  (1'b0),
+    .B_BIST_MEN  (bist_men & bist_wen & ~hold),
+    .B_BIST_WEN  (1'b1),
     .B_BIST_REN  (1'b0),
-    .B_BIST_ADDR (9'd0),
-    .B_BIST_DIN  (16'd0),
+    .B_BIST_ADDR (bist_addr),
+    .B_BIST_DIN  (bist_din),
     .B_BIST_BM   ({16{1'b1}})
   );
 
