@@ -5,6 +5,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include tools/sim.mk
 -include tb/scan.mk
+-include tb/faults.mk
 
 PYTHON ?= python3
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -14,7 +15,8 @@ help:
 	@echo "lrc_stripe: lrc_stripe-synth -floorplan -place -cts -grt -route -finish -views -gds -equiv -rtl-equiv -ir-modes"
 	@echo "criffel_lrc: criffel_lrc-take-views -synth -floorplan -place -cts -grt -route -finish -gds -flat-timing"
 	@echo "             criffel_lrc-rtl-equiv -ir-modes"
-	@echo "function: bench cases xcheck; checks: ci signoff hold-share handoff"
+	@echo "function: bench bench-sim unit mbist-faults mbist-faults-controls cases xcheck"
+	@echo "checks: ci signoff hold-share handoff"
 
 FORCE:
 

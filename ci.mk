@@ -21,6 +21,7 @@ ci-function:
 	@mkdir -p $(CI)
 	signoff run signoff/lrc_stripe.toml --only lock,design,bench,coverage,mutants --out $(CI)/lrc_stripe_function
 	signoff run signoff/criffel_lrc.toml --only lock,design,bench,coverage,mutants --out $(CI)/criffel_lrc_function
+	$(MAKE) --no-print-directory bench-sim unit mbist-faults mbist-faults-controls
 
 ci-stripe:
 	@mkdir -p $(CI)
@@ -54,7 +55,7 @@ signoff:
 	$(MAKE) --no-print-directory criffel_lrc-take-views
 	$(MAKE) --no-print-directory criffel_lrc-gds criffel_lrc-flat-timing criffel_lrc-ir-modes criffel_lrc-rtl-equiv
 	signoff run signoff/criffel_lrc.toml
-	$(MAKE) --no-print-directory xcheck lrc_stripe-scan-sim criffel_lrc-scan-sim hold-share
+	$(MAKE) --no-print-directory xcheck lrc_stripe-scan-sim criffel_lrc-scan-sim hold-share bench-sim unit mbist-faults
 
 # hold-repair buffers under 2% of each level's cell area
 .PHONY: hold-share

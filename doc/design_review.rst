@@ -96,13 +96,18 @@ of the plan, made after the RTL was written.
      - medium
      - ``done`` rises 8 cycles after the last read, and the status word is
        frozen when it rises.
-     - Testbench case ``mbist`` with a failing macro model (collar test)
+     - Testbench case ``mbist``, and ``make mbist-faults``: a coupling fault
+       that only the last read finds reaches the TAP's status word; a copy
+       of the controller that waits 5 cycles fails that run
    * - A stuck address bit on port B of a working map corrupts the solver,
        yet March C- through port A alone passes.
      - medium
      - The two-port macros are written through port B and read through
-       port A, as in function.
-     - Collar unit test
+       port A, as in function. The SRAM wrapper followed the plan only from
+       the MBIST port change made after RTL freeze.
+     - ``make mbist-faults`` (port-B address faults in both working maps are
+       flagged) and ``make mbist-faults-controls`` (with the earlier wrapper
+       the same runs fail)
    * - A core reset after the acknowledge but before the request falls
        performs a write twice, or drops ``reg_ack`` while ``reg_req`` is high.
      - medium
