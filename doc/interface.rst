@@ -186,8 +186,8 @@ m   macro
 An MBIST start request is accepted when ``STATUS.IDLE`` is high: census
 input stops (``cin_ready`` low), and March C- runs on all 24 macros at
 once. ``done`` rises no earlier than 8 cycles after the last read command,
-so every fail flag has arrived, and ``pass`` is high when no fail flag is
-set. The status word is held in core-domain registers that stop changing
+so every fail flag has arrived, and ``pass`` is high when ``done`` is high
+and no fail flag is set. The status word is held in core-domain registers that stop changing
 when ``done`` rises, and the TAP captures it through synchronizers, so a
 capture after ``done`` reads a settled word. A test takes about 5,200
 cycles. A request while a row is in flight is refused: ``refused`` is set and
@@ -322,12 +322,42 @@ sequence for one row is ``P - 1`` claim passes, one confirm pass, one
 labelling pass and one output pass, with seam accesses between commands. Seam
 accesses are made only between ``sm_done`` and the next command.
 
+A command is ``sm_cmd_valid`` high for one cycle with ``sm_cmd`` 1 to 4. A
+command given before ``sm_done`` of the previous one, or with another code,
+breaks the protocol and has no defined effect. The RTL reports one that
+reaches the solver while a pass runs with an assertion.
+
+The partition samples its settings in the cycle of a command and ignores
+these inputs in every other cycle, so they may change at any time:
+
+===================================  ==========================================
+input                                sampled
+===================================  ==========================================
+``cfg_margin``, ``cfg_tolerance``    with the row's first claim command; the
+                                     whole row, its seam checks included,
+                                     works from that copy
+``cfg_passes``                       the same; the commands set the number of
+                                     passes, and ``cfg_passes`` serves only
+                                     the RTL's assertion on the command order
+``sm_bounds``                        with the output command
+===================================  ==========================================
+
+The next command may be given in the cycle after the last seam access. The
+partition starts the pass once every access in flight has completed, so the
+pass sees every check and claim made before its command, and the data of a
+read still returns 5 cycles after the request.
+
 The left-map state in ``smw_rdata[7:6]`` is 0 pending, 1 valid, 2 valid by
 seam, 3 invalid. A check applies the seam left-check rule of the design specification to
-the pixel with the given ``e1``. A claim writes a claim with ``cd`` to the
-right pixel. Reads return data on ``smw_rvalid`` or ``sme_rvalid`` exactly 5
-cycles after the request, and a read sees every earlier check or claim.
-One access per port can be made every cycle.
+the pixel with the given ``e1``: it changes only a pending pixel whose
+partner lies in the west stripe (``d`` greater than the pixel's index), and
+leaves every other pixel as it is. A claim writes a claim with ``cd`` to the
+right pixel, in place of any claim it holds. Reads return data on
+``smw_rvalid`` or ``sme_rvalid`` exactly 5 cycles after the request, and a
+read sees every earlier check or claim.
+One access per port can be made every cycle. Accesses may repeat an address
+in consecutive cycles or at any distance: every west read and check sees
+every earlier check, and every east read every earlier claim.
 
 After a labelling pass ``sm_summary`` holds, until the next command:
 
@@ -361,3 +391,10 @@ registered, and sets that macro's fail flag on a difference. The fail flags
 reach ``bist_fail`` four cycles after the read command enters the port. The
 two-port macros are written through port B's BIST pins and read through
 port A's, as the solver uses them.
+
+At the port, a command given in the cycle in which ``bist_en`` changes, or in
+the cycle after, is dropped: a write does not take effect and a read sets no
+flag. A command is a write with ``bist_men`` and ``bist_wen`` high, and a read
+with ``bist_men`` and ``bist_ren`` high. With ``bist_men`` low, ``bist_wen``
+and ``bist_ren`` are ignored: no macro is written or read and no fail flag
+changes. ``bist_clear`` acts without ``bist_men``.

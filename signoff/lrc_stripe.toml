@@ -77,4 +77,4 @@ reason = "the solver commands name claim and confirm passes, so the pass count i
 [[extra_bench]]
 top = "lrc_stripe_tb"
 files = ["tb/lrc_stripe_tb.sv"]
-plusargs = ["+test=mbist", "+test=rows"]
+plusargs = ["+test=mbist", "+test=rows", "+test=bist_enable", "+test=seam", "+test=sampling"]
