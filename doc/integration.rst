@@ -72,3 +72,11 @@ static drop inside the block is held to 1.6% of the supply at the top level
 and 0.4% in a partition, at 1.25 times the heavier of full-rate operation and
 MBIST on every macro, so the chip's own grid must account for the rest of
 its budget from the taps outward.
+
+Fill
+----
+
+The block's rows are closed with the kit's filler cells, but the block
+carries no metal, poly or active fill. The chip's fill step must fill it
+like the rest of the die, and the density rules are judged on the chip. They
+were not run on either level of the block.
