@@ -140,6 +140,20 @@ of models. This was seen with ``POPPY=false`` (no log), with an unknown
 fault kind (the model's ``$error``, exit 1), with a wrong ``+expect`` and
 with a run that armed two models where one was expected.
 
+Mutants that the fault runs see
+-------------------------------
+
+The sign-off command's mutant runs use the kit's fault-free models, so three
+mutants of its draws survive every testbench run there: partition mutant 30
+(the collar's ``pin_ren`` stuck at 0, so no read is compared) and top-level
+mutants 16 (the march's ``descending`` term stuck at 0 for element 3) and 101
+(the collar's ``port_men`` stuck at 0). Each was applied by hand to a copy of
+its RTL file in ``build/mutfault`` and run with the fault models through the
+TAP. The coupling fault of ``t_cfid_s3_m4`` failed all three
+(``MBIST status 0x0000003 at the end``, where ``0x4000001`` was expected),
+and the same copies passed the fault-free ``+test=mbist``, as the sign-off
+command's runs do. These runs are not part of the targets.
+
 Not run
 -------
 
