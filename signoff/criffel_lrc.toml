@@ -85,7 +85,7 @@ reason = "test_mode selects the reset pins directly; the tester holds them inact
 [[crossing]]
 scheme = "other"
 modes = ["shift", "capture"]
-from = ["u_reg_file.xfer_rdata", "u_reg_port.xfer_we", "u_reg_port.xfer_wdata", "u_reg_port.xfer_addr", "u_reg_port.state"]
+from = ["u_reg_file.xfer_rdata", "u_reg_port.xfer_we", "u_reg_port.xfer_wdata", "u_reg_port.xfer_addr"]
 reason = "in shift and capture every clock runs from the tester at one period and phase"
 
 # resets: asynchronous assertion, two-stage synchronous release in each domain
@@ -126,13 +126,6 @@ reason = "request fields held by the cfg side from before the request rises unti
 scheme = "qualified"
 from = ["u_reg_file.xfer_rdata"]
 reason = "read data held by the core side from before the acknowledge rises until the request falls; captured after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-modes = ["func", "mbist"]
-from = ["u_reg_port.state"]
-to = ["scan_out"]
-reason = "the last flop of the top's first scan chain; scan_out is read by the tester only in shift mode"
 
 [[allow]]
 what = "unread_input"

@@ -12,6 +12,7 @@ namespace eval scan {
     variable clock_fanout 8
     variable exclude {}
     variable last_exclude {*sync_stage1*}
+    variable end_clock core_clk
 }
 
 proc scan::block {} { ord::get_db_block }
@@ -285,10 +286,33 @@ proc scan::read_port {chain port_name} {
     return $net
 }
 
+# The clock port that a register's clock pin comes from, through buffers,
+# inverters and clock gates; NULL where the walk ends on no port.
+proc scan::clock_root {inst} {
+    variable gate_masters
+    set net [pin_net $inst CLK]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] in $gate_masters} {
+            set net [pin_net $cell CLK]
+        } else {
+            set net [input_net $cell]
+        }
+    }
+    return NULL
+}
+
 proc scan::good_last {flop} {
     variable last_exclude
     variable tie_master
+    variable end_clock
     if {[excluded [$flop getName] $last_exclude]} { return 0 }
+    if {[clock_root $flop] ne $end_clock} { return 0 }
     set reset [pin_net $flop RESET_B]
     if {$reset eq "NULL"} { return 0 }
     set driver [$reset getFirstOutput]
@@ -314,7 +338,8 @@ proc scan::scan_stitch {chain_count in_format out_format} {
         set members [concat {*}[dict values $groups]]
 
         # The last flop must be reset, so the scan output is known after a
-        # reset, and must not be a synchronizer's first stage.
+        # reset, must not be a synchronizer's first stage, and must be
+        # clocked from core_clk, the clock that times the scan outputs.
         set last [expr {[llength $members] - 1}]
         for {set i $last} {$i >= 0} {incr i -1} {
             if {[good_last [lindex $members $i]]} break
