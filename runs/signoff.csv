@@ -1,18 +1,18 @@
 name,figure,value
 criffel_lrc,bench_row_cycles,2786
-criffel_lrc,cell_area_um2,589245
+criffel_lrc,cell_area_um2,602736
 criffel_lrc,core_area_um2,3.59889e+06
 criffel_lrc,die_area_um2,6.99699e+06
 criffel_lrc,excepted_endpoints,3156
 criffel_lrc,exceptions,16
-criffel_lrc,hold_slack_ns,0.053361
+criffel_lrc,hold_slack_ns,0.062088
 criffel_lrc,max_delays_ns,68
 criffel_lrc,period_ns,8
-criffel_lrc,power_mw,197.983
-criffel_lrc,setup_slack_ns,0.871693
-criffel_lrc,synth_cells,26212
-criffel_lrc,timed_endpoints,51340
-criffel_lrc,wire_length_um,2.65919e+06
+criffel_lrc,power_mw,200.84
+criffel_lrc,setup_slack_ns,0.16901
+criffel_lrc,synth_cells,26064
+criffel_lrc,timed_endpoints,51356
+criffel_lrc,wire_length_um,2.75096e+06
 lrc_stripe,bench_row_cycles,2786
 lrc_stripe,cell_area_um2,545596
 lrc_stripe,core_area_um2,685335
