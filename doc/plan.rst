@@ -63,8 +63,9 @@ Right diagonal minima
 For each right pixel ``r`` the candidates are ``(r + e, e)`` with
 ``0 <= e < D`` and ``r + e < W``. The best ``e1`` and second-best ``e2``
 (costs ``k1`` and ``k2``) are chosen by the same rules. Only ``e1`` is used
-by the solver. ``e2`` and the costs are kept in the candidate memory for
-observation through the seam port and for later use.
+by the solver, and the seam port returns only ``e1`` and the claim. ``e2``
+and the costs are written to the candidate memory with ``e1`` and read by
+nothing, so no port shows them.
 
 Consistency and uniqueness passes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
