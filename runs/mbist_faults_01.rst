@@ -136,7 +136,7 @@ Commands, from the project root::
 
 Each target prints one line a run and exits non-zero on any run that fails,
 crashes, leaves no log, ends without ``BENCH PASS`` or arms the wrong number
-of models. This was seen with ``POPPY=false`` (no log), with an unknown
+of models. This was seen with the simulator command set to ``false`` (no log), with an unknown
 fault kind (the model's ``$error``, exit 1), with a wrong ``+expect`` and
 with a run that armed two models where one was expected.
 

@@ -6,6 +6,7 @@ lrc_stripe_02c,finish,0.296,0.000,0.022,,,548310,0.2 ns hold uncertainty at the 
 lrc_stripe_03,finish,-0.576,-7.294,0.050,,,,lockup latch put on a repeater that logic shares
 lrc_stripe_04,finish,0.333,0.000,0.051,0,0,548393,lockups on scan-only wires; sign-off setup 0.259 hold 0.097; DRC and LVS pass; port buffers far from pins
 lrc_stripe_05,finish,0.324,0.000,0.010,0,0,545596,port buffers at pins; antenna margin; lockups beside their clock drivers; sign-off setup 0.292 hold 0.122; DRC and LVS pass
+lrc_stripe_06,finish,0.252,0.000,0.122,0,0,546013,MBIST writes the two-port maps through port B; sign-off figures from the clean run of 22562f7; DRC and LVS pass
 criffel_lrc_01,place,-3.970,-3236.540,,,,580566,stand-in partition 1.30 x 1.11 mm; rows in the margins took a quarter of the logic a millimetre away
 criffel_lrc_02,grt,-0.060,-0.060,,119061,,,rows in spine and channel; global route failed at the channel (444%)
 criffel_lrc_03,grt,0.000,0.000,,,,,partition rows at the north edge; global route failed beside the keep-out (342%); with the band to the north the next run reached GDS with 0 DRC
@@ -13,3 +14,4 @@ criffel_lrc_04,finish,0.155,0.000,0.046,,0,,partition's views; cfg_clk delayed t
 criffel_lrc_05,finish,0.180,0.000,0.068,,0,,partition rows centred; rows 4 um from the partitions; IR 0.87% VDD 0.89% VSS; flat figures
 criffel_lrc_06,finish,0.247,0.000,0.060,7538,0,586361,partial sign-off passes 13 groups; diodes at partition inputs; repeaters on scan port wires
 criffel_lrc_07,finish,0.283,0.000,0.043,,0,589300,one buffer at each partition clock pin after detailed routing; flat boundary spread 0.174 ns slow; partial sign-off passes
+criffel_lrc_08,finish,0.231,0.000,0.044,9182,0,602736,partition of run 06; every chain ends on a core_clk register; flat figures; sign-off setup 0.169 hold 0.062; 801 hold buffers at global route; overflow is over the adjusted capacity, with free tracks on every edge
