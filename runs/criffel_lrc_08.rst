@@ -70,6 +70,26 @@ which the partitions drive. The clock balance after detailed routing found
 each partition's clock pin 0.165 to 0.217 ns early at the slow corner (run
 07: 0.157 ns) and added five buffers there, so until then those paths see
 the partitions launch early. The repair at global route runs before the
-balance. This cause is read from the logs and the flow's order; no run has
-tested it, and no buffer has been taken out. The share stays under the 2%
-limit.
+balance. The share stays under the 2% limit.
+
+Two runs put buffers at the partitions' clock pins right after the tree,
+before any repair, measured on estimated wires with the same gap as the
+stage after routing, and were rejected:
+
+* ``criffel_lrc_08a``: a buffer while the gap exceeded half a buffer's
+  delay (0.14 ns). The estimates read gaps of 0.196 to 0.265 ns, and eight
+  buffers (two at each partition) brought them to -0.050 to
+  +0.010 ns. Global route then needed 326 hold buffers (42 endpoints). After
+  routing, the gaps read -0.027 to -0.077 ns, every partition late; the
+  boundary spread rose to 0.254 ns at the slow corner, over the 0.2 ns
+  limit, and flat setup fell to +0.094 ns.
+* ``criffel_lrc_08b``: a buffer only while the gap exceeded a whole buffer's
+  delay, so that no partition ends up late. One buffer at each partition
+  left estimated gaps of 0.074 to 0.131 ns, and global route needed 859
+  hold buffers (129 endpoints), 310 of them again before the output
+  arbiter's word registers. Not routed.
+
+So the boundary accounts for the buffers only where the partitions end up
+late, which the spread limit forbids; with the gap that the spread allows,
+the count did not fall. The layout of run 08 stands, and the share is listed
+as a weakness in the README.

@@ -15,3 +15,5 @@ criffel_lrc_05,finish,0.180,0.000,0.068,,0,,partition rows centred; rows 4 um fr
 criffel_lrc_06,finish,0.247,0.000,0.060,7538,0,586361,partial sign-off passes 13 groups; diodes at partition inputs; repeaters on scan port wires
 criffel_lrc_07,finish,0.283,0.000,0.043,,0,589300,one buffer at each partition clock pin after detailed routing; flat boundary spread 0.174 ns slow; partial sign-off passes
 criffel_lrc_08,finish,0.231,0.000,0.044,9182,0,602736,partition of run 06; every chain ends on a core_clk register; flat figures; sign-off setup 0.169 hold 0.062; 801 hold buffers at global route; overflow is over the adjusted capacity, with free tracks on every edge
+criffel_lrc_08a,finish,0.094,0.000,0.044,,,,clock-pin buffers after the tree while the estimated gap exceeded half a buffer; 326 hold buffers at global route; partitions late after routing; boundary spread 0.254 ns slow; rejected
+criffel_lrc_08b,grt,,,,,,,clock-pin buffers after the tree while the estimated gap exceeded a whole buffer; 859 hold buffers at global route; not routed; rejected
