@@ -46,9 +46,15 @@ mutants, all / control         29/30, 19/20     27/30, 18/20
 =============================  ===============  ===============
 
 The top's slacks here are by the partition's timing views; flat timing
-across both levels gives +0.231 ns of setup and +0.044 ns of hold. The
-top's configuration leaves the kit's extra DRC rules out, and they were not
-run on this layout. The density rules were not run at either level. At a
+across both levels gives +0.231 ns of setup and +0.044 ns of hold.
+
+Two runs followed on the same top-level build. The drc check with the kit's
+extra rules switched on (``extra_rules = true`` in an uncommitted copy of
+the configuration, ``--only drc``) passed in 16 minutes. The kit's antenna
+deck with the diode credit taken away, as the sign-off command's notes on
+IHP describe, was run by hand on the top's GDS in 16 minutes and reported no
+marker; that stricter deck is not part of the project and was not seen to
+fail on a bad input. The density rules were not run at either level. At a
 release only the design's own bench counts: the top-level testbench alone
 catches 24 of 30 of the partition's mutants (80%, bar 85%), which is listed
 in ``signoff/pending``. Excerpts are in ``signoff_lrc_stripe.txt`` and
