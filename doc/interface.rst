@@ -141,6 +141,7 @@ address  name        type   content
                             [4] IDLE, RO; no row in flight
                             [8] MBIST_RUNNING, RO
                             [9] MBIST_DONE, RO
+                            [10] MBIST_FAIL, RO; from release 1.1
 0x000C   ROW_COUNT   RO     [15:0] rows completed since reset, wrapping
 0x0010   ROW_CYCLES  RO     [15:0] cycles from the start of the last completed
                             row's first pass to its last map word entering the
@@ -187,7 +188,11 @@ An MBIST start request is accepted when ``STATUS.IDLE`` is high: census
 input stops (``cin_ready`` low), and March C- runs on all 24 macros at
 once. ``done`` rises no earlier than 8 cycles after the last read command,
 so every fail flag has arrived, and ``pass`` is high when ``done`` is high
-and no fail flag is set. The status word is held in core-domain registers that stop changing
+and no fail flag is set. From release 1.1, ``STATUS.MBIST_FAIL`` is high
+while any of the 24 fail flags is set. It follows the flags, so it can rise
+while a test runs and is final once ``STATUS.MBIST_DONE`` is high. From then
+on it is the inverse of the TAP's ``pass`` at every capture. A core reset
+clears it with the flags. In release 1.0 bit 10 reads 0. The status word is held in core-domain registers that stop changing
 when ``done`` rises, and the TAP captures it through synchronizers, so a
 capture after ``done`` reads a settled word. A test takes about 5,200
 cycles. A request while a row is in flight is refused: ``refused`` is set and
