@@ -153,3 +153,6 @@ $(STRIPE_STAMPS)/gds: $(STRIPE_STAMPS)/finish $(STRIPE_FLOW_COMMON) FORCE
 include tools/equiv.mk
 
 include ci.mk
+
+# release 1.1
+include eco/eco1.mk

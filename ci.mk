@@ -1,5 +1,6 @@
 # continuous integration: function checks, both levels through detailed
-# routing, the flow gates, equivalence and the early sign-off of each level
+# routing, the flow gates, equivalence and the early sign-off of each level,
+# then the release 1.1 ECO with its equivalence, bench and frozen layout
 
 CI = build/ci
 CI_PENDING = signoff/pending
@@ -36,6 +37,9 @@ ci-top:
 	  criffel_lrc-rtl-equiv lrc_stripe-mbist-sim criffel_lrc-mbist-sim
 	$(call flow_gate,criffel_lrc,$(TOP_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(TOP_REPORTS)/5_route_drc.rpt)
 	signoff run signoff/criffel_lrc.toml --early $(TOP_BUILD)/3_place.def --out $(CI)/criffel_lrc_early
+	$(MAKE) --no-print-directory eco eco1-equiv eco1-rtl-equiv
+	$(call flow_gate,criffel_lrc_eco1,$(ECO1_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(ECO1_REPORTS)/6_0_eco_drc.rpt)
+	signoff run signoff/criffel_lrc_eco1.toml --only lock,design,bench,frozen --out $(CI)/criffel_lrc_eco1
 
 # the README's pictures of the routed partition and top level
 .PHONY: pictures
@@ -53,17 +57,19 @@ PIN_TABLE_DEF = $(TOP_BUILD)/6_final.def
 pin-table:
 	$(PYTHON) scripts/pin_table.py $(PIN_TABLE_DEF) doc/criffel_lrc_pins.rst
 
-# the whole sign-off: both levels from the checkout to GDS, then the sign-off
-# command at each level and the project's own checks
+# the whole sign-off: both levels of release 1.0 from the checkout to GDS,
+# then the ECO of release 1.1 on the 1.0 top, the sign-off command on the
+# three configurations, and the project's own checks on the 1.1 netlists
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory lrc_stripe-gds lrc_stripe-views lrc_stripe-equiv lrc_stripe-rtl-equiv
 	signoff run signoff/lrc_stripe.toml
 	$(MAKE) --no-print-directory criffel_lrc-take-views
-	$(MAKE) --no-print-directory criffel_lrc-gds criffel_lrc-flat-timing criffel_lrc-ir-modes criffel_lrc-rtl-equiv
+	$(MAKE) --no-print-directory criffel_lrc-gds criffel_lrc-rtl-equiv
 	signoff run signoff/criffel_lrc.toml
-	$(MAKE) --no-print-directory xcheck lrc_stripe-scan-sim criffel_lrc-scan-sim hold-share bench-sim unit mbist-faults \
-	  lrc_stripe-mbist-sim criffel_lrc-mbist-sim mbist-faults-netlist
+	$(MAKE) --no-print-directory eco eco1-equiv eco1-rtl-equiv
+	signoff run signoff/criffel_lrc_eco1.toml
+	$(MAKE) --no-print-directory lrc_stripe-scan-sim lrc_stripe-mbist-sim unit mbist-faults eco1-checks
 
 # hold-repair buffers under 2% of each level's cell area
 .PHONY: hold-share
@@ -79,7 +85,10 @@ HANDOFF_BUILD = yes
 HANDOFF_STRIPE = $(STRIPE)
 HANDOFF_TOP = $(TOP_BUILD)
 HANDOFF_STRIPE_RESULTS = $(HANDOFF_STRIPE)/results/ihp-sg13g2/lrc_stripe/base
-HANDOFF_TOP_RESULTS = $(HANDOFF_TOP)/flow/results/ihp-sg13g2/criffel_lrc/$(TOP_VARIANT)
+HANDOFF_RELEASE = 1.1
+# release 1.1: the top from the ECO's database, the partition as in 1.0
+HANDOFF_ECO = $(ECO1)
+HANDOFF_TOP_RESULTS = $(HANDOFF_TOP)/flow/results/ihp-sg13g2/criffel_lrc/$(ECO1_VARIANT)
 HANDOFF_TAKEN = $(HANDOFF_TOP)/stripe
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_MODES = func mbist shift capture
@@ -91,7 +100,7 @@ HANDOFF_STRIPE_LEFS = $(HANDOFF_LEFS) $(foreach macro,$(STRIPE_MACROS),$(KIT)/sg
 HANDOFF_TOP_LEFS = $(HANDOFF_LEFS) $(HANDOFF_TAKEN)/lrc_stripe.lef
 HANDOFF_STRIPE_FILES = views/lrc_stripe.lef views/lrc_stripe_slow.lib views/lrc_stripe_typ.lib \
 	views/lrc_stripe_fast.lib lrc_stripe.gds lrc_stripe_final.v
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_STRIPE)/,$(HANDOFF_STRIPE_FILES)) $(HANDOFF_TOP)/6_final.def \
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_STRIPE)/,$(HANDOFF_STRIPE_FILES)) $(HANDOFF_ECO)/6_final.def \
 	$(addprefix $(HANDOFF_STRIPE_RESULTS)/6_final.,odb def) $(HANDOFF_STRIPE)/lrc_stripe_final.spef \
 	$(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb def v gds) $(HANDOFF_TOP_RESULTS)/6_final_kit.spef \
 	$(addprefix $(HANDOFF_TAKEN)/,lrc_stripe.lef lrc_stripe_slow.lib lrc_stripe_typ.lib lrc_stripe_fast.lib \
@@ -123,7 +132,7 @@ handoff_scan = CHAINS_DB=$(2) CHAINS_SDC=constraints/$(1)_shift.sdc CHAINS_MACRO
 
 .PHONY: handoff
 handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
-	$(if $(HANDOFF_BUILD),$(MAKE) --no-print-directory criffel_lrc-take-views criffel_lrc-gds)
+	$(if $(HANDOFF_BUILD),$(MAKE) --no-print-directory criffel_lrc-take-views criffel_lrc-gds eco1-gds)
 	for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: missing $$file"; exit 1; }; done
 	for file in lrc_stripe.lef lrc_stripe_slow.lib lrc_stripe_typ.lib lrc_stripe_fast.lib; do \
 	  cmp $(HANDOFF_STRIPE)/views/$$file $(HANDOFF_TAKEN)/$$file || \
@@ -149,7 +158,7 @@ handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
 	  test -s $(HANDOFF)/criffel_lrc/criffel_lrc_$$corner.lib || { echo "handoff: no $$corner view"; exit 1; }; \
 	done
 	test -s $(HANDOFF)/criffel_lrc/criffel_lrc.lef
-	$(PYTHON) scripts/lef_keepout.py --def $(HANDOFF_TOP)/6_final.def --lef $(HANDOFF)/criffel_lrc/criffel_lrc.lef
+	$(PYTHON) scripts/lef_keepout.py --def $(HANDOFF_ECO)/6_final.def --lef $(HANDOFF)/criffel_lrc/criffel_lrc.lef
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/criffel_lrc/criffel_lrc.gds
 	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/criffel_lrc/criffel_lrc.v
 
@@ -163,6 +172,6 @@ handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
 	$(call handoff_scan,lrc_stripe,$(HANDOFF_STRIPE_RESULTS)/6_final.odb,$(HANDOFF_STRIPE_RESULTS)/6_final.def,8,$(STRIPE_MACROS),,,$(HANDOFF_STRIPE_LEFS))
 	$(call handoff_scan,criffel_lrc,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_RESULTS)/6_final.def,40,,$(HANDOFF_TAKEN),$(HANDOFF_LOGS)/scan/lrc_stripe.walk,$(HANDOFF_TOP_LEFS))
 
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --stripe $(HANDOFF_STRIPE) --top $(HANDOFF_TOP) \
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --release $(HANDOFF_RELEASE) --stripe $(HANDOFF_STRIPE) --top $(HANDOFF_TOP_RESULTS) \
 	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --tolerance $(HANDOFF_TOLERANCE)
 	ls -l $(HANDOFF)/*

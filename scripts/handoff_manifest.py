@@ -33,6 +33,7 @@ def table(heading, rows):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--release", required=True)
     parser.add_argument("--stripe", required=True, help="the partition's build")
     parser.add_argument("--top", required=True, help="the top's build")
     parser.add_argument("--corners", nargs="+", required=True)
@@ -54,7 +55,8 @@ def main():
 
     state = "clean" if not changes else f"not clean ({len(changes)} paths differ from the commit, listed below)"
     short = commit[:12] + ("" if not changes else "+")
-    lines = ["Criffel-LRC hand-off", "====================", "",
+    title = f"Criffel-LRC release {args.release} hand-off"
+    lines = [title, "=" * len(title), "",
              f"Written by ``make handoff`` in a checkout at commit ``{commit}``, {state}.",
              f"The partition's files come from ``{args.stripe}`` and the top's from ``{args.top}``.", "",
              "Each level's folder holds its GDS (the top's with the partitions merged by the flow's GDS step),",

@@ -71,7 +71,7 @@ sim_fail_runs = for run in $(4); do \
 
 bench-sim:
 	@mkdir -p $(BENCHSIM_DIR)
-	@$(call SIM_FILELIST,tb/criffel_lrc_tb.sv $(BENCH_DUT_FILES),$(BENCHSIM_DIR)/files.f)
+	@$(call SIM_FILELIST,$(BENCH_TB_FILES) $(BENCH_DUT_FILES),$(BENCHSIM_DIR)/files.f)
 	@failed=0; total_start=$$(date +%s.%N); \
 	runs=$$(for run in $(BENCH_RUNS); do \
 	  echo "$$(echo $$run | sed 's/test=//; s/,/_/g; s/=//g'):-:+$$(echo $$run | sed 's/,/,+/g'),+period_ns=$(SIM_PERIOD)"; done); \

@@ -171,27 +171,28 @@ $(TOP_STAMPS)/gds: $(TOP_STAMPS)/finish $(TOP_STRIPE_GDS) FORCE
 $(TOP_RESULTS)/6_final.def: $(TOP_STAMPS)/finish ;
 
 # timing across both levels, every mode at both corners
+TOP_FLAT ?= $(TOP_BUILD)/flat
 criffel_lrc-flat-timing: $(TOP_STAMPS)/finish
-	mkdir -p $(TOP_BUILD)/flat
+	mkdir -p $(TOP_FLAT)
 	for corner in slow fast; do \
 	  for mode in func mbist shift capture; do \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_DIR=$(TOP_BUILD)/flat FLAT_ROOT=$(TOP_ROOT) \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_DIR=$(TOP_FLAT) FLAT_ROOT=$(TOP_ROOT) \
 	    FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final_timing.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final_kit.spef \
 	    FLAT_STRIPE_NETLIST=$(TOP_STRIPE_NETLIST) FLAT_STRIPE_SPEF=$(TOP_STRIPE_SPEF) \
 	    FLAT_STRIPE_LIB=$(TOP_STRIPE_VIEWS)/lrc_stripe_$$corner.lib \
-	    $(call top_timing,$(TOP_FLOW)/flat_timing.tcl,$(TOP_BUILD)/flat/$$mode.$$corner.log) || exit 1; \
+	    $(call top_timing,$(TOP_FLOW)/flat_timing.tcl,$(TOP_FLAT)/$$mode.$$corner.log) || exit 1; \
 	  done; \
 	done
-	python3 $(TOP_ROOT)/scripts/check_flat_timing.py $(TOP_BUILD)/flat
+	python3 $(TOP_ROOT)/scripts/check_flat_timing.py $(TOP_FLAT)
 	@echo "the top by the partition's views, as its sign-off times it:"
-	mkdir -p $(TOP_BUILD)/flat/views
+	mkdir -p $(TOP_FLAT)/views
 	for corner in slow fast; do \
 	  for mode in func mbist shift capture; do \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_DIR=$(TOP_BUILD)/flat/views FLAT_ROOT=$(TOP_ROOT) \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_DIR=$(TOP_FLAT)/views FLAT_ROOT=$(TOP_ROOT) \
 	    FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final_timing.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final_kit.spef \
 	    FLAT_STRIPE_NETLIST= FLAT_STRIPE_SPEF= FLAT_STRIPE_LIB=$(TOP_STRIPE_VIEWS)/lrc_stripe_$$corner.lib \
-	    $(call top_timing,$(TOP_FLOW)/flat_timing.tcl,$(TOP_BUILD)/flat/views/$$mode.$$corner.log) || exit 1; \
-	    grep -h '^flat .* partition by its view$$' $(TOP_BUILD)/flat/views/$$mode.$$corner.log || exit 1; \
+	    $(call top_timing,$(TOP_FLOW)/flat_timing.tcl,$(TOP_FLAT)/views/$$mode.$$corner.log) || exit 1; \
+	    grep -h '^flat .* partition by its view$$' $(TOP_FLAT)/views/$$mode.$$corner.log || exit 1; \
 	  done; \
 	done
 
