@@ -75,7 +75,7 @@ $(ECO1_STAMPS)/gds: $(ECO1_STAMPS)/layout $(TOP_STAMPS)/gds FORCE
 	  $(call eco1_stage,do-gds,6_gds) && \
 	  $(stamp_write); }
 
-eco: eco1-synth eco1-gds
+eco: eco1-sources eco1-synth eco1-gds
 
 # the project's own checks on release 1.1: the patched RTL and bench, and the
 # ECO's netlist and layout with the partition's 1.0 netlist
