@@ -137,6 +137,25 @@ that does not exist (the DEF reader stops); the top's views of the partition
 with one Liberty file changed (``the top was built on another
 lrc_stripe_fast.lib``); and a missing top build (``handoff: missing``).
 
+Release 1.1
+-----------
+
+``make handoff`` on the working build of release 1.1 (the top from the ECO's
+database, the partition unchanged) passed again with all 24 sets. Only rows of the
+top's shift and capture modes moved, by the ECO's 0.030 ns at most
+(``runs/criffel_lrc_eco1.rst``). The top's rows of those modes:
+
+===========  =======  ======  ============  ==============  ===========  =============  ===========  =======  =====
+level        mode     corner  setup source  setup resolved  hold source  hold resolved  credit lost  largest  check
+===========  =======  ======  ============  ==============  ===========  =============  ===========  =======  =====
+criffel_lrc  shift    slow    7.276         7.276           0.202        0.202          328          0.222    pass
+criffel_lrc  shift    typ     7.569         7.569           0.102        0.102          328          0.142    pass
+criffel_lrc  shift    fast    7.723         7.723           0.052        0.052          328          0.093    pass
+criffel_lrc  capture  slow    7.148         7.020           0.202        0.202          328          0.222    pass
+criffel_lrc  capture  typ     7.569         7.569           0.102        0.102          328          0.142    pass
+criffel_lrc  capture  fast    7.723         7.723           0.052        0.052          328          0.093    pass
+===========  =======  ======  ============  ==============  ===========  =============  ===========  =======  =====
+
 Not checked
 -----------
 

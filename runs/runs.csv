@@ -26,3 +26,6 @@ criffel_lrc_09f,finish,0.266,0.000,0.066,,0,,late delay buffers removed after ro
 criffel_lrc_09g,finish,0.266,0.000,0.066,,0,593403,ECO repairs slew and load misses; 3 slews still fail at sign-off, read 1.62 ns by the router's extraction; rejected
 criffel_lrc_09h,route,,,,,0,,routed layouts extracted in OpenROAD; trim overshot and removed no buffer; rejected
 criffel_lrc_09,finish,0.243,0.000,0.052,7669,0,596490,flat figures; sign-off setup 1.152 hold 0.050; 15 hold buffers; boundary 0.160 ns slow; channel 39.90 um
+criffel_lrc_eco1a,finish,,,,,0,,release 1.1 ECO with the bare STATUS decode; equiv failed on xfer_rdata[10] (writes load 1); rejected
+criffel_lrc_eco1b,finish,,,,,0,,ECO gates legalized by the placer; router moved 3 neighbouring nets, 39 rerouted against 36 planned; rejected
+criffel_lrc_eco1,finish,0.243,0.000,0.052,,0,596600,release 1.1 ECO: 10 cells in spans free of Metal2, 36 nets rerouted; sign-off setup 1.152 hold 0.050

@@ -1,13 +1,29 @@
-Status of release 1.0
+Status of release 1.1
 =====================
 
 This page holds the detail behind the README's status: what is closed, what
 was left as it is and why, and the changes made after the RTL freeze. The
-figures come from the release run (``runs/signoff_04.rst``) unless a run is
-named.
+figures of release 1.0 come from its release run (``runs/signoff_04.rst``),
+those of release 1.1 from ``runs/signoff_05.rst`` and
+``runs/criffel_lrc_eco1.rst``, unless a run is named.
 
-Closed
-------
+Release 1.1
+-----------
+
+* ``STATUS.MBIST_FAIL`` (bit 10) was added by a functional ECO on the routed
+  1.0 top level: ten gates, 36 nets rerouted, no 1.0 cell moved or removed,
+  ports, pins, outline and clock tree unchanged (``runs/criffel_lrc_eco1.rst``).
+  The partition is the 1.0 partition.
+* The ECO's configuration, ``signoff/criffel_lrc_eco1.toml``, includes the
+  locked top limits unchanged, freezes the 1.0 layout and runs the kit's
+  extra DRC rules.
+* The ECO netlist is proved equal to the patched RTL and to the patched RTL
+  resynthesized, golden x free. The new test passes in the sign-off bench
+  and gate simulation, and the scan shift, March C- through the TAP and a
+  fault run with the flag word and STATUS[10] pass on the ECO netlist.
+
+Release 1.0
+-----------
 
 * ``lrc_stripe`` and ``criffel_lrc``: SIGNOFF PASS at both levels, also
   with ``--release``, from a clean checkout of the release commit by ``make
@@ -43,8 +59,8 @@ Weaknesses
   kit's model does not check the rule that the guard keeps. Mutant 95 (the
   solver accepting a command while busy) acts only under a command that the
   interface forbids, which an RTL assertion reports.
-* Top mutants 14, 16, 21, 101 and 106 survive the top-level testbench. 14
-  changes a bit of a right pixel's second-best disparity, which the
+* Top mutants 14, 16, 21, 101 and 106 survive the top-level testbench, in
+  1.0 and again in 1.1. 14 changes a bit of a right pixel's second-best disparity, which the
   candidate memory stores and nothing reads. 21 leaves a map's read
   register unreset, and every read loads it before its value is used. 106
   lets the solver's side of a full candidate bank win while the solver works
@@ -71,9 +87,35 @@ Weaknesses
 * The router's own extraction reads a quarter to a half of the resistance of
   long wires that the kit's rules give, so every routed layout is extracted
   in OpenROAD for the flow's own timing (``tools/README.rst``).
-* Density rules and metal fill were not run at either level. The top's
+* Density rules and metal fill were not run at either level. The 1.0 top's
   sign-off leaves the kit's extra DRC rules out (``[decks] extra_rules =
   false``); a separate run with them is recorded in ``runs/signoff_04.rst``.
+  The 1.1 configuration runs them, and they pass.
+* Release 1.0 has no spare cells in its base layers, so the 1.1 ECO placed
+  new cells and changed every mask, not only metal. A metal-only version of
+  this ECO would have needed at least ten spare gates of four types (NOR4,
+  NAND3, OR2, AO21) within about 20 um of the fail flags and of the register
+  file's read path.
+* The sign-off bench of 1.1 arms one memory fault (flag 6), so a STATUS[10]
+  that ORed only flags 0 to 11 would pass it. The simulator runs of ``make
+  eco1-mbist-rtl`` arm flags in every stripe, and the OR's reach is proved
+  by the equivalence with the RTL. The fault-free run alone cannot tell 1.0
+  from 1.1.
+* The new test checks the read after a core reset at one phase of the
+  bench's clocks, and its comparisons between STATUS and the TAP rest on the
+  TAP's scan taking longer than both synchronizers, which is argued in a
+  comment, not checked.
+* ID and IDCODE did not change in 1.1, so software cannot tell the releases
+  apart by a register (integration notes, Releases).
+* The sign-off's frozen check starts from the 1.0 top's final DEF, because
+  the sign-off command's OpenROAD cannot read the database that the router
+  writes (schema 0.139 against 0.129).
+* With Verilator's random initial state, seeds 4 and 5 of the bench stop
+  every run, of 1.0 and 1.1 alike, at 7 ns on two solver assertions
+  (``rtl/lrc_solver.v``, lines 431 and 459) before the reset has acted. The
+  assertions are disabled by a reset and a checking flag that are
+  themselves random until then. Seeds 1 to 3 and 6 to 10 and the all-ones
+  start pass. The RTL is frozen, so this stands.
 * A write that overlaps a core reset takes effect before it and is cleared,
   or after it. The interface document tells the master to write CONFIG
   again after a core reset.
