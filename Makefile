@@ -153,6 +153,7 @@ $(STRIPE_STAMPS)/gds: $(STRIPE_STAMPS)/finish $(STRIPE_FLOW_COMMON) FORCE
 include tools/equiv.mk
 
 include ci.mk
+include dft/atpg.mk
 
 # release 1.1
 include eco/eco1.mk

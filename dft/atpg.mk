@@ -1,0 +1,33 @@
+# stuck-at patterns of the release netlists: the partition's 1.0 netlist in
+# its four instances under the top's 1.1 netlist
+ATPG = build/atpg
+ATPG_THREADS ?= 8
+ATPG_SEED ?= 1
+ATPG_SAMPLE ?= 200
+ATPG_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ATPG_LIB = $(ATPG_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+ATPG_MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist,\
+	$(ATPG_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+ATPG_TOP_NETLIST ?= build/criffel_lrc/flow/results/ihp-sg13g2/criffel_lrc/eco1/6_final.v
+ATPG_STRIPE_NETLIST ?= $(firstword $(wildcard build/criffel_lrc/stripe/lrc_stripe_final.v) build/lrc_stripe/lrc_stripe_final.v)
+ATPG_NETLISTS = $(ATPG_TOP_NETLIST) $(ATPG_STRIPE_NETLIST)
+ATPG_CXXFLAGS = -O2 -std=c++17 -pthread
+
+.PHONY: atpg atpg-model atpg-control
+
+$(ATPG)/atpg: dft/atpg.cpp
+	@mkdir -p $(ATPG)
+	g++ $(ATPG_CXXFLAGS) -o $@ $< -lcadical
+
+atpg-model:
+	@mkdir -p $(ATPG)
+	@for netlist in $(ATPG_NETLISTS); do test -s $$netlist || { echo "atpg: no netlist $$netlist"; exit 1; }; done
+	$(PYTHON) dft/model.py --lib $(ATPG_LIB) $(addprefix --macro-lib ,$(ATPG_MACRO_LIBS)) --top criffel_lrc \
+	  --constraints dft/test_constraints.txt -o $(ATPG)/model.txt $(ATPG_NETLISTS)
+
+# the whole set, its faults, the sampled cross-check and the report with the coverage goal
+atpg: $(ATPG)/atpg atpg-model
+	$(ATPG)/atpg --model $(ATPG)/model.txt --out $(ATPG) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
+	  --sample $(ATPG_SAMPLE) > $(ATPG)/run.log 2>&1 || { tail -5 $(ATPG)/run.log; exit 1; }
+	@grep -v "deterministic: [0-9]* of" $(ATPG)/run.log
+	$(PYTHON) dft/report.py --run $(ATPG) -o $(ATPG)/report.txt $(ATPG_NETLISTS)
