@@ -17,6 +17,7 @@ help:
 	@echo "             criffel_lrc-rtl-equiv -ir-modes"
 	@echo "function: bench bench-sim unit mbist-faults mbist-faults-controls cases xcheck"
 	@echo "checks: ci signoff hold-share handoff"
+	@echo "test patterns: atpg atpg-control patterns-sim patterns-xcheck patterns-controls patterns-power stil stil-syntax"
 
 FORCE:
 
@@ -154,6 +155,8 @@ include tools/equiv.mk
 
 include ci.mk
 include dft/atpg.mk
+include dft/patterns.mk
+include dft/stil.mk
 
 # release 1.1
 include eco/eco1.mk

@@ -40,6 +40,7 @@ ci-top:
 	$(MAKE) --no-print-directory eco eco1-equiv eco1-rtl-equiv
 	$(call flow_gate,criffel_lrc_eco1,$(ECO1_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(ECO1_REPORTS)/6_0_eco_drc.rpt)
 	signoff run signoff/criffel_lrc_eco1.toml --only lock,design,bench,frozen --out $(CI)/criffel_lrc_eco1
+	$(MAKE) --no-print-directory atpg atpg-control patterns-sim-ci patterns-xcheck-ci patterns-controls
 
 # the README's pictures of the routed partition and top level
 .PHONY: pictures
@@ -59,7 +60,8 @@ pin-table:
 
 # the whole sign-off: both levels of release 1.0 from the checkout to GDS,
 # then the ECO of release 1.1 on the 1.0 top, the sign-off command on the
-# three configurations, and the project's own checks on the 1.1 netlists
+# three configurations, the project's own checks on the 1.1 netlists, and the
+# release 1.2 scan patterns with their proof, power and hand-off
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory lrc_stripe-gds lrc_stripe-views lrc_stripe-equiv lrc_stripe-rtl-equiv
@@ -70,6 +72,8 @@ signoff:
 	$(MAKE) --no-print-directory eco eco1-equiv eco1-rtl-equiv
 	signoff run signoff/criffel_lrc_eco1.toml
 	$(MAKE) --no-print-directory lrc_stripe-scan-sim lrc_stripe-mbist-sim unit mbist-faults eco1-checks
+	$(MAKE) --no-print-directory atpg atpg-control patterns-sim patterns-xcheck patterns-controls patterns-power
+	$(MAKE) --no-print-directory handoff stil stil-syntax
 
 # hold-repair buffers under 2% of each level's cell area
 .PHONY: hold-share
@@ -85,8 +89,10 @@ HANDOFF_BUILD = yes
 HANDOFF_STRIPE = $(STRIPE)
 HANDOFF_TOP = $(TOP_BUILD)
 HANDOFF_STRIPE_RESULTS = $(HANDOFF_STRIPE)/results/ihp-sg13g2/lrc_stripe/base
-HANDOFF_RELEASE = 1.1
-# release 1.1: the top from the ECO's database, the partition as in 1.0
+HANDOFF_RELEASE = 1.2
+# releases 1.1 and 1.2: the top from the ECO's database, the partition as in
+# 1.0; release 1.2 adds the scan test patterns
+HANDOFF_PATTERNS = build/atpg/patterns.txt
 HANDOFF_ECO = $(ECO1)
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP)/flow/results/ihp-sg13g2/criffel_lrc/$(ECO1_VARIANT)
 HANDOFF_TAKEN = $(HANDOFF_TOP)/stripe
@@ -104,7 +110,7 @@ HANDOFF_INPUTS = $(addprefix $(HANDOFF_STRIPE)/,$(HANDOFF_STRIPE_FILES)) $(HANDO
 	$(addprefix $(HANDOFF_STRIPE_RESULTS)/6_final.,odb def) $(HANDOFF_STRIPE)/lrc_stripe_final.spef \
 	$(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb def v gds) $(HANDOFF_TOP_RESULTS)/6_final_kit.spef \
 	$(addprefix $(HANDOFF_TAKEN)/,lrc_stripe.lef lrc_stripe_slow.lib lrc_stripe_typ.lib lrc_stripe_fast.lib \
-	  lrc_stripe.gds lrc_stripe_final.v lrc_stripe_final.spef)
+	  lrc_stripe.gds lrc_stripe_final.v lrc_stripe_final.spef) $(HANDOFF_PATTERNS)
 
 # $(call handoff_sdc,level,database,parasitics,macros,partition views)
 # The project's SDC of each mode is timed at each corner and written out with
@@ -141,7 +147,8 @@ handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
 	cmp $(HANDOFF_STRIPE)/lrc_stripe_final.v $(HANDOFF_TAKEN)/lrc_stripe_final.v
 	cmp $(HANDOFF_STRIPE)/lrc_stripe_final.spef $(HANDOFF_TAKEN)/lrc_stripe_final.spef
 	rm -rf $(HANDOFF)/lrc_stripe $(HANDOFF)/criffel_lrc $(HANDOFF_LOGS) $(HANDOFF)/MANIFEST.rst
-	mkdir -p $(HANDOFF)/lrc_stripe $(HANDOFF)/criffel_lrc $(HANDOFF_LOGS)/sdc $(HANDOFF_LOGS)/scan $(HANDOFF_LOGS)/views
+	mkdir -p $(HANDOFF)/lrc_stripe $(HANDOFF)/criffel_lrc $(HANDOFF_LOGS)/sdc $(HANDOFF_LOGS)/scan $(HANDOFF_LOGS)/views \
+	  $(HANDOFF_LOGS)/stil
 
 # layout, abstract, timing views, netlists and parasitics
 	cp $(HANDOFF_STRIPE)/lrc_stripe.gds $(HANDOFF_STRIPE)/views/lrc_stripe.lef $(HANDOFF_STRIPE)/views/lrc_stripe_*.lib \
@@ -172,6 +179,10 @@ handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
 	$(call handoff_scan,lrc_stripe,$(HANDOFF_STRIPE_RESULTS)/6_final.odb,$(HANDOFF_STRIPE_RESULTS)/6_final.def,8,$(STRIPE_MACROS),,,$(HANDOFF_STRIPE_LEFS))
 	$(call handoff_scan,criffel_lrc,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_RESULTS)/6_final.def,40,,$(HANDOFF_TAKEN),$(HANDOFF_LOGS)/scan/lrc_stripe.walk,$(HANDOFF_TOP_LEFS))
 
+# scan test patterns, on the top's scan definitions
+	$(call stil_write,$(HANDOFF_PATTERNS),$(HANDOFF)/criffel_lrc/criffel_lrc.v,$(HANDOFF)/criffel_lrc/criffel_lrc_scan_cells.csv,$(HANDOFF)/criffel_lrc/criffel_lrc_scan_chains.csv,$(HANDOFF)/criffel_lrc/criffel_lrc_patterns.stil,$(HANDOFF_LOGS)/stil/criffel_lrc_patterns.txt,$(HANDOFF_LOGS)/stil/criffel_lrc_check.log)
+
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --release $(HANDOFF_RELEASE) --stripe $(HANDOFF_STRIPE) --top $(HANDOFF_TOP_RESULTS) \
-	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --tolerance $(HANDOFF_TOLERANCE)
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --tolerance $(HANDOFF_TOLERANCE) \
+	  --patterns $(HANDOFF_LOGS)/stil/criffel_lrc_patterns.txt
 	ls -l $(HANDOFF)/*

@@ -31,3 +31,17 @@ atpg: $(ATPG)/atpg atpg-model
 	  --sample $(ATPG_SAMPLE) > $(ATPG)/run.log 2>&1 || { tail -5 $(ATPG)/run.log; exit 1; }
 	@grep -v "deterministic: [0-9]* of" $(ATPG)/run.log
 	$(PYTHON) dft/report.py --run $(ATPG) -o $(ATPG)/report.txt $(ATPG_NETLISTS)
+
+# the model and the coverage goal must fail on bad inputs: a chain cut at one
+# scan input pin, and the report without the pending rows
+atpg-control: $(ATPG)/atpg
+	@mkdir -p $(ATPG)/control
+	$(PYTHON) scripts/netlist_edit.py --tie 'sg13g2_sdfrbpq_1' 100 SCD "1'b0" -o $(ATPG)/control/top_cut.v $(ATPG_TOP_NETLIST)
+	@if $(PYTHON) dft/model.py --lib $(ATPG_LIB) $(addprefix --macro-lib ,$(ATPG_MACRO_LIBS)) --top criffel_lrc \
+	  --constraints dft/test_constraints.txt -o $(ATPG)/control/model.txt $(ATPG)/control/top_cut.v $(ATPG_STRIPE_NETLIST) \
+	  > $(ATPG)/control/model.log 2>&1; then echo "atpg-control: FAIL, a cut chain was accepted"; exit 1; fi
+	@tail -1 $(ATPG)/control/model.log
+	@if $(PYTHON) dft/report.py --run $(ATPG) --pending /dev/null -o $(ATPG)/control/report.txt $(ATPG_NETLISTS) \
+	  > $(ATPG)/control/report.log 2>&1; then echo "atpg-control: FAIL, a coverage miss passed unlisted"; exit 1; fi
+	@grep '^coverage' $(ATPG)/control/report.log
+	@echo "atpg-control: pass, both bad inputs failed"

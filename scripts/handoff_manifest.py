@@ -30,6 +30,45 @@ def table(heading, rows):
     return lines + [rule]
 
 
+def read_patterns(path, folder):
+    summary = {}
+    for line in path.read_text().splitlines():
+        if line and not line.startswith("#"):
+            key, _, value = line.partition(" ")
+            summary[key] = value
+    needed = ("stil", "patterns", "longest_chain", "shift_period_ns", "capture_period_ns", "test_time_ms",
+              "test_time_capture_20ns_ms")
+    missing = [key for key in needed if key not in summary]
+    if missing:
+        raise ValueError(f"{path} lacks {', '.join(missing)}")
+    stil = pathlib.Path(summary["stil"])
+    if not stil.is_file() or folder.resolve() not in stil.resolve().parents:
+        raise ValueError(f"{stil} is not a file in {folder}")
+    count = int(summary["patterns"])
+    longest = int(summary["longest_chain"])
+    shift = float(summary["shift_period_ns"])
+    capture = float(summary["capture_period_ns"])
+    formula = float(summary["test_time_ms"].split()[0])
+    exact = float(summary["test_time_capture_20ns_ms"].split()[0])
+    settle = int(summary.get("settle_cycles", "0").split()[0])
+    expected = (count * (longest + 1) * shift * 1e-6, count * ((longest + settle) * shift + capture) * 1e-6)
+    if abs(formula - expected[0]) > 1e-3 or abs(exact - expected[1]) > 1e-3:
+        raise ValueError(f"{path}: test times do not follow from its counts")
+    rows = [["patterns", f"{count:,}"],
+            ["longest chain", f"{longest} flops"],
+            [f"test time, shift at {1e3 / shift:g} MHz", f"{formula:.2f} ms"],
+            [f"with the settle cycle and the capture at its {capture:g} ns", f"{exact:.2f} ms"]]
+    return ["Scan test patterns", "------------------", "",
+            f"``{stil.resolve().relative_to(folder.resolve())}`` holds the stuck-at scan test patterns of the",
+            "top in STIL (IEEE 1450-1999), written from the pattern generator's patterns and read back against them",
+            "pattern by pattern (``logs/stil``). The test time is the pattern count times the longest chain",
+            f"plus one capture cycle, all at the {shift:g} ns shift period. The second figure adds the settle",
+            f"cycle of {settle} shift period ahead of each capture, in which ``scan_en`` falls with the clocks",
+            "stopped, and takes the capture at its own period. Neither counts the reset before the first load",
+            "nor the last unload.", ""] \
+        + table(["item", "value"], rows) + [""]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=pathlib.Path)
@@ -39,6 +78,7 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--tolerance", required=True)
+    parser.add_argument("--patterns", type=pathlib.Path, help="the STIL writer's summary of the scan test patterns")
     args = parser.parse_args()
 
     manifest = args.folder / "MANIFEST.rst"
@@ -49,6 +89,11 @@ def main():
         print(f"handoff_manifest: FAIL git: {error}")
         return 1
     files = sorted(path for path in args.folder.rglob("*") if path.is_file() and path != manifest)
+    try:
+        patterns = read_patterns(args.patterns, args.folder) if args.patterns else None
+    except (OSError, ValueError) as error:
+        print(f"handoff_manifest: FAIL patterns summary: {error}")
+        return 1
     if not files:
         print(f"handoff_manifest: FAIL {args.folder} holds no file")
         return 1
@@ -73,8 +118,10 @@ def main():
              "chain and ``LEVEL_scan_cells.csv`` the cells in shift order. ``LEVEL_scan.def`` holds the same",
              "chains as a DEF SCANCHAINS section, each chain in its own partition and in fixed order, a",
              "partition of the top as one element with its BITS. It was read back by OpenROAD's DEF reader",
-             "together with the level's final DEF, and every element was found in order.", "",
-             "Files", "-----", ""]
+             "together with the level's final DEF, and every element was found in order.", ""]
+    if patterns:
+        lines += patterns
+    lines += ["Files", "-----", ""]
     rows = []
     for path in files:
         rows.append([str(path.relative_to(args.folder)), str(path.stat().st_size), digest(path), short])

@@ -35,10 +35,19 @@ set_power_activity -input_ports [get_ports -quiet {rst_n core_rst_n cfg_rst_n tr
 if {$mode eq "shift"} {
   # scan flops
   # Every scan flop shifts random data, so its output changes in half of the
-  # shift cycles. Lockup latches and logic take their activity from these.
+  # shift cycles, unless IR_SCAN_ACTIVITY gives a rate measured from the
+  # patterns. Lockup latches and logic take their activity from these.
+  set scan_activity 0.5
+  if {[info exists ::env(IR_SCAN_ACTIVITY)] && $::env(IR_SCAN_ACTIVITY) ne ""} {
+    set scan_activity $::env(IR_SCAN_ACTIVITY)
+    if {![string is double -strict $scan_activity] || $scan_activity <= 0 || $scan_activity > 1} {
+      error "ir_modes: IR_SCAN_ACTIVITY '$scan_activity' is not a rate"
+    }
+  }
   set scan_flops [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
   set_power_activity -pins [get_pins -of_objects $scan_flops -filter "direction == output"] \
-    -activity 0.5 -duty 0.5 -clock core_clk
+    -activity $scan_activity -duty 0.5 -clock core_clk
+  puts [format "ir_modes scan flops %d activity %.4f" [llength $scan_flops] $scan_activity]
 
   # inputs
   # The partition's inputs come from port registers of the top, which shift
