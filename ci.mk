@@ -72,8 +72,8 @@ signoff:
 	$(MAKE) --no-print-directory eco eco1-equiv eco1-rtl-equiv
 	signoff run signoff/criffel_lrc_eco1.toml
 	$(MAKE) --no-print-directory lrc_stripe-scan-sim lrc_stripe-mbist-sim unit mbist-faults eco1-checks
-	$(MAKE) --no-print-directory atpg atpg-control patterns-sim patterns-xcheck patterns-controls patterns-power
-	$(MAKE) --no-print-directory handoff stil stil-syntax
+	$(MAKE) --no-print-directory atpg atpg-control handoff
+	$(MAKE) --no-print-directory patterns-sim patterns-xcheck patterns-controls patterns-power stil stil-syntax
 
 # hold-repair buffers under 2% of each level's cell area
 .PHONY: hold-share

@@ -9,7 +9,9 @@ PATTERNS_FAULTS ?= build/atpg/faults.txt
 PATTERNS_DIR ?= build/atpg_sim
 PATTERNS_TOP_NETLIST ?= build/criffel_lrc/flow/results/ihp-sg13g2/criffel_lrc/eco1/6_final.v
 PATTERNS_STRIPE_NETLIST ?= $(firstword $(wildcard build/criffel_lrc/stripe/lrc_stripe_final.v) build/lrc_stripe/lrc_stripe_final.v)
-PATTERNS_CELLS ?= build/handoff/criffel_lrc/criffel_lrc_scan_cells.csv
+# the hand-off's scan cells only name the flops of a mismatch, so a run
+# without a hand-off goes on without them
+PATTERNS_CELLS ?= $(wildcard build/handoff/criffel_lrc/criffel_lrc_scan_cells.csv)
 
 # the kit's own cell models, not models written from the Liberty that the
 # pattern generator reads; the memories as in the other netlist simulations
@@ -38,7 +40,7 @@ PATTERNS_XCHECK_CI_FAULTS ?= 8
 # $(call patterns_files,list,netlists) writes the bench's file list
 patterns_files = printf '%s\n' $(PATTERNS_TB) $(PATTERNS_CELL_MODELS) $(2) $(PATTERNS_MACRO_MODELS) > $(1)
 
-patterns_check_inputs = for file in $(PATTERNS_TOP_NETLIST) $(PATTERNS_STRIPE_NETLIST) $(PATTERNS_CELLS) \
+patterns_check_inputs = for file in $(PATTERNS_TOP_NETLIST) $(PATTERNS_STRIPE_NETLIST) \
 	  $(PATTERNS_CELL_MODELS) $(PATTERNS_MACRO_MODELS) $(1); do \
 	  test -s $$file || { echo "patterns: no $$file"; exit 1; }; \
 	done
@@ -49,7 +51,7 @@ patterns_run = mkdir -p $(1) && rm -f $(1)/sim.log && start=$$(date +%s.%N); \
 	echo "$$(date +%s.%N) - $$start" | bc > $(1)/seconds
 
 # $(call patterns_judge,folder,label[,expect[,first mismatch]])
-patterns_judge = $(PYTHON) dft/patterns_verdict.py run $(1)/sim.log --cells $(PATTERNS_CELLS) --label $(2) \
+patterns_judge = $(PYTHON) dft/patterns_verdict.py run $(1)/sim.log $(if $(PATTERNS_CELLS),--cells $(PATTERNS_CELLS)) --label $(2) \
 	$(if $(3),--expect $(3)) $(if $(4),--first-at "$(4)")
 
 .PHONY: patterns-sim patterns-sim-ci patterns-xcheck patterns-xcheck-ci patterns-controls patterns-xcheck-faults
