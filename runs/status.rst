@@ -1,4 +1,4 @@
-Status of release 1.1
+Status of release 1.2
 =====================
 
 This page holds the detail behind the README's status: what is closed, what
@@ -6,6 +6,28 @@ was left as it is and why, and the changes made after the RTL freeze. The
 figures of release 1.0 come from its release run (``runs/signoff_04.rst``),
 those of release 1.1 from ``runs/signoff_05.rst`` and
 ``runs/criffel_lrc_eco1.rst``, unless a run is named.
+
+Release 1.2
+-----------
+
+* 2,601 stuck-at patterns for the partition's 1.0 netlist in its four
+  instances under the top's 1.1 netlist, made by the project's pattern
+  generator from the final netlists (``runs/atpg_01.rst``).
+* Every pattern passes on the final netlists in the event-driven simulator
+  with the kit's cell models, by the scan protocol. 200 sampled faults, each
+  planted in a copy of the netlists, agree with the generator's verdict, and
+  a flipped expected bit and a planted detected fault fail the run.
+* Stuck-at test coverage 100.00% in the top's own cells, 95.89% in the
+  partition and 96.86% in both, against the goal of 98%. The two misses
+  stand in ``signoff/pending``. Every undetected fault that counts is AU
+  (29,800, all in the partition), and none is aborted.
+* ``make handoff`` writes the patterns in STIL, read back against the
+  patterns file, with the pattern count and the test time (73.8 ms at the
+  25 MHz shift) in the manifest.
+* The busiest load of the patterns shifts at 0.513 (partition) and 0.517
+  (top), above the 0.5 of the earlier drop run. The shift drop at that rate
+  and 1.25 times the power is 0.213% in the partition and 0.758% at the top,
+  within 0.4% and 1.6%.
 
 Release 1.1
 -----------
@@ -116,6 +138,29 @@ Weaknesses
   assertions are disabled by a reset and a checking flag that are
   themselves random until then. Seeds 1 to 3 and 6 to 10 and the all-ones
   start pass. The RTL is frozen, so this stands.
+* The stuck-at test coverage misses 98% in the partition (95.89%) and in
+  both levels together (96.86%). The 29,800 AU faults reach only SRAM inputs
+  or need a known SRAM output, and a single-capture pattern cannot reach
+  them. In the same fault simulator an SRAM bypass in test mode gives 100%,
+  and observe registers on the inputs of the candidate banks and the map
+  macros give 97.97% and 97.56% alone (``runs/atpg_01.rst``). Both need a
+  new base.
+* The pattern protocol's settle cycle, which lets ``scan_en`` fall with the
+  clocks stopped, and the tester edges are argued from the port budgets of
+  the constraints; no mode times the fall of ``scan_en`` into a capture, and
+  the first shift edge after a capture comes 35 ns after it.
+* The chain test of the pattern generator detects faults in 512 random shift
+  states rather than the loads' own states; the sampled cross-check, in which
+  every such fault drawn failed the real load and unload, is the evidence.
+* A stuck-open lockup latch (its clock pin stuck at the transparent level)
+  counts as UR: it changes the timing of a hop, not a logic value, and a
+  zero-delay simulation cannot show it.
+* The STIL file is read back and parsed by a second parser, but it was not
+  simulated itself, and no tester's tools read it. The capture power leaves
+  out the fall of ``scan_en`` and prices ``tck`` at its constrained period.
+* ``make ci`` runs the first 4 detected and the first 4 undetected faults of
+  the sample, not a random draw. Faults on the partition instances' own pins
+  cannot be planted; none was drawn.
 * A write that overlaps a core reset takes effect before it and is cleared,
   or after it. The interface document tells the master to write CONFIG
   again after a core reset.
