@@ -74,7 +74,11 @@ The generator (``dft/atpg.cpp``) runs in this order:
    a scan output, for one of 512 random shift states (``DT by shift``).
 #. Random patterns in batches of 64 with bit-parallel three-valued fault
    simulation and fault dropping, until a batch detects fewer than 32
-   classes; 2,234 of 3,968 patterns were kept.
+   classes; 2,234 of 3,968 patterns were kept. Random coverage rises towards
+   one minus the share of undetectable and random-resistant faults as a sum
+   of decaying exponentials, as the paper that models the detectability
+   profile as a series of impulse functions shows, so the last batches find
+   little and the rest is left to SAT.
 #. SAT on each remaining fault's cone, with CaDiCaL (Debian's
    ``libcadical-dev``), in a two-rail encoding of the same three values as
    the simulator. Test cubes are packed into batches of 64 and the rest of
@@ -218,7 +222,8 @@ planted DT fault   fault 390 (``_21324_`` pin B1 stuck at 1) fails the run,
                    first at pattern 14, as the generator predicts
 =================  ==========================================================
 
-The cross-check draws 200 collapsed faults at random (seed 1) from all
+The coverage is counted on every fault, not estimated from a sample. The
+cross-check draws 200 collapsed faults at random (seed 1) from all
 classes, 168 detected and 32 not (10 UT, 5 UB, 1 UR, 1 AU and 15 DT faults
 that only patterns outside the subset detect). Each is planted in its own
 copy of the netlists by ``dft/plant_fault.py``, an input pin tied or the
