@@ -14,6 +14,7 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <sstream>
 #include <string>
 #include <thread>
@@ -1339,7 +1340,7 @@ struct Program : Writer {
     vector<WhatIf> what_ifs;
 
     // the open classes that a relaxed model detects, from patterns made for it
-    void what_if(const string &name, const Mode &mode) {
+    void what_if(const string &name, const Mode &mode, const vector<char> &excluded = {}) {
         vector<uint8_t> saved_status = status;
         vector<int> saved_first = first_pattern;
         PatternSet saved = patterns;
@@ -1361,6 +1362,7 @@ struct Program : Writer {
             if (status[klass] == DT) {
                 result.classes++;
                 for (int index : model.class_faults[klass]) {
+                    if (!excluded.empty() && excluded[index]) continue;
                     result.faults++;
                     (model.faults[index].partition ? result.partition : result.top)++;
                 }
@@ -1371,6 +1373,66 @@ struct Program : Writer {
         status = saved_status;
         first_pattern = saved_first;
         patterns = saved;
+    }
+
+    // Observe taps as the 2.0 trees place them: one tap for each macro and net, on the pin side of the
+    // net's buffers, and none on a tied pin, a clock or a net that may be X in capture. The macro pins
+    // themselves stay unobserved, so their faults are taken out of the gain.
+    Mode planned_taps(vector<char> &excluded, long &taps, long &x_stems, bool read_control = false) {
+        vector<vector<int>> node_faults(model.nodes);
+        for (size_t index = 0; index < model.faults.size(); index++)
+            node_faults[model.faults[index].node].push_back(index);
+        auto owner = [](const string &name) { return name.substr(0, name.rfind('/')); };
+        std::set<string> macros;
+        for (auto &observer : model.observers)
+            if (observer.kind == "sram") macros.insert(owner(observer.name));
+        auto driven_here = [&](int node) {
+            for (int index : node_faults[node])
+                if (!macros.count(model.faults[index].path)) return true;
+            return false;
+        };
+        auto single_fanin = [&](int node) {
+            return model.op[node] == BUF && model.fanin_start[node + 1] - model.fanin_start[node] == 1;
+        };
+        auto buffer_output = [&](int node) {
+            if (!single_fanin(node)) return false;
+            for (int index : node_faults[node])
+                if (model.faults[index].pin == "X" && !macros.count(model.faults[index].path)) return true;
+            return false;
+        };
+        auto stem_of = [&](int node) {
+            if (!driven_here(node) && single_fanin(node)) return model.fanin[model.fanin_start[node]];
+            return node;
+        };
+        std::map<std::pair<string, int>, int> chosen;
+        vector<std::pair<string, int>> pins;
+        for (auto &observer : model.observers) {
+            if (observer.kind != "sram") continue;
+            int node = observer.node;
+            if (model.op[node] == CONST0 || model.op[node] == CONST1 || (model.flags[node] & CLOCK_FLAG)) continue;
+            int stem = stem_of(node);
+            int root = stem;
+            while (buffer_output(root)) root = stem_of(model.fanin[model.fanin_start[root]]);
+            auto key = std::make_pair(owner(observer.name), root);
+            if (chosen.count(key)) continue;
+            if (capture.may_be_x[stem]) {
+                x_stems++;
+                continue;
+            }
+            chosen[key] = stem;
+        }
+        vector<int> observers;
+        for (auto &[key, stem] : chosen) observers.push_back(stem);
+        taps = observers.size();
+        excluded.assign(model.faults.size(), 0);
+        for (size_t index = 0; index < model.faults.size(); index++)
+            if (macros.count(model.faults[index].path)) excluded[index] = 1;
+        vector<int> controls;
+        for (auto &role : model.inputs)
+            if (read_control && role.kind == "xsram") controls.push_back(role.node);
+        Mode mode = make_mode(model, CAPTURE, observers, controls);
+        mode.name = read_control ? "planned-taps-read-control" : "planned-taps";
+        return mode;
     }
 
     Mode relaxed(const string &name, bool observe, bool control, const string &part) {
@@ -1486,6 +1548,12 @@ int main(int argc, char **argv) {
         run.what_if("bank-outputs-controlled", run.relaxed("bank-outputs-controlled", false, true, "u_cand_banks"));
         run.what_if("map-inputs-observed", run.relaxed("map-inputs-observed", true, false, "_map.u_macro"));
         run.what_if("map-outputs-controlled", run.relaxed("map-outputs-controlled", false, true, "_map.u_macro"));
+        vector<char> excluded;
+        long taps = 0, x_stems = 0;
+        Mode taps_mode = run.planned_taps(excluded, taps, x_stems);
+        run.log("planned taps: " + std::to_string(taps) + " stems, " + std::to_string(x_stems) + " left out as X in capture");
+        run.what_if("planned-taps", taps_mode, excluded);
+        run.what_if("planned-taps-read-control", run.planned_taps(excluded, taps, x_stems, true), excluded);
     }
     double runtime = seconds_since(run.start);
     run.write_patterns(options.out + "/patterns.txt");
