@@ -20,7 +20,37 @@ release      change
 1.1 (v1.1)   ``STATUS.MBIST_FAIL`` (bit 10), made by a functional ECO on
              the routed 1.0 top level
 1.2 (v1.2)   stuck-at scan test patterns for the 1.1 netlists, in STIL
+2.0 (v2.0)   new base of both levels from the RTL: observe registers at
+             the SRAMs, read-side control in test mode, clock gates'
+             test enable on ``scan_en``, a metal-programmable revision,
+             spare cells, ``STATUS.MBIST_FAIL`` in the RTL
 ===========  ===========================================================
+
+Release 2.0 keeps the function of release 1.1, the ports, pin sides,
+clocks, modes, macros and the die of 3,015.84 x 2,320.08 um. An integrator
+of a 1.x release must take these changes:
+
+===============================  ===========================================
+item                             change from 1.x
+===============================  ===========================================
+ID and IDCODE                    read 0x4C524320 and 0x24C52001; the low
+                                 byte of ID and IDCODE's version field name
+                                 the release (interface, Registers)
+all views                        GDS, LEF, Liberty, netlists, SPEF and scan
+                                 definitions are new; every cell may have
+                                 moved
+partition outline                1,296.00 um wide, nine rows (34.02 um)
+                                 taller; the bands north and south of the
+                                 partitions shrink by as much
+scan chains                      new lengths and order, observe flops
+                                 included; chain count and ports unchanged
+pattern set                      new, made on the 2.0 netlists; a 1.x
+                                 pattern set fails on 2.0
+test protocol                    unchanged, except that the clock gates
+                                 follow their functional enables in capture
+spare cells                      listed by instance name below, for a
+                                 metal-only change
+===============================  ===========================================
 
 Release 1.2 changes no layout, netlist or view of release 1.1. It adds the
 stuck-at pattern set of the production test (see Stuck-at patterns), which
@@ -345,9 +375,12 @@ capture  1            0
 =======  ===========  =========
 
 ``test_mode`` is raised before the first shift and held through the whole
-test. It opens every clock gate and takes each reset pin straight to the
-registers, past the reset synchronizers and the top's reset distribution
-register. The clock periods of each mode are given in Clocks and resets.
+test. It takes each reset pin straight to the registers, past the reset
+synchronizers and the top's reset distribution register, opens the observe
+flops' clock gates and selects the read-side bypass. Every other clock gate
+takes ``scan_en`` as its test enable, so it is open in shift and follows its
+functional enable in capture. In release 1.x ``test_mode`` opened every
+clock gate. The clock periods of each mode are given in Clocks and resets.
 
 In shift and capture, ``core_clk`` and ``cfg_clk`` must come from one tester
 clock, in phase, because the chains mix registers of both clocks and the

@@ -132,7 +132,7 @@ listed reads as zero, and a write to it is acknowledged and has no effect.
 =======  ==========  =====  =====================================================
 address  name        type   content
 =======  ==========  =====  =====================================================
-0x0000   ID          RO     0x4C524301
+0x0000   ID          RO     [31:8] 0x4C5243; [7:0] REVISION, 0x20 in release 2.0
 0x0004   CONFIG      RW     [1:0] PASSES, reset 3; 2 or 3 passes, 0 and 1 act as 2
                             [14:8] MARGIN, reset 8; fallback cost margin
                             [16] TOLERANCE, reset 1; consistency tolerance of 1
@@ -141,12 +141,24 @@ address  name        type   content
                             [4] IDLE, RO; no row in flight
                             [8] MBIST_RUNNING, RO
                             [9] MBIST_DONE, RO
-                            [10] MBIST_FAIL, RO; from release 1.1
+                            [10] MBIST_FAIL, RO; any macro failed the last run
 0x000C   ROW_COUNT   RO     [15:0] rows completed since reset, wrapping
 0x0010   ROW_CYCLES  RO     [15:0] cycles from the start of the last completed
                             row's first pass to its last map word entering the
                             map FIFOs
 =======  ==========  =====  =====================================================
+
+The low byte of ID and bits 31:28 of IDCODE give the release. The byte
+holds the major number in its upper and the minor number in its lower
+nibble, and IDCODE's version field holds the major number. Releases 1.0 to
+1.2 read ID 0x4C524301 and IDCODE 0x14C52001.
+
+======================  ==============  =================
+release                 ID [7:0]        IDCODE [31:28]
+======================  ==============  =================
+1.0, 1.1, 1.2           0x01            0x1
+2.0                     0x20            0x2
+======================  ==============  =================
 
 CONFIG is sampled once a row, in the cycle in which the seam resolver
 issues the row's first pass. The partitions and the seam resolver both work
@@ -164,7 +176,7 @@ and SAMPLE/PRELOAD are not implemented and their codes select BYPASS.
 =============  ======  =====  ==============================================
 instruction    code    DR     function
 =============  ======  =====  ==============================================
-IDCODE         0001    32     0x14C52001; selected after TAP reset
+IDCODE         0001    32     0x24C52001 in release 2.0; selected after TAP reset
 MBIST_START    1000    1      Update-DR with 1 requests an MBIST start
 MBIST_STATUS   1001    28     capture: [0] done, [1] pass, [2] refused,
                               [3] running, [27:4] fail flags

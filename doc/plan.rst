@@ -257,7 +257,9 @@ Every mode is closed at the slow corner (1.08 V, 125 C) and the fast corner
 Each domain has its own reset, asserted asynchronously and released through
 a two-stage synchronizer: ``core_rst_n``, ``cfg_rst_n`` and ``trst_n``. The
 partitions take the synchronized core reset from the top. ``test_mode``
-selects the reset pins directly and forces clock gates open.
+selects the reset pins directly. Every clock gate takes ``scan_en`` as its
+test enable, so it is open in shift and follows its functional enable in
+capture.
 
 Test
 ----
@@ -267,6 +269,28 @@ the top level. Chains never leave their level, chain lengths at a level lie
 within 2% of each other, and each chain is ordered by placement. A lockup
 latch sits at every hop between clock-tree branches. TAP registers are not
 scanned. No chain ends on a synchronizer's first stage.
+
+Every input pin of a macro that a net drives is observed in scan test. The
+pins of each macro are XOR-compacted into observe flops beside it, one flop
+for each tree of at most 16 pins. A tree takes the pins of one macro only,
+one pin of any net, and the signal as it reaches the pin, on the pin side
+of any buffer. Tied pins and clocks are not observed. The observe flops are
+clocked through a clock gate whose functional enable is ``test_mode``, so
+they are idle in func and mbist, capture in capture mode and shift with the
+chains. In test mode each read data register beside a macro loads the write
+data at that macro's pins instead of the macro's read data, so that its
+inputs are known in capture. The observe flops and this bypass have no
+effect in func and mbist.
+
+The ID register's low byte and IDCODE's version field carry the release
+(interface, Registers and TAP). Each of their 12 bits is wired to one cell
+of a pair of tie cells (``sg13g2_tiehi`` and ``sg13g2_tielo``) placed side by
+side, so that a new revision changes only metal and vias.
+
+Spare modules of the kit's cells stand on a regular grid in the partition's
+logic band and in the top's spine and bands, with every logic cell within
+about 100 um of a module. Their inputs are tied and their outputs open.
+They are not in the scan chains and not in the equivalence proof.
 
 MBIST runs March C- on all 24 macros in parallel::
 
