@@ -85,7 +85,7 @@ $(STRIPE_STAMPS)/floorplan: $(STRIPE_STAMPS)/synth $(STRIPE_FLOW_COMMON) flow/li
 
 # placement and scan stitching
 $(STRIPE_STAMPS)/place: $(STRIPE_STAMPS)/floorplan $(STRIPE_FLOW_COMMON) flow/lib/scan.tcl \
-		flow/lib/ports.tcl flow/lrc_stripe/place.tcl FORCE
+		flow/lib/ports.tcl flow/lib/spares.tcl flow/lrc_stripe/place.tcl FORCE
 	@$(stamp_same) || { \
 	  $(call STRIPE_PNR,do-place,place) && \
 	  $(call stripe_def,3_place) && \
@@ -94,17 +94,18 @@ $(STRIPE_STAMPS)/place: $(STRIPE_STAMPS)/floorplan $(STRIPE_FLOW_COMMON) flow/li
 
 # clock tree, lockups and timing repair
 $(STRIPE_STAMPS)/cts: $(STRIPE_STAMPS)/place $(STRIPE_FLOW_COMMON) flow/lib/scan.tcl \
-		flow/lrc_stripe/clock.tcl flow/lib/report.tcl flow/lib/ports.tcl constraints/lrc_stripe.sdc scripts/check_scan.py FORCE
+		flow/lrc_stripe/clock.tcl flow/lib/report.tcl flow/lib/ports.tcl flow/lib/observe_taps.tcl constraints/lrc_stripe.sdc \
+		scripts/check_scan.py FORCE
 	@$(stamp_same) || { \
 	  $(call STRIPE_PNR,do-cts,cts) && \
 	  $(call stripe_def,4_cts) && \
 	  $(PYTHON) scripts/check_scan.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	    --chains 8 --tree $(STRIPE)/4_cts.def && \
+	    --chains 8 --tree --exclude 'spare*' $(STRIPE)/4_cts.def && \
 	  $(stamp_write); }
 
 # global route, judged before detailed routing
 $(STRIPE_STAMPS)/grt: $(STRIPE_STAMPS)/cts $(STRIPE_FLOW_COMMON) flow/lrc_stripe/route.tcl flow/lrc_stripe/grt.tcl \
-		flow/lib/report.tcl FORCE
+		flow/lib/report.tcl flow/lib/observe_taps.tcl FORCE
 	@$(stamp_same) || { \
 	  $(call STRIPE_PNR,do-grt,grt) && \
 	  $(call stripe_def,5_1_grt) && \
@@ -117,13 +118,15 @@ $(STRIPE_STAMPS)/route: $(STRIPE_STAMPS)/grt $(STRIPE_FLOW_COMMON) flow/lrc_stri
 	  $(stamp_write); }
 
 $(STRIPE_STAMPS)/finish: $(STRIPE_STAMPS)/route $(STRIPE_FLOW_COMMON) flow/lrc_stripe/finish.tcl \
-		scripts/check_scan.py FORCE
+		flow/lib/observe_taps.tcl scripts/check_scan.py scripts/spare_report.py FORCE
 	@$(stamp_same) || { \
 	  $(call STRIPE_PNR,do-finish,finish) && \
 	  cp $(STRIPE_RESULTS)/6_final.v $(STRIPE)/lrc_stripe_final.v && \
 	  cp $(STRIPE_RESULTS)/6_final.def $(STRIPE)/lrc_stripe_final.def && \
 	  $(PYTHON) scripts/check_scan.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	    --chains 8 --tree $(STRIPE)/lrc_stripe_final.def && \
+	    --chains 8 --tree --exclude 'spare*' $(STRIPE)/lrc_stripe_final.def && \
+	  $(PYTHON) scripts/spare_report.py $(STRIPE)/lrc_stripe_final.def $(addprefix --lef ,$(STRIPE_LEFS)) \
+	    --level lrc_stripe --table $(STRIPE)/lrc_stripe_spares.rst && \
 	  $(stamp_write); }
 
 STRIPE_VIEW_CORNERS = slow typ fast

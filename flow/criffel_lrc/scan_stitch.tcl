@@ -44,3 +44,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 1
   }
 }
+
+# spare modules, out of the chains
+source $::env(FLOW_LIB)/spares.tcl
+spares::insert
+global_connect

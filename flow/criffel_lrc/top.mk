@@ -118,7 +118,8 @@ $(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth $(TOP_FLOORPLAN_INPUTS) FORCE
 	  $(stamp_write); }
 
 criffel_lrc-place: $(TOP_STAMPS)/place
-$(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/scan_branch.tcl FORCE
+$(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/scan_branch.tcl \
+  $(TOP_ROOT)/flow/lib/spares.tcl FORCE
 	@$(stamp_same) || { \
 	  $(call top_stage,do-place,3_place); \
 	  $(call top_def,3_place) && \
@@ -154,11 +155,13 @@ $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt $(TOP_FLOW)/antennas.tcl $(TOP_FLOW)/cloc
 
 criffel_lrc-finish: $(TOP_STAMPS)/finish
 $(TOP_STAMPS)/finish: $(TOP_STAMPS)/route $(TOP_FLOW)/final_timing.tcl $(TOP_ROOT)/flow/lib/corner_spef.tcl \
-  $(TOP_ROOT)/flow/lib/extract_def.tcl FORCE
+  $(TOP_ROOT)/flow/lib/extract_def.tcl $(TOP_ROOT)/scripts/spare_report.py FORCE
 	@$(stamp_same) || { \
 	  $(call top_stage,do-finish,6_finish); \
 	  $(call top_def,6_final) && \
 	  $(call top_check,6_final) && \
+	  python3 $(TOP_ROOT)/scripts/spare_report.py $(TOP_BUILD)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
+	    --level criffel_lrc --table $(TOP_BUILD)/criffel_lrc_spares.rst && \
 	  $(stamp_write); }
 
 criffel_lrc-gds: $(TOP_STAMPS)/gds

@@ -6,3 +6,8 @@ pull_port_buffers
 source $::env(FLOW_LIB)/scan.tcl
 scan::scan_stitch 8 {scan_in[%d]} {scan_out[%d]}
 global_connect
+
+# spare modules, out of the chains
+source $::env(FLOW_LIB)/spares.tcl
+spares::insert
+global_connect
