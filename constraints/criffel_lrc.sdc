@@ -153,3 +153,11 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
 set_max_delay $tap_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 # see above: core to TAP
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
+
+# observe flops of the partitions, flat: see the partition's constraints
+if {$sdc_mode in {func mbist}} {
+  set observe_data [get_pins -quiet -hierarchical *u_observe.signature*/D]
+  if {[llength $observe_data]} {
+    set_false_path -to $observe_data
+  }
+}

@@ -64,3 +64,17 @@ set_input_delay {*}$outside -max $port_budget $data_inputs
 set_input_delay {*}$outside -min 0.1 $data_inputs
 set_output_delay {*}$outside -max $port_budget $data_outputs
 set_output_delay {*}$outside -min 0.0 $data_outputs
+
+# observe flops
+# Their clock gate opens only with test_mode or scan_en, so in func and mbist
+# they capture nothing, and the map macros' negative setup leaves no room to
+# time them at 8 ns. Those modes carry a false path, which an RTL assertion
+# holds. The layout, which times one 8 ns clock with the test pins free,
+# times them over two cycles as a stand-in for capture at 20 ns.
+set observe_data [get_pins -quiet *u_observe.signature*/D]
+if {![info exists scan_shift] && [llength $observe_data]} {
+    set_multicycle_path -setup 2 -to $observe_data
+    set_multicycle_path -hold 1 -to $observe_data
+} elseif {[info exists test_enable] && !$test_enable} {
+    set_false_path -to [get_pins *u_observe.signature*/D]
+}

@@ -18,6 +18,10 @@ estimate_parasitics -placement
 # repair
 repair_timing_helper
 
+# observe taps past the new hold buffers
+source $::env(FLOW_LIB)/observe_taps.tcl
+observe_taps::move
+
 # repair moves some port buffers back towards their loads
 source $::env(FLOW_LIB)/ports.tcl
 pull_port_buffers
