@@ -104,3 +104,29 @@ foreach {pins from to} $south_groups {
 
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} \
   -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+
+# revision pairs
+# Each bit of the release number takes one cell of a tiehi and tielo pair.
+# The pairs stand side by side near the register file and the TAP, fixed
+# and kept from tie repair, so that a new revision rewires only metal.
+set pair_x [expr {$site * round(($spine_x0 + 0.45 * $spine_width) / $site)}]
+set pair_y [expr {7.56 + 8 * 3.78}]
+set pair_orient ""
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [dbu $pair_y]} { set pair_orient [$row getOrient] }
+}
+if {$pair_orient eq ""} { error "no row at $pair_y for the revision pairs" }
+set pairs 0
+for {set bit 0} {$bit < 12} {incr bit} {
+  foreach side {hi lo} {
+    set inst [$block findInst u_revision.bit${bit}_$side]
+    if {$inst eq "NULL"} { error "no revision cell u_revision.bit${bit}_$side" }
+    $inst setOrient $pair_orient
+    $inst setLocation [dbu $pair_x] [dbu $pair_y]
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    set pair_x [expr {$pair_x + [microns [[$inst getMaster] getWidth]]}]
+  }
+  incr pairs
+}
+puts "revision: $pairs pairs"
