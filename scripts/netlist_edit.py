@@ -4,7 +4,9 @@ controls that a netlist check must fail on. Instances are picked by query:
 the Nth instance (from 0, in file order) of a cell that matches a pattern.
 
   --tie CELL N PIN VALUE    connect the pin to a constant
-  --swap CELL N M PIN       exchange the nets on the pin of two instances"""
+  --swap CELL N M PIN       exchange the nets on the pin of two instances
+  --remove NAME             drop every instance whose name matches, such as
+                            the spare cells that stay out of a proof"""
 
 import argparse
 import re
@@ -50,6 +52,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--tie", nargs=4, metavar=("CELL", "N", "PIN", "VALUE"))
     parser.add_argument("--swap", nargs=4, metavar=("CELL", "N", "M", "PIN"))
+    parser.add_argument("--remove", metavar="NAME")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("netlist")
     args = parser.parse_args()
@@ -57,7 +60,15 @@ def main():
     with open(args.netlist) as text:
         lines = text.read().splitlines(keepends=True)
 
-    if args.tie:
+    if args.remove:
+        found = [(first, last) for first, last in instances(lines, r"\S+")
+                 if re.fullmatch(args.remove, INSTANCE.match(lines[first]).group(2).lstrip("\\"))]
+        if not found:
+            sys.exit(f"netlist_edit: no instance matches {args.remove}")
+        for first, last in reversed(found):
+            del lines[first:last + 1]
+        print(f"netlist_edit: {len(found)} instances matching {args.remove} removed")
+    elif args.tie:
         cell, index, pin, value = args.tie
         first, last, text = pick(lines, instances(lines, cell), int(index), cell)
         span = pin_span(text, pin)
