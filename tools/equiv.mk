@@ -4,6 +4,9 @@
 STRIPE_EQUIV = $(STRIPE)/equiv
 STRIPE_EQUIV_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach macro,$(STRIPE_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+# The spare cells stay out of every proof: they have no outputs, and their
+# flops are in no chain.
+strip_spares = $(PYTHON) scripts/netlist_edit.py --remove 'spare[0-9]+_[A-Za-z0-9_]+' -o $(2) $(1) > $(2).log
 strip_scan_out = test -s $(1) && perl -0pe 's/,\s*scan_out\b//; s/output\s*(\[\d+:0\])\s*scan_out\s*;/wire $$1 scan_out;/' $(1) > $(2) && \
 	grep -q 'wire \[[0-9]*:0\] scan_out;' $(2)
 
@@ -11,7 +14,8 @@ strip_scan_out = test -s $(1) && perl -0pe 's/,\s*scan_out\b//; s/output\s*(\[\d
 lrc_stripe-equiv: $(STRIPE_STAMPS)/finish
 	@rm -rf $(STRIPE_EQUIV) && mkdir -p $(STRIPE_EQUIV)/in
 	@$(call strip_scan_out,$(STRIPE)/lrc_stripe.v,$(STRIPE_EQUIV)/in/golden.v)
-	@$(call strip_scan_out,$(STRIPE)/lrc_stripe_final.v,$(STRIPE_EQUIV)/in/final.v)
+	@$(call strip_scan_out,$(STRIPE)/lrc_stripe_final.v,$(STRIPE_EQUIV)/final_scan.v)
+	@$(call strip_spares,$(STRIPE_EQUIV)/final_scan.v,$(STRIPE_EQUIV)/in/final.v)
 	@{ echo "input_paths: ['in/golden.v', 'in/final.v']"; \
 	  echo "verilog_design1_top: 'lrc_stripe'"; \
 	  echo "verilog_design2_top: 'lrc_stripe'"; \
@@ -84,7 +88,8 @@ lrc_stripe-rtl-equiv: $(STRIPE_STAMPS)/finish $(RTL_EQUIV_STRIPE)/synth/lrc_stri
 	@gatesyn ref --top lrc_stripe $(foreach lib,$(RTL_EQUIV_STRIPE_LIBS),--lib $(lib)) --ignore-assertions \
 	  --remove-port scan_out --findings $(RTL_EQUIV_STRIPE)/in/ref.findings -o $(RTL_EQUIV_STRIPE)/in/ref.v \
 	  $(STRIPE_RTL) > $(RTL_EQUIV_STRIPE)/ref.log 2>&1 || { cat $(RTL_EQUIV_STRIPE)/ref.log; exit 1; }
-	@$(call strip_scan_out,$(RTL_EQUIV_STRIPE_NETLIST),$(RTL_EQUIV_STRIPE)/in/final.v)
+	@$(call strip_scan_out,$(RTL_EQUIV_STRIPE_NETLIST),$(RTL_EQUIV_STRIPE)/final_scan.v)
+	@$(call strip_spares,$(RTL_EQUIV_STRIPE)/final_scan.v,$(RTL_EQUIV_STRIPE)/in/final.v)
 	@$(call rtl_equiv_job,lrc_stripe,$(RTL_EQUIV_STRIPE_LIBS),core_clk,free) > $(RTL_EQUIV_STRIPE)/job.yaml
 	@$(call rtl_equiv_run,$(RTL_EQUIV_STRIPE))
 
@@ -112,6 +117,7 @@ criffel_lrc-rtl-equiv: $(TOP_RESULTS)/6_final.def $(RTL_EQUIV_TOP)/synth/criffel
 	  --ignore-assertions --remove-port scan_out --findings $(RTL_EQUIV_TOP)/in/ref.findings \
 	  -o $(RTL_EQUIV_TOP)/in/ref.v $(TOP_ROOT)/rtl/criffel_lrc.v > $(RTL_EQUIV_TOP)/ref.log 2>&1 || \
 	  { cat $(RTL_EQUIV_TOP)/ref.log; exit 1; }
-	@$(call strip_scan_out,$(RTL_EQUIV_TOP_NETLIST),$(RTL_EQUIV_TOP)/in/final.v)
+	@$(call strip_scan_out,$(RTL_EQUIV_TOP_NETLIST),$(RTL_EQUIV_TOP)/final_scan.v)
+	@$(call strip_spares,$(RTL_EQUIV_TOP)/final_scan.v,$(RTL_EQUIV_TOP)/in/final.v)
 	@$(call rtl_equiv_job,criffel_lrc,$(RTL_EQUIV_TOP_LIBS),core_clk cfg_clk tck,free) > $(RTL_EQUIV_TOP)/job.yaml
 	@$(call rtl_equiv_run,$(RTL_EQUIV_TOP))
