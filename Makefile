@@ -160,6 +160,3 @@ include ci.mk
 include dft/atpg.mk
 include dft/patterns.mk
 include dft/stil.mk
-
-# release 1.1
-include eco/eco1.mk

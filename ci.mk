@@ -1,6 +1,7 @@
 # continuous integration: function checks, both levels through detailed
 # routing, the flow gates, equivalence and the early sign-off of each level,
-# then the release 1.1 ECO with its equivalence, bench and frozen layout
+# then the scan patterns with a few of them and a few sampled faults in the
+# simulator
 
 CI = build/ci
 CI_PENDING = signoff/pending
@@ -37,9 +38,6 @@ ci-top:
 	  criffel_lrc-rtl-equiv lrc_stripe-mbist-sim criffel_lrc-mbist-sim
 	$(call flow_gate,criffel_lrc,$(TOP_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(TOP_REPORTS)/5_route_drc.rpt)
 	signoff run signoff/criffel_lrc.toml --early $(TOP_BUILD)/3_place.def --out $(CI)/criffel_lrc_early
-	$(MAKE) --no-print-directory eco eco1-equiv eco1-rtl-equiv
-	$(call flow_gate,criffel_lrc_eco1,$(ECO1_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(ECO1_REPORTS)/6_0_eco_drc.rpt)
-	signoff run signoff/criffel_lrc_eco1.toml --only lock,design,bench,frozen --out $(CI)/criffel_lrc_eco1
 	$(MAKE) --no-print-directory atpg atpg-control patterns-sim-ci patterns-xcheck-ci patterns-controls
 
 # the README's pictures of the routed partition and top level
@@ -58,10 +56,9 @@ PIN_TABLE_DEF = $(TOP_BUILD)/6_final.def
 pin-table:
 	$(PYTHON) scripts/pin_table.py $(PIN_TABLE_DEF) doc/criffel_lrc_pins.rst
 
-# the whole sign-off: both levels of release 1.0 from the checkout to GDS,
-# then the ECO of release 1.1 on the 1.0 top, the sign-off command on the
-# three configurations, the project's own checks on the 1.1 netlists, and the
-# release 1.2 scan patterns with their proof, power and hand-off
+# the whole sign-off: both levels from the checkout to GDS, the sign-off
+# command on each, the project's own checks on the final netlists, and the
+# scan patterns with their proof, power and hand-off
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory lrc_stripe-gds lrc_stripe-views lrc_stripe-equiv lrc_stripe-rtl-equiv
@@ -69,9 +66,8 @@ signoff:
 	$(MAKE) --no-print-directory criffel_lrc-take-views
 	$(MAKE) --no-print-directory criffel_lrc-gds criffel_lrc-rtl-equiv
 	signoff run signoff/criffel_lrc.toml
-	$(MAKE) --no-print-directory eco eco1-equiv eco1-rtl-equiv
-	signoff run signoff/criffel_lrc_eco1.toml
-	$(MAKE) --no-print-directory lrc_stripe-scan-sim lrc_stripe-mbist-sim unit mbist-faults eco1-checks
+	$(MAKE) --no-print-directory lrc_stripe-scan-sim lrc_stripe-mbist-sim criffel_lrc-scan-sim criffel_lrc-mbist-sim \
+	  unit mbist-faults mbist-faults-netlist bench-sim xcheck criffel_lrc-flat-timing criffel_lrc-ir-modes hold-share
 	$(MAKE) --no-print-directory atpg atpg-control handoff
 	$(MAKE) --no-print-directory patterns-sim patterns-xcheck patterns-controls patterns-power stil stil-syntax
 
@@ -89,12 +85,9 @@ HANDOFF_BUILD = yes
 HANDOFF_STRIPE = $(STRIPE)
 HANDOFF_TOP = $(TOP_BUILD)
 HANDOFF_STRIPE_RESULTS = $(HANDOFF_STRIPE)/results/ihp-sg13g2/lrc_stripe/base
-HANDOFF_RELEASE = 1.2
-# releases 1.1 and 1.2: the top from the ECO's database, the partition as in
-# 1.0; release 1.2 adds the scan test patterns
+HANDOFF_RELEASE = 2.0
 HANDOFF_PATTERNS = build/atpg/patterns.txt
-HANDOFF_ECO = $(ECO1)
-HANDOFF_TOP_RESULTS = $(HANDOFF_TOP)/flow/results/ihp-sg13g2/criffel_lrc/$(ECO1_VARIANT)
+HANDOFF_TOP_RESULTS = $(HANDOFF_TOP)/flow/results/ihp-sg13g2/criffel_lrc/$(TOP_VARIANT)
 HANDOFF_TAKEN = $(HANDOFF_TOP)/stripe
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_MODES = func mbist shift capture
@@ -106,7 +99,7 @@ HANDOFF_STRIPE_LEFS = $(HANDOFF_LEFS) $(foreach macro,$(STRIPE_MACROS),$(KIT)/sg
 HANDOFF_TOP_LEFS = $(HANDOFF_LEFS) $(HANDOFF_TAKEN)/lrc_stripe.lef
 HANDOFF_STRIPE_FILES = views/lrc_stripe.lef views/lrc_stripe_slow.lib views/lrc_stripe_typ.lib \
 	views/lrc_stripe_fast.lib lrc_stripe.gds lrc_stripe_final.v
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_STRIPE)/,$(HANDOFF_STRIPE_FILES)) $(HANDOFF_ECO)/6_final.def \
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_STRIPE)/,$(HANDOFF_STRIPE_FILES)) $(HANDOFF_TOP)/6_final.def \
 	$(addprefix $(HANDOFF_STRIPE_RESULTS)/6_final.,odb def) $(HANDOFF_STRIPE)/lrc_stripe_final.spef \
 	$(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb def v gds) $(HANDOFF_TOP_RESULTS)/6_final_kit.spef \
 	$(addprefix $(HANDOFF_TAKEN)/,lrc_stripe.lef lrc_stripe_slow.lib lrc_stripe_typ.lib lrc_stripe_fast.lib \
@@ -138,7 +131,7 @@ handoff_scan = CHAINS_DB=$(2) CHAINS_SDC=constraints/$(1)_shift.sdc CHAINS_MACRO
 
 .PHONY: handoff
 handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
-	$(if $(HANDOFF_BUILD),$(MAKE) --no-print-directory criffel_lrc-take-views criffel_lrc-gds eco1-gds)
+	$(if $(HANDOFF_BUILD),$(MAKE) --no-print-directory criffel_lrc-take-views criffel_lrc-gds)
 	for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: missing $$file"; exit 1; }; done
 	for file in lrc_stripe.lef lrc_stripe_slow.lib lrc_stripe_typ.lib lrc_stripe_fast.lib; do \
 	  cmp $(HANDOFF_STRIPE)/views/$$file $(HANDOFF_TAKEN)/$$file || \
@@ -165,7 +158,7 @@ handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
 	  test -s $(HANDOFF)/criffel_lrc/criffel_lrc_$$corner.lib || { echo "handoff: no $$corner view"; exit 1; }; \
 	done
 	test -s $(HANDOFF)/criffel_lrc/criffel_lrc.lef
-	$(PYTHON) scripts/lef_keepout.py --def $(HANDOFF_ECO)/6_final.def --lef $(HANDOFF)/criffel_lrc/criffel_lrc.lef
+	$(PYTHON) scripts/lef_keepout.py --def $(HANDOFF_TOP)/6_final.def --lef $(HANDOFF)/criffel_lrc/criffel_lrc.lef
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/criffel_lrc/criffel_lrc.gds
 	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/criffel_lrc/criffel_lrc.v
 

@@ -1,5 +1,5 @@
-# stuck-at patterns of the release netlists: the partition's 1.0 netlist in
-# its four instances under the top's 1.1 netlist
+# stuck-at patterns of the final netlists: the partition in its four
+# instances under the top
 ATPG = build/atpg
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
@@ -8,7 +8,7 @@ ATPG_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ATPG_LIB = $(ATPG_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ATPG_MACRO_LIBS = $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist,\
 	$(ATPG_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
-ATPG_TOP_NETLIST ?= build/criffel_lrc/flow/results/ihp-sg13g2/criffel_lrc/eco1/6_final.v
+ATPG_TOP_NETLIST ?= build/criffel_lrc/flow/results/ihp-sg13g2/criffel_lrc/base/6_final.v
 ATPG_STRIPE_NETLIST ?= $(firstword $(wildcard build/criffel_lrc/stripe/lrc_stripe_final.v) build/lrc_stripe/lrc_stripe_final.v)
 ATPG_NETLISTS = $(ATPG_TOP_NETLIST) $(ATPG_STRIPE_NETLIST)
 ATPG_CXXFLAGS = -O2 -std=c++17 -pthread

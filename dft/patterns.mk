@@ -7,7 +7,7 @@ PATTERNS_FILE ?= build/atpg/patterns.txt
 PATTERNS_XCHECK ?= build/atpg/xcheck.txt
 PATTERNS_FAULTS ?= build/atpg/faults.txt
 PATTERNS_DIR ?= build/atpg_sim
-PATTERNS_TOP_NETLIST ?= build/criffel_lrc/flow/results/ihp-sg13g2/criffel_lrc/eco1/6_final.v
+PATTERNS_TOP_NETLIST ?= build/criffel_lrc/flow/results/ihp-sg13g2/criffel_lrc/base/6_final.v
 PATTERNS_STRIPE_NETLIST ?= $(firstword $(wildcard build/criffel_lrc/stripe/lrc_stripe_final.v) build/lrc_stripe/lrc_stripe_final.v)
 # the hand-off's scan cells only name the flops of a mismatch, so a run
 # without a hand-off goes on without them

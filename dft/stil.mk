@@ -2,7 +2,7 @@
 
 STIL_PATTERNS ?= build/atpg/patterns.txt
 STIL_DIR ?= build/stil
-STIL_NETLIST ?= $(TOP_WORK)/results/ihp-sg13g2/criffel_lrc/eco1/6_final.v
+STIL_NETLIST ?= $(TOP_RESULTS)/6_final.v
 STIL_CELLS ?= build/handoff/criffel_lrc/criffel_lrc_scan_cells.csv
 STIL_CHAINS ?= $(STIL_CELLS:_cells.csv=_chains.csv)
 STIL_FILE = $(STIL_DIR)/criffel_lrc_patterns.stil
@@ -67,7 +67,7 @@ POWER_PATTERNS ?= $(STIL_PATTERNS)
 POWER_SCALE = 1.25
 POWER_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_STRIPE_RESULTS ?= $(STRIPE_RESULTS)
-POWER_TOP_RESULTS ?= $(TOP_WORK)/results/ihp-sg13g2/criffel_lrc/eco1
+POWER_TOP_RESULTS ?= $(TOP_RESULTS)
 POWER_STRIPE_LIBS = $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach macro,$(STRIPE_MACROS),$(POWER_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 POWER_TOP_LIBS = $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(TOP_STRIPE_TAKEN)/lrc_stripe_typ.lib
