@@ -324,11 +324,38 @@ proc scan::scan_stitch {chain_count in_format out_format} {
     set total [llength $all]
     if {$total < $chain_count} { error "scan: $total flops for $chain_count chains" }
     set lockups 0
+    set chunks {}
     set start 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set end [expr {($chain + 1) * $total / $chain_count}]
-        set members [lrange $all $start [expr {$end - 1}]]
+        lappend chunks [lrange $all $start [expr {$end - 1}]]
         set start $end
+    }
+
+    # A stretch of placement can hold no flop that may end a chain. Such a
+    # chain swaps its flop nearest the boundary for the neighbour's nearest
+    # good one, so that lengths do not change.
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set members [lindex $chunks $chain]
+        set good [lmap inst $members { good_last $inst }]
+        if {[lsearch $good 1] >= 0} continue
+        set other [expr {$chain + 1 < $chain_count ? $chain + 1 : $chain - 1}]
+        set neighbour [lindex $chunks $other]
+        set found [lmap inst $neighbour { good_last $inst }]
+        set index [expr {$other > $chain ? [lsearch $found 1] : [lsearch -all $found 1]}]
+        if {$other < $chain} { set index [lindex $index end] }
+        if {$index eq "" || $index < 0} { error "scan: chain $chain has no flop to end on" }
+        set mine [expr {$other > $chain ? [llength $members] - 1 : 0}]
+        set swapped [lindex $members $mine]
+        lset members $mine [lindex $neighbour $index]
+        lset neighbour $index $swapped
+        lset chunks $chain $members
+        lset chunks $other $neighbour
+        puts "scan: chain $chain takes [[lindex $members $mine] getName] from chain $other to end on"
+    }
+
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set members [lindex $chunks $chain]
 
         # keep each branch together inside the chain, in placement order
         set groups {}
