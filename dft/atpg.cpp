@@ -4,6 +4,7 @@
 
 #include <algorithm>
 #include <atomic>
+#include <cctype>
 #include <chrono>
 #include <cstdint>
 #include <cstdio>
@@ -72,6 +73,7 @@ struct Fault {
     string path;
     string pin;
     bool partition;
+    bool apart;  // a spare cell or a revision tie, counted apart from the levels
 };
 
 struct Model {
@@ -180,6 +182,9 @@ struct Model {
                 Fault fault;
                 words >> fault.node >> fault.value >> fault.klass >> fault.path >> fault.pin;
                 fault.partition = fault.path.rfind("u_stripe", 0) == 0 && fault.path.find('/') != string::npos;
+                string local = fault.path.substr(fault.path.rfind('/') + 1);
+                fault.apart = (local.rfind("spare", 0) == 0 && local.size() > 5 && std::isdigit(local[5])) ||
+                              local.rfind("u_revision.", 0) == 0;
                 faults.push_back(fault);
             } else if (!word.empty()) {
                 fail(path + ": cannot read line " + line.substr(0, 60));
@@ -1309,25 +1314,29 @@ struct Program : Writer {
     };
     std::map<string, Counts> counts;
 
+    static const char *level_of(const Fault &fault) {
+        return fault.apart ? "spare" : fault.partition ? "partition" : "top";
+    }
+
     void tally() {
-        for (const char *level : {"partition", "top", "all"}) counts[level] = Counts();
+        for (const char *level : {"partition", "top", "all", "spare"}) counts[level] = Counts();
         for (int klass = 0; klass < model.classes; klass++) {
             const Fault &fault = model.faults[rep(klass)];
             string name = status_name(status[klass], gate_enable[fault.node]);
-            counts[fault.partition ? "partition" : "top"].collapsed[name]++;
-            counts["all"].collapsed[name]++;
+            counts[level_of(fault)].collapsed[name]++;
+            if (!fault.apart) counts["all"].collapsed[name]++;
             if (by_chain[klass]) {
-                counts[fault.partition ? "partition" : "top"].collapsed["DT-chain"]++;
-                counts["all"].collapsed["DT-chain"]++;
+                counts[level_of(fault)].collapsed["DT-chain"]++;
+                if (!fault.apart) counts["all"].collapsed["DT-chain"]++;
             }
         }
         for (auto &fault : model.faults) {
             string name = status_name(status[fault.klass], gate_enable[model.faults[rep(fault.klass)].node]);
-            counts[fault.partition ? "partition" : "top"].uncollapsed[name]++;
-            counts["all"].uncollapsed[name]++;
+            counts[level_of(fault)].uncollapsed[name]++;
+            if (!fault.apart) counts["all"].uncollapsed[name]++;
             if (by_chain[fault.klass]) {
-                counts[fault.partition ? "partition" : "top"].uncollapsed["DT-chain"]++;
-                counts["all"].uncollapsed["DT-chain"]++;
+                counts[level_of(fault)].uncollapsed["DT-chain"]++;
+                if (!fault.apart) counts["all"].uncollapsed["DT-chain"]++;
             }
         }
     }
@@ -1362,7 +1371,7 @@ struct Program : Writer {
             if (status[klass] == DT) {
                 result.classes++;
                 for (int index : model.class_faults[klass]) {
-                    if (!excluded.empty() && excluded[index]) continue;
+                    if ((!excluded.empty() && excluded[index]) || model.faults[index].apart) continue;
                     result.faults++;
                     (model.faults[index].partition ? result.partition : result.top)++;
                 }

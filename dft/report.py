@@ -12,13 +12,17 @@ import sys
 
 CLASSES = ["DT", "UT", "UB", "UB-CG", "UR", "AU", "ND"]
 EXCLUDED = ("UT", "UB", "UB-CG", "UR")
-LEVELS = {"partition": "lrc_stripe", "top": "criffel_lrc", "all": "both"}
+LEVELS = {"partition": "lrc_stripe", "top": "criffel_lrc", "all": "both", "spare": "spare and revision cells"}
+GOAL_LEVELS = ("partition", "top", "all")
+APART = re.compile(r"^(spare\d|u_revision\.)")
 
 
 def coverage(counts):
     total = sum(counts.get(name, 0) for name in CLASSES)
     testable = total - sum(counts.get(name, 0) for name in EXCLUDED)
     detected = counts.get("DT", 0)
+    if not testable:
+        return total, float("nan"), float("nan")
     return total, 100.0 * detected / testable, 100.0 * detected / total
 
 
@@ -93,22 +97,27 @@ def main():
         klass, value, path, pin = line.split()
         name = status[int(klass)]
         level = "partition" if "/" in path and path.startswith("u_stripe") else "top"
+        if APART.match(path.split("/")[-1]):
+            level = "spare"
+        else:
+            counts["all"][name] += 1
         counts[level][name] += 1
-        counts["all"][name] += 1
         if name in ("AU", "ND"):
             cell = cells.get(path)
             if cell is None:
                 sys.exit(f"report: no cell for instance {path}")
             by_cell[(LEVELS[level], cell, name)] += 1
             by_group[(LEVELS[level], group_name(path), name)] += 1
-    for level in ("partition", "top", "all"):
+    for level in LEVELS:
+        if level not in summary["levels"]:
+            sys.exit(f"report: the generator's summary has no level {level}")
         given = summary["levels"][level]["uncollapsed"]
         if any(given.get(name, 0) != counts[level][name] for name in CLASSES):
             sys.exit(f"report: {level} counts differ from the generator's summary")
 
     lines = []
     rows = []
-    for level in ("partition", "top", "all"):
+    for level in LEVELS:
         for kind in ("uncollapsed", "collapsed"):
             given = summary["levels"][level][kind]
             total, test, fault = coverage(given)

@@ -128,7 +128,12 @@ TOP_FAULT_RUNS = \
   t_stuck_s1_m0:1:+test=mbist,+mem_fault=stuck,+mem_fault_inst=u_stripe1.u_cand_banks.u_left_bank0,+mem_fault_when=bist,+mbist_expect=000040 \
   t_addr_b_s2_m5:1:+test=mbist,+mem_fault=addr,+mem_fault_inst=u_stripe2.u_right_map,+mem_fault_when=bist,+mbist_expect=020000 \
   t_cfid_s3_m4:1:+test=mbist,+mem_fault=cfid,+mem_fault_inst=u_stripe3.u_left_map,+mem_fault_when=bist,+mbist_expect=400000 \
-  t_cfid_down_s1_m5_last_read:1:+test=mbist,+mem_fault=cfid,+mem_fault_inst=u_stripe1.u_right_map,+mem_fault_edge=down,+mem_fault_word=511,+mem_fault_aggr=510,+mem_fault_when=bist,+mbist_expect=000800
+  t_cfid_down_s1_m5_last_read:1:+test=mbist,+mem_fault=cfid,+mem_fault_inst=u_stripe1.u_right_map,+mem_fault_edge=down,+mem_fault_word=511,+mem_fault_aggr=510,+mem_fault_when=bist,+mbist_expect=000800 \
+  t_status:0:+test=mbist_status \
+  t_status_stuck_s1_m0:1:+test=mbist_status,+mem_fault=stuck,+mem_fault_inst=u_stripe1.u_cand_banks.u_left_bank0,+mem_fault_when=bist,+mbist_expect=000040 \
+  t_status_stuck_s0_m3:1:+test=mbist_status,+mem_fault=stuck,+mem_fault_inst=u_stripe0.u_cand_banks.u_right_bank1,+mem_fault_when=bist,+mbist_expect=000008 \
+  t_status_addr_b_s2_m5:1:+test=mbist_status,+mem_fault=addr,+mem_fault_inst=u_stripe2.u_right_map,+mem_fault_when=bist,+mbist_expect=020000 \
+  t_status_cfid_s3_m4:1:+test=mbist_status,+mem_fault=cfid,+mem_fault_inst=u_stripe3.u_left_map,+mem_fault_when=bist,+mbist_expect=400000
 
 .PHONY: mbist-faults mbist-faults-controls
 
@@ -233,7 +238,7 @@ netsim_prepare = mkdir -p $(1) && \
 	  -o $(1)/cells.v $(2)
 
 NETSIM_STRIPE_RUNS = stripe_mbist:0:+test=mbist
-NETSIM_TOP_RUNS = top_mbist:0:+test=mbist
+NETSIM_TOP_RUNS = top_mbist:0:+test=mbist top_mbist_status:0:+test=mbist_status
 
 .PHONY: lrc_stripe-mbist-sim criffel_lrc-mbist-sim mbist-faults-netlist
 
@@ -269,7 +274,8 @@ NETLIST_TOP_FAULT_RUNS = \
   nt_cfid_s3_m2:1:+test=mbist,+mem_fault=cfid,+mem_fault_inst=@20,+mem_fault_when=bist,+mbist_expect=100000 \
   nt_stuck_b_s2_m5:1:+test=mbist,+mem_fault=stuck,+mem_fault_inst=@17,+mem_fault_port=b,+mem_fault_when=bist,+mbist_expect=020000 \
   nt_addr_b_s3_m4:1:+test=mbist,+mem_fault=addr,+mem_fault_inst=@22,+mem_fault_when=bist,+mbist_expect=400000 \
-  nt_cfid_down_s1_m5_last_read:1:+test=mbist,+mem_fault=cfid,+mem_fault_inst=@11,+mem_fault_edge=down,+mem_fault_word=511,+mem_fault_aggr=510,+mem_fault_when=bist,+mbist_expect=000800
+  nt_cfid_down_s1_m5_last_read:1:+test=mbist,+mem_fault=cfid,+mem_fault_inst=@11,+mem_fault_edge=down,+mem_fault_word=511,+mem_fault_aggr=510,+mem_fault_when=bist,+mbist_expect=000800 \
+  nt_status_stuck_s1_m0:1:+test=mbist_status,+mem_fault=stuck,+mem_fault_inst=@6,+mem_fault_when=bist,+mbist_expect=000040
 
 mbist-faults-netlist:
 	@$(call netsim_prepare,$(NETSIM_DIR)/faults_stripe,$(MBIST_STRIPE_NETLIST))
