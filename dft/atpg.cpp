@@ -1387,7 +1387,7 @@ struct Program : Writer {
     // Observe taps as the 2.0 trees place them: one tap for each macro and net, on the pin side of the
     // net's buffers, and none on a tied pin, a clock or a net that may be X in capture. The macro pins
     // themselves stay unobserved, so their faults are taken out of the gain.
-    Mode planned_taps(vector<char> &excluded, long &taps, long &x_stems, bool read_control = false) {
+    Mode planned_taps(vector<char> &excluded, long &taps, long &x_stems, const string &read_control = "") {
         vector<vector<int>> node_faults(model.nodes);
         for (size_t index = 0; index < model.faults.size(); index++)
             node_faults[model.faults[index].node].push_back(index);
@@ -1438,9 +1438,10 @@ struct Program : Writer {
             if (macros.count(model.faults[index].path)) excluded[index] = 1;
         vector<int> controls;
         for (auto &role : model.inputs)
-            if (read_control && role.kind == "xsram") controls.push_back(role.node);
+            if (!read_control.empty() && role.kind == "xsram" && role.name.find(read_control) != string::npos)
+                controls.push_back(role.node);
         Mode mode = make_mode(model, CAPTURE, observers, controls);
-        mode.name = read_control ? "planned-taps-read-control" : "planned-taps";
+        mode.name = read_control.empty() ? "planned-taps" : "planned-taps-read-control";
         return mode;
     }
 
@@ -1562,7 +1563,8 @@ int main(int argc, char **argv) {
         Mode taps_mode = run.planned_taps(excluded, taps, x_stems);
         run.log("planned taps: " + std::to_string(taps) + " stems, " + std::to_string(x_stems) + " left out as X in capture");
         run.what_if("planned-taps", taps_mode, excluded);
-        run.what_if("planned-taps-read-control", run.planned_taps(excluded, taps, x_stems, true), excluded);
+        run.what_if("planned-taps-bank-read-control", run.planned_taps(excluded, taps, x_stems, "u_cand_banks"), excluded);
+        run.what_if("planned-taps-read-control", run.planned_taps(excluded, taps, x_stems, "u_macro"), excluded);
     }
     double runtime = seconds_since(run.start);
     run.write_patterns(options.out + "/patterns.txt");

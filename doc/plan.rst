@@ -277,9 +277,10 @@ one pin of any net, and the signal as it reaches the pin, on the pin side
 of any buffer. Tied pins and clocks are not observed. The observe flops are
 clocked through a clock gate whose functional enable is ``test_mode``, so
 they are idle in func and mbist, capture in capture mode and shift with the
-chains. In test mode each read data register beside a macro loads the write
-data at that macro's pins instead of the macro's read data, so that its
-inputs are known in capture. The observe flops and this bypass have no
+chains. In test mode each read data register beside a candidate bank loads
+the write data at that macro's pins instead of the macro's read data, so
+that its inputs are known in capture. The map macros' read side has no such
+control, because its paths leave too little slack for another gate. The observe flops and this bypass have no
 effect in func and mbist.
 
 The ID register's low byte and IDCODE's version field carry the release

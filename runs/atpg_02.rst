@@ -5,9 +5,9 @@ The 2.0 base adds observe registers on the macros' inputs. Before the RTL
 change, the tap plan was tried in the pattern generator on the 1.x netlists
 of run 01 (the partition's 1.0 final netlist under the top's 1.1 final
 netlist), with the model, constraints and classes of run 01. Two what-ifs
-were added to ``dft/atpg.cpp`` for it. Both ran in ``build/atpg_taps2``
-(seed 1, 8 threads, 84 s in all, with the five what-ifs of run 01), on
-commit ``df2c2ac`` with the generator change of this record.
+were added to ``dft/atpg.cpp`` for it. They ran in ``build/atpg_taps3``
+(seed 1, 8 threads, 75 s in all, with the five what-ifs of run 01), with the
+generator of commit ``25a9414`` and the read-control filter added after it.
 
 Taps as planned
 ---------------
@@ -22,7 +22,8 @@ their faults are taken out of the gain. The XOR compaction of the trees is
 not modelled, so aliasing inside a tree is not counted against the gain.
 
 ``planned-taps-read-control`` adds test-mode control of every macro output
-that the design reads, as free inputs in capture.
+that the design reads, as free inputs in capture, and
+``planned-taps-bank-read-control`` the same for the candidate banks alone.
 
 ============================  =============  =================  =============
 what-if                       faults gained  partition          both levels
@@ -30,6 +31,8 @@ what-if                       faults gained  partition          both levels
 none (run 01)                 0              95.89%             96.86%
 SRAM bypass (run 01)          29,800         100.00%            100.00%
 planned-taps                  17,440         98.29%             98.70%
+planned-taps, banks' read     19,208         98.54%             98.89%
+control
 planned-taps-read-control     20,536         98.72%             99.03%
 ============================  =============  =================  =============
 
@@ -40,20 +43,26 @@ Choice
 ------
 
 The taps alone predict 98.29% for the partition, under the 98.5% that the
-plan asks of the tap plan, and leave 12,360 AU faults. Of these, 3,096 need
-a known SRAM output: the read data registers' data, scan-enable and reset
-pins, whose captured value is X behind the macro. The 2.0 base therefore
-also gets test-mode control on the read side. In test mode each read data
-register loads the write data that reaches the same macro's pins, through a
-multiplexer ahead of its D pin, and in function and MBIST it loads the
-macro's read data as before. The path from the macro's clock to the
-register then holds one more gate, and it is timed in every mode.
+plan asks of the tap plan, and leave 12,360 AU faults. Most of the rest
+need a known SRAM output: the read data registers' data, scan-enable and
+reset pins, whose captured value is X behind the macro. The 2.0 base
+therefore also gets test-mode control on the read side of the candidate
+banks. In test mode each of their read data registers loads the write data
+that reaches the same macro's pins, through a multiplexer ahead of its D
+pin, and in function and MBIST it loads the macro's read data as before.
+This predicts 98.54%.
+
+The map macros keep their read side as it is. In the first global route of
+the 2.0 outline (the 1.x RTL with the spare cells), their read data
+registers had 0.12 and 0.34 ns of setup slack at the slow corner, where the
+banks' had 0.83 ns and more, and the multiplexer costs about 0.2 ns. The
+maps' read control would add 0.18 points more.
 
 Two-capture patterns through the SRAMs would reach the same faults at best,
 since they too depend on a known value at the read registers. They need a
 sequential memory model and a second capture in the generator and the
-tester protocol, where the plan keeps both unchanged. The read-side control
-reaches 98.72% with the 1.2 generator as it is.
+tester protocol, where the plan keeps both unchanged. The banks' read-side
+control reaches 98.54% with the 1.2 generator as it is.
 
 Not run
 -------
