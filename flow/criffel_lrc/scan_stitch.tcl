@@ -49,3 +49,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 source $::env(FLOW_LIB)/spares.tcl
 spares::insert
 global_connect
+detailed_placement
+spares::fix

@@ -160,3 +160,11 @@ proc spares::insert {} {
     puts "spares: $count modules"
     return $count
 }
+
+# Legalized where they stand and then fixed, since later passes of the
+# detailed placer gathered the unconnected modules into a corner.
+proc spares::fix {} {
+    foreach inst [[block] getInsts] {
+        if {[string match spare* [$inst getName]]} { $inst setPlacementStatus FIRM }
+    }
+}

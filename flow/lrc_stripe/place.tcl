@@ -11,3 +11,5 @@ global_connect
 source $::env(FLOW_LIB)/spares.tcl
 spares::insert
 global_connect
+detailed_placement
+spares::fix
