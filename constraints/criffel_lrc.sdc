@@ -4,8 +4,18 @@ if {$sdc_mode ni {func mbist shift capture flow}} {
 }
 
 # clocks
-set core_period [dict get {func 8.0 mbist 8.0 flow 8.0 shift 40.0 capture 20.0} $sdc_mode]
-set cfg_period  [dict get {func 20.0 mbist 20.0 flow 20.0 shift 40.0 capture 20.0} $sdc_mode]
+source [file join [file dirname [info script]] tester.tcl]
+set tester [dict create shift $tester_shift capture $tester_capture]
+set core_period [dict get {func 8.0 mbist 8.0 flow 8.0 shift 0 capture 0} $sdc_mode]
+set cfg_period  [dict get {func 20.0 mbist 20.0 flow 20.0 shift 0 capture 0} $sdc_mode]
+if {$sdc_mode in {shift capture}} {
+  set cycle [dict get $tester $sdc_mode]
+  set core_period [dict get $cycle period]
+  set cfg_period [dict get $cycle period]
+  # latest input after the previous edge, and the strobe's lead on the next one
+  set tester_input [expr {[dict get $cycle period] - [dict get $cycle rise] + [dict get $cycle inputs]}]
+  set tester_output [expr {[dict get $cycle rise] - [dict get $cycle strobe] + $tester_latency}]
+}
 set tap_period  50.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -74,20 +84,20 @@ if {$sdc_mode in {func mbist flow}} {
   set_output_delay {*}$cfg_outside -max 10.0 $register_outputs
   set_output_delay {*}$cfg_outside -min 0.0 $register_outputs
 } else {
-  # Test modes hold the census, map and register ports still, so the tester
-  # gives them the scan budget of 40% of the period.
+  # Test modes hold the census, map and register ports still, and the tester
+  # drives and strobes them at its own edges.
   set held_inputs [get_ports {cin_valid cin_data[*] cin_row[*] cin_col[*] mo_ready}]
-  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $held_inputs
+  set_input_delay {*}$core_outside -max $tester_input $held_inputs
   set_input_delay {*}$core_outside -min 0.0 $held_inputs
   set held_outputs [get_ports {cin_ready mo_valid mo_data[*] mo_stripe[*] mo_row[*] mo_col[*]}]
-  set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] $held_outputs
+  set_output_delay {*}$core_outside -max $tester_output $held_outputs
   set_output_delay {*}$core_outside -min 0.0 $held_outputs
 
   set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-  set_input_delay {*}$cfg_outside -max [expr {0.4 * $cfg_period}] $register_inputs
+  set_input_delay {*}$cfg_outside -max $tester_input $register_inputs
   set_input_delay {*}$cfg_outside -min 0.0 $register_inputs
   set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-  set_output_delay {*}$cfg_outside -max [expr {0.4 * $cfg_period}] $register_outputs
+  set_output_delay {*}$cfg_outside -max $tester_output $register_outputs
   set_output_delay {*}$cfg_outside -min 0.0 $register_outputs
 }
 
@@ -98,20 +108,25 @@ set_output_delay {*}$tap_outside -max 10.0 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0.0 [get_ports tdo]
 
 # scan ports
-# The chains run from the south edge to anywhere in the spine. Outside shift
-# and capture they are idle and get a fifth of the period. The flow uses that
-# share too, so scan_en and the chains get buffers and hold repair without
-# setup repair on what are 40 ns paths. test_mode is static and stays untimed
-# in the flow.
-set scan_share [dict get [list func [expr {0.2 * $core_period}] mbist [expr {0.2 * $core_period}] \
-  shift 16.0 capture [expr {0.4 * $core_period}] flow [expr {0.2 * $core_period}]] $sdc_mode]
+# The chains run from the south edge to anywhere in the spine. In shift and
+# capture they take the tester's edges. Outside those modes they are idle and
+# get a fifth of the period. The flow uses that share too, so scan_en and the
+# chains get buffers and hold repair without setup repair on what are 40 ns
+# paths. test_mode is static and stays untimed in the flow.
+if {$sdc_mode in {shift capture}} {
+  set scan_input_share $tester_input
+  set scan_output_share $tester_output
+} else {
+  set scan_input_share [expr {0.2 * $core_period}]
+  set scan_output_share [expr {0.2 * $core_period}]
+}
 set scan_inputs [get_ports {scan_in[*]}]
 if {$sdc_mode in {shift flow}} {
   set scan_inputs [get_ports {scan_in[*] scan_en}]
 }
-set_input_delay {*}$core_outside -max $scan_share $scan_inputs
+set_input_delay {*}$core_outside -max $scan_input_share $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max $scan_share [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $scan_output_share [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # resets

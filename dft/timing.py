@@ -1,25 +1,39 @@
 """Tester edges of the scan protocol, in ns from the start of each cycle.
 
-The testbench and the STIL writer take their edges from here and nowhere else.
+The testbench and the STIL writer take their edges from here, and this file
+reads them from constraints/tester.tcl, which also gives the sign-off's shift
+and capture clocks and port budgets.
 """
 
+import os
+import re
 from collections import namedtuple
 
 Cycle = namedtuple("Cycle", "period inputs strobe rise fall")
 
-# The rising edges are later than in the protocol's first draft (20 ns and
-# 10 ns) so that the inputs meet the hand-off constraints at every corner.
-# scan_in then arrives 13 ns after the shift edge, where 17.01 ns is allowed
-# (fast corner, cfg_clk), and the capture inputs 12 ns before the capture
-# edge, where 10.99 ns is needed. The capture edge comes 25 ns after the last
-# shift edge and the next shift edge 35 ns after it.
-SHIFT = Cycle(period=40, inputs=0, strobe=15, rise=27, fall=37)
-CAPTURE = Cycle(period=20, inputs=0, strobe=5, rise=12, fall=17)
+TESTER_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "constraints", "tester.tcl")
 
-# scan enable settle: one shift period with the clocks stopped and scan_en
-# low ahead of each capture cycle, because scan_en needs 21.5 to 22.9 ns to
-# reach every scan enable and the capture cycle alone gives it 12 ns
-SETTLE_CYCLES = 1
+
+def read_tester(path=TESTER_FILE):
+    with open(path) as handle:
+        text = handle.read()
+    cycles = {}
+    for name in ("shift", "capture"):
+        match = re.search(rf"^set\s+tester_{name}\s+\{{([^}}]*)\}}", text, re.M)
+        if not match:
+            raise ValueError(f"{path}: no tester_{name}")
+        words = match.group(1).split()
+        values = dict(zip(words[::2], (float(word) for word in words[1::2])))
+        if sorted(values) != sorted(Cycle._fields):
+            raise ValueError(f"{path}: tester_{name} names {sorted(values)}")
+        cycles[name] = Cycle(**{field: round(values[field], 3) for field in Cycle._fields})
+    match = re.search(r"^set\s+tester_settle_cycles\s+(\d+)\s*$", text, re.M)
+    if not match:
+        raise ValueError(f"{path}: no tester_settle_cycles")
+    return cycles["shift"], cycles["capture"], int(match.group(1))
+
+
+SHIFT, CAPTURE, SETTLE_CYCLES = read_tester()
 SCAN_ENABLE = "scan_en"
 
 # setup: resets low with the clocks stopped
@@ -41,8 +55,12 @@ def check():
 def lines():
     """The edges as the cycle table states them."""
     check()
-    return [f"timing {name} {' '.join(str(value) for value in cycle)}"
+    return [f"timing {name} {' '.join(format_value(value) for value in cycle)}"
             for name, cycle in (("shift", SHIFT), ("capture", CAPTURE))]
+
+
+def format_value(value):
+    return str(int(value)) if value == int(value) else str(value)
 
 
 if __name__ == "__main__":

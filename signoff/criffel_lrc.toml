@@ -58,13 +58,13 @@ output_ns = [0.0, 1.6]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 16.0]
+input_ns = [0.0, 13.0]
 output_ns = [0.0, 16.0]
 [[timing.port]]
 name = "*"
 modes = ["capture"]
 input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
+output_ns = [0.0, 11.0]
 
 [power]
 workload = "test=workload"
