@@ -17,6 +17,8 @@ LEVEL = re.compile(r"^flat clock (\w+)\s+(u_stripe\d macros|top macros|u_stripe\
 SKEW = re.compile(r"^flat clock (\w+)\s+skew over all core_clk registers and macro clock pins (-?[\d.]+) ns$")
 BOUNDARY = re.compile(r"^flat boundary (\w+)\s+(u_stripe\d) (top drivers|partition input registers|partition output registers|top receivers)\s+(\d+) registers (-?[\d.]+) to (-?[\d.]+) ns$")
 
+SCAN_ENABLE = re.compile(r"^flat scan_en (shift|capture)\s+(\w+)\s+(rise|fall) slack\s+(-?[\d.]+) ns at (\S+)$")
+
 SIDES = (("top drivers", "partition input registers"), ("partition output registers", "top receivers"))
 
 
@@ -33,6 +35,7 @@ def main():
     skew = {}
     macros = {}
     boundary = {}
+    scan_enable = {}
     for mode in MODES:
         for corner in CORNERS:
             log = args.flat_dir / f"{mode}.{corner}.log"
@@ -53,6 +56,8 @@ def main():
                     skew[match[1]] = float(match[2])
                 elif match := BOUNDARY.match(line):
                     boundary[(match[1], match[2], match[3])] = (float(match[5]), float(match[6]))
+                elif match := SCAN_ENABLE.match(line):
+                    scan_enable[(match[1], match[2])] = (match[3], float(match[4]), match[5])
                 else:
                     failures.append(f"{log.name}: unparsed line: {line}")
 
@@ -66,6 +71,16 @@ def main():
             print(f"{mode:8} {corner:6} {setup:9.3f} {hold:9.3f}")
             if setup < 0 or hold < 0:
                 failures.append(f"{mode} {corner}: setup {setup:.3f} ns, hold {hold:.3f} ns")
+
+    for mode in ("shift", "capture"):
+        for corner in CORNERS:
+            if (mode, corner) not in scan_enable:
+                failures.append(f"no scan_en line for {mode} at {corner}")
+                continue
+            edge, value, endpoint = scan_enable[(mode, corner)]
+            print(f"scan_en {edge} into {mode} at {corner}: slack {value:.3f} ns at {endpoint}")
+            if value < 0:
+                failures.append(f"scan_en {edge} into {mode} at {corner}: slack {value:.3f} ns")
 
     for corner in CORNERS:
         if corner not in skew:

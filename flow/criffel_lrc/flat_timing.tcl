@@ -110,3 +110,26 @@ with_output_to_variable hold_tns { report_tns -min }
 puts [format "flat %-8s %-4s setup %7.3f ns (%s) hold %7.3f ns (%s) %s" $mode $corner \
   [sta::time_sta_ui $setup] [string trim $setup_tns] [sta::time_sta_ui $hold] [string trim $hold_tns] \
   [expr {$flat ? "both levels" : "partition by its view"}]]
+
+# scan_en transitions
+# scan_en rises at the tester's input time of the first shift cycle, and in
+# capture it falls at the start of the settle cycles ahead of the capture
+# edge. Each mode holds it by case analysis, so its own paths to every scan
+# enable and clock gate are timed here with the case taken off, after the
+# mode's figures above.
+if {$mode in {shift capture}} {
+  source $::env(FLAT_ROOT)/constraints/tester.tcl
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  if {$mode eq "capture"} {
+    set lead [expr {$tester_settle_cycles * [dict get $tester_shift period] + [dict get $tester_capture rise] \
+      - [dict get $tester_capture inputs]}]
+    set_input_delay -clock core_clk [expr {$core_period - $lead}] $scan_enable
+  }
+  set ends [find_timing_paths -from $scan_enable -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { error "flat timing: no path from scan_en in $mode" }
+  set worst [get_property [lindex $ends 0] slack]
+  set endpoint [get_full_name [get_property [lindex $ends 0] endpoint]]
+  puts [format "flat scan_en %-8s %-4s %s slack %7.3f ns at %s" $mode $corner \
+    [expr {$mode eq "capture" ? "fall" : "rise"}] [sta::time_sta_ui $worst] $endpoint]
+}
