@@ -173,6 +173,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 if {$sdc_mode in {func mbist}} {
   set observe_data [get_pins -quiet -hierarchical *u_observe.signature*/D]
   if {[llength $observe_data]} {
+    # see the partition's constraints: the observe gate is shut in func and mbist
     set_false_path -to $observe_data
   }
 }

@@ -73,8 +73,11 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 # times them over two cycles as a stand-in for capture at 20 ns.
 set observe_data [get_pins -quiet *u_observe.signature*/D]
 if {![info exists scan_shift] && [llength $observe_data]} {
+    # see above: the layout's stand-in for capture at 20 ns
     set_multicycle_path -setup 2 -to $observe_data
+    # see above: hold stays on the launching edge
     set_multicycle_path -hold 1 -to $observe_data
 } elseif {[info exists test_enable] && !$test_enable} {
+    # see above: the observe gate is shut in func and mbist
     set_false_path -to [get_pins *u_observe.signature*/D]
 }
