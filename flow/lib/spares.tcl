@@ -148,7 +148,7 @@ proc spares::insert {} {
             $tie setPlacementStatus PLACED
             lappend kept $tie
             set cursor [expr {$cursor + [[master $tie_master] getWidth]}]
-            set net [odb::dbNet_create $block ${name}_tie$ties]
+            set net [odb::dbNet_create $block ${name}_low$ties]
             [$tie findITerm L_LO] connect $net
             foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] { $iterm connect $net }
             $net setDoNotTouch 1
