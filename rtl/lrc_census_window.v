@@ -3,7 +3,7 @@ module lrc_census_window #(
 ) (
   input               clk,
   input               rst_n,
-  input               test_mode,
+  input               scan_en,
   input               in_valid,
   output              in_ready,
   input  [47:0]       in_data,
@@ -40,7 +40,7 @@ module lrc_census_window #(
   lrc_clock_gate u_hold_gate (
     .clk       (clk),
     .enable    (accept),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (hold_clk)
   );
 
@@ -59,7 +59,7 @@ module lrc_census_window #(
   lrc_clock_gate u_window_gate (
     .clk       (clk),
     .enable    (shift),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gclk      (window_clk)
   );
 

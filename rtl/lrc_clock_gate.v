@@ -1,13 +1,13 @@
 module lrc_clock_gate (
   input  clk,
   input  enable,
-  input  test_mode,
+  input  scan_en,
   output gclk
 );
 
   sg13g2_slgcp_1 u_icg (
     .GATE (enable),
-    .SCE  (test_mode),
+    .SCE  (scan_en),
     .CLK  (clk),
     .GCLK (gclk)
   );

@@ -20,7 +20,7 @@ module lrc_front_end #(
   output [10:0] row_tag,
   input  [1:0]  bank_busy,
   output        fe_idle,
-  input         test_mode
+  input         scan_en
 );
 
   localparam GROUPS = D / 16;
@@ -205,7 +205,7 @@ module lrc_front_end #(
   lrc_census_window #(.D(D)) u_window (
     .clk        (clk),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .in_valid   (cs_valid),
     .in_ready   (cs_ready),
     .in_data    (cs_data),
@@ -233,7 +233,7 @@ module lrc_front_end #(
       lrc_clock_gate u_gate (
         .clk       (clk),
         .enable    (s1_valid & history_pick[g]),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .gclk      (history_clk[g])
       );
     end
@@ -279,7 +279,7 @@ module lrc_front_end #(
 
   lrc_right_minima #(.D(D)) u_right (
     .clk       (clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .valid     (s2_valid),
     .group     (s2_group),
     .costs     (costs),

@@ -2,7 +2,7 @@ module lrc_right_minima #(
   parameter D = 48
 ) (
   input              clk,
-  input              test_mode,
+  input              scan_en,
   input              valid,
   input  [1:0]       group,
   input  [16*7-1:0]  costs,
@@ -63,7 +63,7 @@ module lrc_right_minima #(
       lrc_clock_gate u_inner_gate (
         .clk       (clk),
         .enable    (valid & pick[g]),
-        .test_mode (test_mode),
+        .scan_en   (scan_en),
         .gclk      (inner_clk)
       );
 
@@ -79,7 +79,7 @@ module lrc_right_minima #(
         lrc_clock_gate u_seam_gate (
           .clk       (clk),
           .enable    (valid & pick[g-1]),
-          .test_mode (test_mode),
+          .scan_en   (scan_en),
           .gclk      (seam_clk)
         );
 

@@ -44,9 +44,11 @@ module lrc_stripe #(
   input         bist_data,
   input         bist_clear,
   output [5:0]  bist_fail,
-  input         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
+  input         test_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
   input         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output [7:0]  scan_out
@@ -165,7 +167,7 @@ module lrc_stripe #(
     .row_tag   (fe_row_tag),
     .bank_busy (bank_busy),
     .fe_idle   (fe_idle),
-    .test_mode (test_mode)
+    .scan_en   (scan_en)
   );
 
   // mbist collar

@@ -217,7 +217,7 @@ module lrc_front_end_tb;
         .row_tag   (row_tag),
         .bank_busy (bank_busy),
         .fe_idle   (fe_idle),
-        .test_mode (1'b0)
+        .scan_en   (1'b0)
       );
 
       // census stream
