@@ -30,6 +30,7 @@
   "rtl/lrc_solver_update.v",
   "rtl/lrc_sram_1p512x32.v",
   "rtl/lrc_sram_2p512x16.v",
+  "rtl/lrc_sram_observe.v",
   "rtl/lrc_stripe.v",
   "rtl/lrc_sync.v",
   "rtl/lrc_tap.v",

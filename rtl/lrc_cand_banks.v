@@ -33,7 +33,9 @@ module lrc_cand_banks (
   output [31:0] left_bank0_dout,
   output [31:0] left_bank1_dout,
   output [31:0] right_bank0_dout,
-  output [31:0] right_bank1_dout
+  output [31:0] right_bank1_dout,
+  input         test_mode,
+  input         scan_en
 );
 
   // bank state
@@ -105,7 +107,9 @@ module lrc_cand_banks (
     .bist_wen  (macro_bist_wen),
     .bist_ren  (macro_bist_ren),
     .bist_addr (macro_bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  (bist_din),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   lrc_sram_1p512x32 u_left_bank1 (
@@ -123,7 +127,9 @@ module lrc_cand_banks (
     .bist_wen  (macro_bist_wen),
     .bist_ren  (macro_bist_ren),
     .bist_addr (macro_bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  (bist_din),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   lrc_sram_1p512x32 u_right_bank0 (
@@ -141,7 +147,9 @@ module lrc_cand_banks (
     .bist_wen  (macro_bist_wen),
     .bist_ren  (macro_bist_ren),
     .bist_addr (macro_bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  (bist_din),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   lrc_sram_1p512x32 u_right_bank1 (
@@ -159,7 +167,9 @@ module lrc_cand_banks (
     .bist_wen  (macro_bist_wen),
     .bist_ren  (macro_bist_ren),
     .bist_addr (macro_bist_addr),
-    .bist_din  (bist_din)
+    .bist_din  (bist_din),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   // read data after the wrapper registers

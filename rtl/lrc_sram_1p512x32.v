@@ -13,30 +13,65 @@ module lrc_sram_1p512x32 (
   input         bist_wen,
   input         bist_ren,
   input  [8:0]  bist_addr,
-  input  [31:0] bist_din
+  input  [31:0] bist_din,
+  input         test_mode,
+  input         scan_en
 );
 
   wire [31:0] macro_dout;
   reg  [31:0] dout_reg;
 
+  // macro pins
+  // The macro and its observe tree read each tapped pin from one wire under
+  // dont_touch. Without it synthesis builds some trees from copies of the gates
+  // before the pins, and merges pins that several wrappers share, so a tree
+  // would miss the net that reaches its own macro.
+  (* dont_touch *) wire        macro_men       = men & ~hold;
+  (* dont_touch *) wire        macro_wen       = wen;
+  (* dont_touch *) wire        macro_ren       = ren;
+  (* dont_touch *) wire [8:0]  macro_addr      = addr;
+  (* dont_touch *) wire [31:0] macro_din       = din;
+  (* dont_touch *) wire        macro_bist_en   = bist_en;
+  (* dont_touch *) wire        macro_bist_men  = bist_men & ~hold;
+  (* dont_touch *) wire        macro_bist_wen  = bist_wen;
+  (* dont_touch *) wire        macro_bist_ren  = bist_ren;
+  (* dont_touch *) wire [8:0]  macro_bist_addr = bist_addr;
+  (* dont_touch *) wire [31:0] macro_bist_din  = bist_din;
+
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (men & ~hold),
-    .A_WEN       (wen),
-    .A_REN       (ren),
-    .A_ADDR      (addr),
-    .A_DIN       (din),
+    .A_MEN       (macro_men),
+    .A_WEN       (macro_wen),
+    .A_REN       (macro_ren),
+    .A_ADDR      (macro_addr),
+    .A_DIN       (macro_din),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
-    .A_BIST_MEN  (bist_men & ~hold),
-    .A_BIST_WEN  (bist_wen),
-    .A_BIST_REN  (bist_ren),
-    .A_BIST_ADDR (bist_addr),
-    .A_BIST_DIN  (bist_din),
+    .A_BIST_EN   (macro_bist_en),
+    .A_BIST_MEN  (macro_bist_men),
+    .A_BIST_WEN  (macro_bist_wen),
+    .A_BIST_REN  (macro_bist_ren),
+    .A_BIST_ADDR (macro_bist_addr),
+    .A_BIST_DIN  (macro_bist_din),
     .A_BIST_BM   ({32{1'b1}})
+  );
+
+  // observe trees
+  // The banks drive wen and ren as complements, which cancel in one tree, so
+  // ren joins the BIST pins. The BIST data pins carry one bit, tapped once.
+  wire [15:0] address_tree   = {5'd0, macro_wen, macro_men, macro_addr};
+  wire [15:0] data_low_tree  = macro_din[15:0];
+  wire [15:0] data_high_tree = macro_din[31:16];
+  wire [15:0] bist_tree      = {1'b0, macro_ren, macro_bist_din[0], macro_bist_en, macro_bist_men, macro_bist_wen,
+                                macro_bist_ren, macro_bist_addr};
+
+  lrc_sram_observe u_observe (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .pins      ({bist_tree, data_high_tree, data_low_tree, address_tree})
   );
 
   // output register, placed at the macro pins

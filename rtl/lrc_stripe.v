@@ -44,9 +44,7 @@ module lrc_stripe #(
   input         bist_data,
   input         bist_clear,
   output [5:0]  bist_fail,
-  /* verilator lint_off UNUSEDSIGNAL */
   input         test_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
   input         scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  [7:0]  scan_in,
@@ -260,7 +258,9 @@ module lrc_stripe #(
     .left_bank0_dout    (left_bank0_dout),
     .left_bank1_dout    (left_bank1_dout),
     .right_bank0_dout   (right_bank0_dout),
-    .right_bank1_dout   (right_bank1_dout)
+    .right_bank1_dout   (right_bank1_dout),
+    .test_mode          (test_mode),
+    .scan_en            (scan_en)
   );
 
   // working maps, port a reads and port b writes
@@ -300,7 +300,9 @@ module lrc_stripe #(
     .bist_wen  (macro_bist_wen),
     .bist_ren  (macro_bist_ren),
     .bist_addr (macro_bist_addr),
-    .bist_din  (bist_map_din)
+    .bist_din  (bist_map_din),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   lrc_sram_2p512x16 u_right_map (
@@ -324,7 +326,9 @@ module lrc_stripe #(
     .bist_wen  (macro_bist_wen),
     .bist_ren  (macro_bist_ren),
     .bist_addr (macro_bist_addr),
-    .bist_din  (bist_map_din)
+    .bist_din  (bist_map_din),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
   );
 
   // solver

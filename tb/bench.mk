@@ -60,3 +60,29 @@ XCHECK_FILES = tb/xcheck_tb.sv $(BENCH_DUT_FILES)
 xcheck:
 	@mkdir -p $(BENCH_DIR)/xcheck
 	$(call SIM_FOUR_STATE,xcheck_tb,$(XCHECK_FILES),$(BENCH_DIR)/xcheck)
+
+# assertion control
+# The partition bench is built with the observe gate open in every mode, and
+# the run must stop on the observe registers' hold assertion.
+OBSERVE_CONTROL_DIR ?= $(BENCH_DIR)/observe_control
+OBSERVE_CONTROL_DEFINE ?= OBSERVE_GATE_OPEN
+OBSERVE_CONTROL_RUN ?= +test=bist_enable
+OBSERVE_CONTROL_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module lrc_stripe_tb \
+                        --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                        +define+FUNCTIONAL +define+$(OBSERVE_CONTROL_DEFINE)
+
+.PHONY: observe-assert-control
+
+observe-assert-control:
+	@rm -rf $(OBSERVE_CONTROL_DIR); mkdir -p $(OBSERVE_CONTROL_DIR)
+	@verilator $(OBSERVE_CONTROL_FLAGS) --Mdir $(OBSERVE_CONTROL_DIR) tb/lrc_stripe_tb.sv $(BENCH_DUT_FILES) \
+	  > $(OBSERVE_CONTROL_DIR)/build.log 2>&1 || { tail -40 $(OBSERVE_CONTROL_DIR)/build.log; exit 1; }
+	@$(OBSERVE_CONTROL_DIR)/Vlrc_stripe_tb $(OBSERVE_CONTROL_RUN) +period_ns=$(BENCH_PERIOD) \
+	  > $(OBSERVE_CONTROL_DIR)/run.log 2>&1; \
+	fired=$$(grep -m1 'Assertion failed in .*u_observe\.observe_held' $(OBSERVE_CONTROL_DIR)/run.log); \
+	if [ -n "$$fired" ]; then \
+	  echo "observe-assert-control: $(OBSERVE_CONTROL_DEFINE) fires the hold assertion: $$fired"; \
+	else \
+	  echo "observe-assert-control FAIL: $(OBSERVE_CONTROL_DEFINE) ran without the hold assertion firing"; \
+	  tail -5 $(OBSERVE_CONTROL_DIR)/run.log; exit 1; \
+	fi
