@@ -40,13 +40,13 @@ switch $sdc_mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # shift: reset muxes pass the reset ports and clock gates are forced open
+    # shift: reset muxes pass the reset ports and scan_en opens the clock gates
     set_case_analysis 1 [get_ports test_mode]
     # shift: every scan flop takes its scan input
     set_case_analysis 1 [get_ports scan_en]
   }
   capture {
-    # capture: reset muxes pass the reset ports and clock gates are forced open
+    # capture: reset muxes pass the reset ports and clock gates follow their enables
     set_case_analysis 1 [get_ports test_mode]
     # capture: scan flops take their functional input for one pulse
     set_case_analysis 0 [get_ports scan_en]

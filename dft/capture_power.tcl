@@ -51,8 +51,8 @@ set_power_activity -input_ports [get_ports $moving] -activity $input_activity -d
 puts [format "capture_power inputs %d activity %.4f" [llength $moving] $input_activity]
 
 # clock gates
-# test_mode opens every gate, but the power engine does not see through the
-# gate's test pin, so the enable is held high instead.
+# In capture each gate follows the enable that the pattern loads. The enable
+# is held high, so that every gated register is priced, the worst case.
 set gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *]
 if {[llength $gates]} {
   set_power_activity -pins [get_pins -of_objects $gates -filter "name == GATE"] -activity 0 -duty 1

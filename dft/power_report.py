@@ -211,8 +211,8 @@ def main():
     lines += table(["level", "flops", "inputs", "internal mW", "switching mW", "leakage mW", "partitions mW",
                     "total mW", f"x{args.scale:g} mW", "drop VDD / VSS %", "shift limit %"], rows)
     lines += ["",
-              "Held in the capture cycle: ``test_mode`` high, ``scan_en`` low, the resets high, the clock gates",
-              "open. The fall of ``scan_en`` at the start of the cycle is not priced. ``tck`` is priced at its",
+              "Held in the capture cycle: ``test_mode`` high, ``scan_en`` low, the resets high, every clock gate",
+              "taken open. The fall of ``scan_en`` at the start of the cycle is not priced. ``tck`` is priced at its",
               "constrained 50 ns although the patterns hold it low. The macros' read data is taken to change in",
               "half of the cycles. The top's scan inputs are held still."]
     if problems:

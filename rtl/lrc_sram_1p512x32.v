@@ -75,11 +75,16 @@ module lrc_sram_1p512x32 (
   );
 
   // output register, placed at the macro pins
+  // In test mode the register loads the write data at the pins instead of
+  // the macro's output, which is unknown in capture, so that its own pins can
+  // be tested. The multiplexer sits on the read path, which has the slack.
+  wire [31:0] read_data = test_mode ? macro_din : macro_dout;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dout_reg <= 32'd0;
     end else begin
-      dout_reg <= macro_dout;
+      dout_reg <= read_data;
     end
   end
 

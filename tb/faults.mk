@@ -170,7 +170,9 @@ KIT_SAME_TOP = workload mbist
 
 mbist-faults-controls:
 	@mkdir -p $(FAULTS_DIR)/prefix
-	@git show 42587c7:rtl/lrc_sram_2p512x16.v > $(PREFIX_WRAPPER)
+	@git show 42587c7:rtl/lrc_sram_2p512x16.v | \
+	  sed 's/^  input  \[15:0\] bist_din$$/  input  [15:0] bist_din,\n  input         test_mode,\n  input         scan_en/' > $(PREFIX_WRAPPER)
+	@grep -q 'input         scan_en' $(PREFIX_WRAPPER) || { echo "the earlier wrapper got no test ports"; exit 1; }
 	@mkdir -p $(dir $(SHORT_DRAIN_CTRL))
 	@sed "s/DRAIN_CYCLES = 5'd8;/DRAIN_CYCLES = 5'd5;/" rtl/lrc_mbist_ctrl.v > $(SHORT_DRAIN_CTRL)
 	@grep -q "DRAIN_CYCLES = 5'd5;" $(SHORT_DRAIN_CTRL) || { echo "short-drain copy of the controller not made"; exit 1; }
