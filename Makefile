@@ -75,6 +75,7 @@ $(STRIPE_STAMPS)/synth: $(STRIPE_RTL) constraints/lrc_stripe.sdc tools/synth.tcl
 $(STRIPE_STAMPS)/floorplan: $(STRIPE_STAMPS)/synth $(STRIPE_FLOW_COMMON) flow/lib/scan.tcl \
 		flow/lrc_stripe/tracks.tcl flow/lrc_stripe/route.tcl flow/lrc_stripe/pins.tcl \
 		flow/lrc_stripe/macros.tcl flow/lrc_stripe/rows.tcl flow/lrc_stripe/floorplan.tcl \
+		flow/lrc_stripe/keep.tcl flow/lib/keep.tcl \
 		flow/lrc_stripe/pdn.tcl scripts/check_floorplan.py FORCE
 	@$(stamp_same) || { \
 	  $(call STRIPE_PNR,do-yosys do-1_synth do-floorplan,floorplan) && \
@@ -85,7 +86,7 @@ $(STRIPE_STAMPS)/floorplan: $(STRIPE_STAMPS)/synth $(STRIPE_FLOW_COMMON) flow/li
 
 # placement and scan stitching
 $(STRIPE_STAMPS)/place: $(STRIPE_STAMPS)/floorplan $(STRIPE_FLOW_COMMON) flow/lib/scan.tcl \
-		flow/lib/ports.tcl flow/lib/spares.tcl flow/lrc_stripe/place.tcl FORCE
+		flow/lib/ports.tcl flow/lib/spares.tcl flow/lib/keep.tcl flow/lrc_stripe/place.tcl FORCE
 	@$(stamp_same) || { \
 	  $(call STRIPE_PNR,do-place,place) && \
 	  $(call stripe_def,3_place) && \

@@ -22,6 +22,7 @@ export TOP_FLOW_SDC = $(TOP_ROOT)/constraints/criffel_lrc.sdc
 # floorplan
 export DIE_AREA            = $(TOP_DIE_AREA)
 export CORE_AREA           = $(TOP_CORE_AREA)
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/keep.tcl
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS         = $(TOP_FLOW_DIR)/tracks.tcl

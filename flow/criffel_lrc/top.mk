@@ -105,7 +105,7 @@ $(TOP_STAMPS)/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_STRIPE_SLOW_LIB) $(TOP_ROOT)/to
 
 TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/config.mk $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl $(TOP_FLOW)/supply_taps.tcl \
   $(TOP_FLOW)/tracks.tcl $(TOP_FLOW)/routing.tcl $(TOP_FLOW)/rows.tcl $(TOP_FLOW)/scan_swap.tcl \
-  $(TOP_FLOW)/parasitics.tcl \
+  $(TOP_FLOW)/parasitics.tcl $(TOP_FLOW)/keep.tcl $(TOP_ROOT)/flow/lib/keep.tcl \
   $(TOP_ROOT)/flow/lib/scan.tcl $(TOP_ROOT)/flow/lib/export_def.tcl $(TOP_ROOT)/tools/top.mk $(TOP_STRIPE_LEF)
 
 criffel_lrc-floorplan: $(TOP_STAMPS)/floorplan

@@ -46,6 +46,7 @@ export CORE_AREA = 0.48 0 $(shell echo "$(STRIPE_WIDTH) - 0.48" | bc) $(STRIPE_H
 export MAKE_TRACKS = $(STRIPE_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(STRIPE_FLOW)/route.tcl
 export FOOTPRINT_TCL = $(STRIPE_FLOW)/pins.tcl
+export PRE_FLOORPLAN_TCL = $(STRIPE_FLOW)/keep.tcl
 export POST_FLOORPLAN_TCL = $(STRIPE_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(STRIPE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
