@@ -39,6 +39,8 @@ proc observe_taps::taps {} {
     foreach flop [[block] getInsts] {
         set name [$flop getName]
         if {![string match $flop_pattern $name]} continue
+        # buffers on the flops' outputs take their names
+        if {![string match {sg13g2_*df*} [[$flop getMaster] getName]]} continue
         set macro "[string range $name 0 [expr {[string first u_observe. $name] - 1}]]u_macro"
         set data [$flop findITerm D]
         if {$data eq "NULL" || [$data getNet] eq "NULL"} { error "observe taps: $name has no data net" }
@@ -48,7 +50,7 @@ proc observe_taps::taps {} {
             set work [lrange $work 0 end-1]
             set source [driver [$iterm getNet]]
             set cell [expr {$source eq "NULL" ? "NULL" : [$source getInst]}]
-            if {$cell ne "NULL" && [string match {sg13g2_xor*} [[$cell getMaster] getName]] &&
+            if {$cell ne "NULL" && [regexp {^sg13g2_(xor|xnor|inv)} [[$cell getMaster] getName]] &&
                 [llength [[$source getNet] getITerms]] == 2} {
                 lappend work {*}[data_inputs $cell]
             } else {
