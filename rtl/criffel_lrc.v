@@ -287,6 +287,7 @@ module criffel_lrc (
     .idle               (idle),
     .mbist_running      (mbist_running),
     .mbist_done         (mbist_done),
+    .mbist_fail         (mbist_fail),
     .row_count          (row_count),
     .row_cycles         (row_cycles),
     .config_passes      (config_passes),

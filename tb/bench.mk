@@ -6,7 +6,15 @@ BENCH_JOBS ?= 4
 
 # one entry per run, plusargs joined by commas
 BENCH_RUNS ?= test=workload test=slant test=seams test=stalls,seed=1 test=stalls,seed=2 \
-              test=order test=regs test=config test=resets test=mbist
+              test=order test=regs test=config test=resets test=mbist test=mbist_status
+
+# runs that arm a memory fault, which only the fault models can do, one in
+# each stripe (flag 6k + m for macro m of stripe k)
+BENCH_FAULT_RUNS ?= \
+  test=mbist_status,mem_fault=stuck,mem_fault_inst=u_stripe1.u_cand_banks.u_left_bank0,mem_fault_when=bist,mbist_expect=000040 \
+  test=mbist_status,mem_fault=stuck,mem_fault_inst=u_stripe0.u_cand_banks.u_right_bank1,mem_fault_when=bist,mbist_expect=000008 \
+  test=mbist_status,mem_fault=addr,mem_fault_inst=u_stripe2.u_right_map,mem_fault_when=bist,mbist_expect=020000 \
+  test=mbist_status,mem_fault=cfid,mem_fault_inst=u_stripe3.u_left_map,mem_fault_when=bist,mbist_expect=400000
 
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MACROS := $(sort $(shell grep -ho 'RM_IHPSG13_[0-9A-Za-z_]*' rtl/*.v 2>/dev/null))
@@ -16,6 +24,13 @@ BENCH_MACRO_FILES = $(foreach macro,$(BENCH_MACROS),$(SRAM_DIR)/$(macro).v) \
 BENCH_CELL_FILES = $(if $(shell grep -l sg13g2_slgcp_1 rtl/*.v 2>/dev/null),tb/criffel_lrc_cells.sv)
 BENCH_DUT_FILES ?= $(wildcard rtl/*.v) $(BENCH_MACRO_FILES) $(BENCH_CELL_FILES)
 BENCH_TB_FILES = tb/criffel_lrc_tb.sv
+
+# The bench binary takes the fault models in the place of the kit's macro
+# files. Unarmed they pass every pin through to the kit's behavioural cores.
+BENCH_FAULT_MODELS = tb/models/sram_1p512x32_fault.v tb/models/sram_2p512x16_fault.v \
+                     $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                     $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_BUILD_FILES ?= $(filter-out $(BENCH_MACRO_FILES),$(BENCH_DUT_FILES)) $(BENCH_FAULT_MODELS)
 
 BENCH_VERILATOR_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module criffel_lrc_tb \
                         --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -27,9 +42,9 @@ cases:
 	cd model && python3 -m unittest -q test_lrc_model
 	python3 model/gen_cases.py
 
-$(BENCH_BIN): $(BENCH_TB_FILES) $(BENCH_DUT_FILES)
+$(BENCH_BIN): $(BENCH_TB_FILES) $(BENCH_BUILD_FILES)
 	@mkdir -p $(BENCH_OBJ)
-	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_OBJ) $(BENCH_TB_FILES) $(BENCH_DUT_FILES) \
+	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_OBJ) $(BENCH_TB_FILES) $(BENCH_BUILD_FILES) \
 	  > $(BENCH_OBJ)/build.log 2>&1 || (tail -40 $(BENCH_OBJ)/build.log; exit 1)
 
 bench-build: $(BENCH_BIN)
@@ -37,7 +52,7 @@ bench-build: $(BENCH_BIN)
 # every run starts from the project root and must end on BENCH PASS
 bench: $(BENCH_BIN)
 	@failed=0; total_start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(BENCH_FAULT_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) $$args > $(BENCH_DIR)/$$run.log 2>&1; \
