@@ -132,7 +132,8 @@ listed reads as zero, and a write to it is acknowledged and has no effect.
 =======  ==========  =====  =====================================================
 address  name        type   content
 =======  ==========  =====  =====================================================
-0x0000   ID          RO     0x4C524301
+0x0000   ID          RO     [31:8] 0x4C5243
+                            [7:0] RELEASE, 0x20 in release 2.0, 0x01 in 1.x
 0x0004   CONFIG      RW     [1:0] PASSES, reset 3; 2 or 3 passes, 0 and 1 act as 2
                             [14:8] MARGIN, reset 8; fallback cost margin
                             [16] TOLERANCE, reset 1; consistency tolerance of 1
@@ -154,6 +155,12 @@ from that copy, so a write takes effect at the next row. Where a write to STATUS
 ORDER_ERROR in the cycle in which a new order error sets it, the flag is
 set. ERROR_STRIPE is written only when ORDER_ERROR goes from 0 to 1.
 
+ID.RELEASE and the IDCODE version are set in metal. Each of their twelve
+bits has a tie-high and a tie-low cell of its own and is wired to one of
+them, so a later revision changes only the wiring. Releases 1.0 to 1.2 all
+read ID 0x4C524301 and IDCODE 0x14C52001, and cannot be told apart by a
+register.
+
 TAP
 ---
 
@@ -164,7 +171,8 @@ and SAMPLE/PRELOAD are not implemented and their codes select BYPASS.
 =============  ======  =====  ==============================================
 instruction    code    DR     function
 =============  ======  =====  ==============================================
-IDCODE         0001    32     0x14C52001; selected after TAP reset
+IDCODE         0001    32     0x24C52001 in release 2.0, 0x14C52001 in 1.x;
+                              [31:28] version; selected after TAP reset
 MBIST_START    1000    1      Update-DR with 1 requests an MBIST start
 MBIST_STATUS   1001    28     capture: [0] done, [1] pass, [2] refused,
                               [3] running, [27:4] fail flags

@@ -244,6 +244,15 @@ module criffel_lrc (
     .idle         (idle)
   );
 
+  // revision
+  wire [7:0] id_release;
+  wire [3:0] idcode_version;
+
+  lrc_revision u_revision (
+    .id_release     (id_release),
+    .idcode_version (idcode_version)
+  );
+
   // register port
   wire        xfer_req;
   wire        xfer_we;
@@ -290,6 +299,7 @@ module criffel_lrc (
     .mbist_fail         (mbist_fail),
     .row_count          (row_count),
     .row_cycles         (row_cycles),
+    .id_release         (id_release),
     .config_passes      (config_passes),
     .config_margin      (config_margin),
     .config_tolerance   (config_tolerance)
@@ -331,7 +341,8 @@ module criffel_lrc (
     .mbist_done      (mbist_done),
     .mbist_refused   (mbist_refused),
     .mbist_running   (mbist_running),
-    .mbist_fail      (mbist_fail)
+    .mbist_fail      (mbist_fail),
+    .idcode_version  (idcode_version)
   );
 
   // partitions

@@ -19,6 +19,7 @@ module lrc_reg_file (
   input      [23:0] mbist_fail,
   input      [15:0] row_count,
   input      [15:0] row_cycles,
+  input      [7:0]  id_release,
 
   output reg [1:0]  config_passes,
   output reg [6:0]  config_margin,
@@ -30,7 +31,7 @@ module lrc_reg_file (
   localparam [15:0] ADDR_STATUS     = 16'h0008;
   localparam [15:0] ADDR_ROW_COUNT  = 16'h000c;
   localparam [15:0] ADDR_ROW_CYCLES = 16'h0010;
-  localparam [31:0] ID_VALUE        = 32'h4c524301;
+  localparam [23:0] ID_VALUE        = 24'h4c5243;
 
   wire req_sync;
 
@@ -109,7 +110,7 @@ module lrc_reg_file (
 
   always @(*) begin
     case (access_addr)
-      ADDR_ID:         read_value = ID_VALUE;
+      ADDR_ID:         read_value = {ID_VALUE, id_release};
       ADDR_CONFIG:     read_value = {15'd0, config_tolerance, 1'b0, config_margin, 6'd0, config_passes};
       ADDR_STATUS:     read_value = {21'd0, |mbist_fail, mbist_done, mbist_running, 3'd0, idle, error_stripe, 1'b0, error_flag};
       ADDR_ROW_COUNT:  read_value = {16'd0, row_count};

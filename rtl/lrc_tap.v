@@ -10,7 +10,8 @@ module lrc_tap (
   input             mbist_done,
   input             mbist_refused,
   input             mbist_running,
-  input      [23:0] mbist_fail
+  input      [23:0] mbist_fail,
+  input      [3:0]  idcode_version
 );
 
   localparam [3:0] TEST_LOGIC_RESET = 4'h0;
@@ -34,7 +35,7 @@ module lrc_tap (
   localparam [3:0] MBIST_START  = 4'b1000;
   localparam [3:0] MBIST_STATUS = 4'b1001;
   localparam [3:0] IR_CAPTURE   = 4'b0101;
-  localparam [31:0] ID_VALUE    = 32'h14c52001;
+  localparam [27:0] ID_VALUE    = 28'h4c52001;
 
   // controller
   reg [3:0] state;
@@ -121,7 +122,7 @@ module lrc_tap (
       dr_shift <= 32'd0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IDCODE:       dr_shift <= ID_VALUE;
+        IDCODE:       dr_shift <= {idcode_version, ID_VALUE};
         MBIST_STATUS: dr_shift <= {4'd0, status_word};
         default:      dr_shift <= 32'd0;
       endcase

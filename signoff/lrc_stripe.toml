@@ -78,7 +78,7 @@ reason = "the solver commands name claim and confirm passes, so the pass count i
 top = "criffel_lrc_tb"
 files = ["rtl/criffel_lrc.v", "rtl/lrc_census_demux.v", "rtl/lrc_fifo.v", "rtl/lrc_mbist_ctrl.v",
          "rtl/lrc_output_arbiter.v", "rtl/lrc_reg_file.v", "rtl/lrc_reg_port.v", "rtl/lrc_reset_sync.v",
-         "rtl/lrc_seam_resolver.v", "rtl/lrc_sync.v", "rtl/lrc_tap.v", "rtl/lrc_top_idle.v",
-         "rtl/lrc_top_seam_lane.v", "tb/criffel_lrc_tb.sv"]
+         "rtl/lrc_revision.v", "rtl/lrc_seam_resolver.v", "rtl/lrc_sync.v", "rtl/lrc_tap.v",
+         "rtl/lrc_top_idle.v", "rtl/lrc_top_seam_lane.v", "tb/criffel_lrc_tb.sv"]
 plusargs = ["+test=workload", "+test=slant", "+test=seams", "+test=stalls +seed=1", "+test=stalls +seed=2",
             "+test=order", "+test=regs", "+test=config", "+test=resets", "+test=mbist"]

@@ -21,7 +21,7 @@ BENCH_MACROS := $(sort $(shell grep -ho 'RM_IHPSG13_[0-9A-Za-z_]*' rtl/*.v 2>/de
 BENCH_MACRO_FILES = $(foreach macro,$(BENCH_MACROS),$(SRAM_DIR)/$(macro).v) \
                     $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-BENCH_CELL_FILES = $(if $(shell grep -l sg13g2_slgcp_1 rtl/*.v 2>/dev/null),tb/criffel_lrc_cells.sv)
+BENCH_CELL_FILES = $(if $(shell grep -l -E 'sg13g2_(slgcp_1|tiehi|tielo)' rtl/*.v 2>/dev/null),tb/criffel_lrc_cells.sv)
 BENCH_DUT_FILES ?= $(wildcard rtl/*.v) $(BENCH_MACRO_FILES) $(BENCH_CELL_FILES)
 BENCH_TB_FILES = tb/criffel_lrc_tb.sv
 
