@@ -410,19 +410,31 @@ module lrc_solver #(
         end
     end
 
+    // From a random start state rst_n and checking can both be high before any
+    // reset has acted. reset_seen has an initial value instead of a reset, so
+    // it is 0 there, and synthesis drops it because only the assertions read it.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b1;
+        else
+            reset_seen <= reset_seen;
+    end
+
     // loop timing
     property loop_left_write;
-        @(posedge clk) disable iff (!rst_n || !checking)
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
         (loop_mode && !waiting && ml_b_men) |-> ($past(cl_men, 4) && $past(cl_addr, 4) == ml_b_addr);
     endproperty
 
     property loop_read_written;
-        @(posedge clk) disable iff (!rst_n || !checking)
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
         (loop_mode && $past(loop_mode && cl_men, 4)) |-> (ml_b_men && ml_b_addr == $past(cl_addr, 4));
     endproperty
 
     property loop_right_write;
-        @(posedge clk) disable iff (!rst_n || !checking)
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
         (loop_mode && !waiting && mr_b_men) |-> ($past(cl_men, 4) && $past(mr_a_men, 2) && $past(mr_a_addr, 2) == mr_b_addr);
     endproperty
 
@@ -432,27 +444,27 @@ module lrc_solver #(
 
     // command order
     property commands_when_free;
-        @(posedge clk) disable iff (!rst_n || !checking)
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
         cmd_valid |-> (known_cmd && mode == 3'd0);
     endproperty
 
     property row_starts_ready;
-        @(posedge clk) disable iff (!rst_n || !checking)
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
         (cmd_valid && !row_active) |-> (cmd == CLAIM && row_ready);
     endproperty
 
     property confirm_after_claims;
-        @(posedge clk) disable iff (!rst_n || !checking)
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
         (cmd_valid && cmd == CONFIRM) |-> (row_active && claim_count == (three_passes ? 2'd2 : 2'd1));
     endproperty
 
     property seam_between_commands;
-        @(posedge clk) disable iff (!rst_n || !checking)
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
         (smw_valid || sme_valid) |-> (mode == 3'd0 && row_active);
     endproperty
 
     property candidates_in_range;
-        @(posedge clk) disable iff (!rst_n || !checking)
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
         (loop_read && first_pass) |-> (cl_rdata[5:0] < D && cl_rdata[18:13] < D);
     endproperty
 

@@ -36,7 +36,7 @@ BENCH_VERILATOR_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module criffel_
                         --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                         +define+FUNCTIONAL
 
-.PHONY: cases bench bench-build xcheck
+.PHONY: cases bench bench-build bench-starts xcheck
 
 cases:
 	cd model && python3 -m unittest -q test_lrc_model
@@ -66,6 +66,30 @@ bench: $(BENCH_BIN)
 	  fi; \
 	done; \
 	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$failed
+
+# every run again from ten random start states and from all ones
+BENCH_STARTS ?= 1 2 3 4 5 6 7 8 9 10
+
+bench-starts: $(BENCH_BIN)
+	@failed=0; \
+	for start in $(BENCH_STARTS) ones; do \
+	  if [ $$start = ones ]; then init="+verilator+rand+reset+1"; \
+	  else init="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+	  mkdir -p $(BENCH_DIR)/starts/$$start; passed=0; \
+	  for run in $(BENCH_RUNS) $(BENCH_FAULT_RUNS); do \
+	    log=$(BENCH_DIR)/starts/$$start/$$run.log; \
+	    $(BENCH_BIN) $$init +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    last=$$(grep -v -E '^- |^FIGURE |^$$' $$log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $$log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=1; \
+	      echo "start $$start $$run: FAIL $$(grep -m1 -E 'ERROR|BENCH FAIL|%Error' $$log | cut -c1-120)"; \
+	    fi; \
+	  done; \
+	  printf 'start %-5s %2d of %d runs pass\n' $$start $$passed $(words $(BENCH_RUNS) $(BENCH_FAULT_RUNS)); \
+	done; \
 	exit $$failed
 
 -include tools/sim.mk
