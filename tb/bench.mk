@@ -6,30 +6,45 @@ BENCH_JOBS ?= 4
 
 # one entry per run, plusargs joined by commas
 BENCH_RUNS ?= test=workload test=slant test=seams test=stalls,seed=1 test=stalls,seed=2 \
-              test=order test=regs test=config test=resets test=mbist
+              test=order test=regs test=config test=resets test=mbist test=mbist_status
+
+# runs that arm a memory fault, which only the fault models can do, one in
+# each stripe (flag 6k + m for macro m of stripe k)
+BENCH_FAULT_RUNS ?= \
+  test=mbist_status,mem_fault=stuck,mem_fault_inst=u_stripe1.u_cand_banks.u_left_bank0,mem_fault_when=bist,mbist_expect=000040 \
+  test=mbist_status,mem_fault=stuck,mem_fault_inst=u_stripe0.u_cand_banks.u_right_bank1,mem_fault_when=bist,mbist_expect=000008 \
+  test=mbist_status,mem_fault=addr,mem_fault_inst=u_stripe2.u_right_map,mem_fault_when=bist,mbist_expect=020000 \
+  test=mbist_status,mem_fault=cfid,mem_fault_inst=u_stripe3.u_left_map,mem_fault_when=bist,mbist_expect=400000
 
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MACROS := $(sort $(shell grep -ho 'RM_IHPSG13_[0-9A-Za-z_]*' rtl/*.v 2>/dev/null))
 BENCH_MACRO_FILES = $(foreach macro,$(BENCH_MACROS),$(SRAM_DIR)/$(macro).v) \
                     $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                     $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-BENCH_CELL_FILES = $(if $(shell grep -l sg13g2_slgcp_1 rtl/*.v 2>/dev/null),tb/criffel_lrc_cells.sv)
+BENCH_CELL_FILES = $(if $(shell grep -l -E 'sg13g2_(slgcp_1|tiehi|tielo)' rtl/*.v 2>/dev/null),tb/criffel_lrc_cells.sv)
 BENCH_DUT_FILES ?= $(wildcard rtl/*.v) $(BENCH_MACRO_FILES) $(BENCH_CELL_FILES)
 BENCH_TB_FILES = tb/criffel_lrc_tb.sv
+
+# The bench binary takes the fault models in the place of the kit's macro
+# files. Unarmed they pass every pin through to the kit's behavioural cores.
+BENCH_FAULT_MODELS = tb/models/sram_1p512x32_fault.v tb/models/sram_2p512x16_fault.v \
+                     $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                     $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_BUILD_FILES ?= $(filter-out $(BENCH_MACRO_FILES),$(BENCH_DUT_FILES)) $(BENCH_FAULT_MODELS)
 
 BENCH_VERILATOR_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module criffel_lrc_tb \
                         --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                         +define+FUNCTIONAL
 
-.PHONY: cases bench bench-build xcheck
+.PHONY: cases bench bench-build bench-starts xcheck
 
 cases:
 	cd model && python3 -m unittest -q test_lrc_model
 	python3 model/gen_cases.py
 
-$(BENCH_BIN): $(BENCH_TB_FILES) $(BENCH_DUT_FILES)
+$(BENCH_BIN): $(BENCH_TB_FILES) $(BENCH_BUILD_FILES)
 	@mkdir -p $(BENCH_OBJ)
-	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_OBJ) $(BENCH_TB_FILES) $(BENCH_DUT_FILES) \
+	verilator $(BENCH_VERILATOR_FLAGS) --Mdir $(BENCH_OBJ) $(BENCH_TB_FILES) $(BENCH_BUILD_FILES) \
 	  > $(BENCH_OBJ)/build.log 2>&1 || (tail -40 $(BENCH_OBJ)/build.log; exit 1)
 
 bench-build: $(BENCH_BIN)
@@ -37,7 +52,7 @@ bench-build: $(BENCH_BIN)
 # every run starts from the project root and must end on BENCH PASS
 bench: $(BENCH_BIN)
 	@failed=0; total_start=$$(date +%s.%N); \
-	for run in $(BENCH_RUNS); do \
+	for run in $(BENCH_RUNS) $(BENCH_FAULT_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_BIN) $$args > $(BENCH_DIR)/$$run.log 2>&1; \
@@ -51,6 +66,30 @@ bench: $(BENCH_BIN)
 	  fi; \
 	done; \
 	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$failed
+
+# every run again from ten random start states and from all ones
+BENCH_STARTS ?= 1 2 3 4 5 6 7 8 9 10
+
+bench-starts: $(BENCH_BIN)
+	@failed=0; \
+	for start in $(BENCH_STARTS) ones; do \
+	  if [ $$start = ones ]; then init="+verilator+rand+reset+1"; \
+	  else init="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+	  mkdir -p $(BENCH_DIR)/starts/$$start; passed=0; \
+	  for run in $(BENCH_RUNS) $(BENCH_FAULT_RUNS); do \
+	    log=$(BENCH_DIR)/starts/$$start/$$run.log; \
+	    $(BENCH_BIN) $$init +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    last=$$(grep -v -E '^- |^FIGURE |^$$' $$log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $$log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=1; \
+	      echo "start $$start $$run: FAIL $$(grep -m1 -E 'ERROR|BENCH FAIL|%Error' $$log | cut -c1-120)"; \
+	    fi; \
+	  done; \
+	  printf 'start %-5s %2d of %d runs pass\n' $$start $$passed $(words $(BENCH_RUNS) $(BENCH_FAULT_RUNS)); \
+	done; \
 	exit $$failed
 
 -include tools/sim.mk
