@@ -20,6 +20,7 @@
   "rtl/lrc_reg_file.v",
   "rtl/lrc_reg_port.v",
   "rtl/lrc_reset_sync.v",
+  "rtl/lrc_revision.v",
   "rtl/lrc_right_minima.v",
   "rtl/lrc_seam_resolver.v",
   "rtl/lrc_solver.v",
@@ -92,7 +93,9 @@
    "+test=regs",
    "+test=config",
    "+test=resets",
-   "+test=mbist"
+   "+test=mbist",
+   "+test=mbist_status",
+   "+test=mbist_status +mem_fault=cfid +mem_fault_inst=u_stripe3.u_left_map +mem_fault_when=bist +mbist_expect=400000"
   ]
  },
  "spec": "doc/plan.rst",

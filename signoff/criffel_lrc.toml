@@ -12,10 +12,13 @@ lef = "build/criffel_lrc/stripe/lrc_stripe.lef"
 gds = "build/criffel_lrc/stripe/lrc_stripe.gds"
 lib = { slow = "build/criffel_lrc/stripe/lrc_stripe_slow.lib", typical = "build/criffel_lrc/stripe/lrc_stripe_typ.lib", fast = "build/criffel_lrc/stripe/lrc_stripe_fast.lib" }
 
+# the project's fault models, which pass every pin through unless a run arms one
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/sram_1p512x32_fault.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/models/sram_2p512x16_fault.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[mode]]
 name = "func"

@@ -81,4 +81,5 @@ files = ["rtl/criffel_lrc.v", "rtl/lrc_census_demux.v", "rtl/lrc_fifo.v", "rtl/l
          "rtl/lrc_revision.v", "rtl/lrc_seam_resolver.v", "rtl/lrc_sync.v", "rtl/lrc_tap.v",
          "rtl/lrc_top_idle.v", "rtl/lrc_top_seam_lane.v", "tb/criffel_lrc_tb.sv"]
 plusargs = ["+test=workload", "+test=slant", "+test=seams", "+test=stalls +seed=1", "+test=stalls +seed=2",
-            "+test=order", "+test=regs", "+test=config", "+test=resets", "+test=mbist"]
+            "+test=order", "+test=regs", "+test=config", "+test=resets", "+test=mbist",
+            "+test=mbist_status"]
