@@ -72,10 +72,6 @@ output_ns = [0.0, 11.0]
 [power]
 workload = "test=workload"
 
-# the kit's extra rules on a 7 mm2 die take over an hour; they run at release
-[decks]
-extra_rules = false
-
 # test modes: test_mode takes every reset pin straight to the flops, and all
 # clocks come from the tester at one period, so reset and scan paths cross
 # without synchronizers by design

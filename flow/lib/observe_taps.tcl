@@ -32,7 +32,8 @@ proc observe_taps::data_inputs {inst} {
 }
 
 # tree inputs by macro: the input pins of each observe flop's cone that a
-# cell outside the cone drives
+# cell outside the cone drives; the cone runs through the tree's gates and
+# through buffers that drive nothing else
 proc observe_taps::taps {} {
     variable flop_pattern
     set taps {}
@@ -50,7 +51,10 @@ proc observe_taps::taps {} {
             set work [lrange $work 0 end-1]
             set source [driver [$iterm getNet]]
             set cell [expr {$source eq "NULL" ? "NULL" : [$source getInst]}]
-            if {$cell ne "NULL" && [regexp {^sg13g2_(xor|xnor|inv)} [[$cell getMaster] getName]] &&
+            # the tree's own gates, and buffers that repair put inside it,
+            # each with this one load
+            if {$cell ne "NULL" && ([regexp {^sg13g2_(xor|xnor|inv)} [[$cell getMaster] getName]] ||
+                                    [is_buffer $cell]) &&
                 [llength [[$source getNet] getITerms]] == 2} {
                 lappend work {*}[data_inputs $cell]
             } else {
@@ -61,39 +65,142 @@ proc observe_taps::taps {} {
     return $taps
 }
 
-# each tap onto the net at its macro pin, past any buffer in front of it
+# the nets that drive a net through buffers and inverters, each with the
+# number of inversions between them, nearest first
+proc observe_taps::sources {net} {
+    set found [list [list $net 0]]
+    set parity 0
+    for {set step 0} {$step < 64} {incr step} {
+        set source [driver $net]
+        if {$source eq "NULL"} break
+        set cell [$source getInst]
+        if {[is_buffer $cell]} {
+        } elseif {[regexp {^sg13g2_inv_} [[$cell getMaster] getName]]} {
+            set parity [expr {1 - $parity}]
+        } else {
+            break
+        }
+        set net [[lindex [data_inputs $cell] 0] getNet]
+        if {$net eq "NULL"} break
+        lappend found [list $net $parity]
+    }
+    return $found
+}
+
+# a tree gate with one input inverted: an XOR becomes an XNOR and the other
+# way round, and an inverter or buffer of the tree hands the inversion on to
+# its one load
+proc observe_taps::invert_gate {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(inv|buf)_} $master]} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load ne $iterm} { return [invert_gate [$load getInst]] }
+            }
+        }
+        error "observe taps: [$inst getName] drives no gate of its tree"
+    }
+    if {![regexp {^sg13g2_(xor|xnor)2_(\d+)$} $master -> kind size]} {
+        error "observe taps: [$inst getName] ($master) can't take an inverted input"
+    }
+    set other [expr {$kind eq "xor" ? "sg13g2_xnor2_$size" : "sg13g2_xor2_$size"}]
+    set lib_master [[ord::get_db] findMaster $other]
+    if {$lib_master eq "NULL"} { error "observe taps: no cell $other" }
+    set block [block]
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial] ||
+            [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} { set pin OUT }
+        dict set nets $pin $net
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $lib_master $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} { set pin OUT }
+        if {[dict exists $nets $pin]} { $iterm connect [dict get $nets $pin] }
+    }
+    # supplies
+    global_connect
+    return $inst
+}
+
+# Each tap onto the net at its macro pin. Repair puts buffers and inverter
+# pairs in front of a pin or beside it, so a tap can sit on a copy of the
+# pin's net; where the two nets share a source through buffers and inverters
+# alone, the tap moves to the pin's net, and where the inversions between
+# them are odd, its gate takes the inversion.
 proc observe_taps::move {} {
     set moved 0
+    set inverted 0
     set block [block]
+    set flips {}
     dict for {macro iterms} [taps] {
         set inst [$block findInst $macro]
         if {$inst eq "NULL"} { error "observe taps: no macro $macro" }
-        set waiting {}
-        foreach iterm $iterms { dict set waiting [$iterm getId] $iterm }
+        # every source of each pin's net, with the pin net and its inversions
+        set by_source {}
+        set pin_nets {}
         foreach pin [data_inputs $inst] {
             set at_pin [$pin getNet]
-            set net $at_pin
-            while {$net ne "NULL"} {
-                set found ""
-                foreach load [$net getITerms] {
-                    if {[dict exists $waiting [$load getId]]} { set found $load; break }
-                }
-                if {$found ne ""} {
-                    dict unset waiting [$found getId]
-                    if {$net ne $at_pin} {
-                        $found disconnect
-                        $found connect $at_pin
-                        incr moved
-                    }
+            dict set pin_nets [$at_pin getId] 1
+            foreach entry [sources $at_pin] {
+                lassign $entry net parity
+                dict lappend by_source [$net getId] [list $at_pin $parity]
+            }
+        }
+        # pin nets that a tap already reaches
+        set used {}
+        set waiting {}
+        foreach iterm $iterms {
+            if {[dict exists $pin_nets [[$iterm getNet] getId]]} {
+                dict set used [[$iterm getNet] getId] 1
+            } else {
+                lappend waiting $iterm
+            }
+        }
+        foreach iterm $waiting {
+            set target ""
+            foreach entry [sources [$iterm getNet]] {
+                lassign $entry net tap_parity
+                if {![dict exists $by_source [$net getId]]} continue
+                foreach candidate [dict get $by_source [$net getId]] {
+                    lassign $candidate at_pin pin_parity
+                    if {[dict exists $used [$at_pin getId]]} continue
+                    set target $at_pin
+                    set odd [expr {($tap_parity + $pin_parity) % 2}]
                     break
                 }
-                set source [driver $net]
-                if {$source eq "NULL" || ![is_buffer [$source getInst]]} break
-                set net [[lindex [data_inputs [$source getInst]] 0] getNet]
+                if {$target ne ""} break
+            }
+            if {$target eq ""} continue
+            dict set used [$target getId] 1
+            $iterm disconnect
+            $iterm connect $target
+            incr moved
+            if {$odd} {
+                set name [[$iterm getInst] getName]
+                dict set flips $name [expr {[dict exists $flips $name] ? 1 - [dict get $flips $name] : 1}]
             }
         }
     }
-    puts "observe taps: $moved moved to the pin side of buffers"
+    # gates whose inputs were moved past an odd number of inversions
+    dict for {name odd} $flips {
+        if {!$odd} continue
+        invert_gate [$block findInst $name]
+        incr inverted
+    }
+    puts "observe taps: $moved moved onto their macro pins' nets, $inverted gates inverted"
     return $moved
 }
 

@@ -21,6 +21,7 @@ repair_timing_helper
 # observe taps past the new hold buffers
 source $::env(FLOW_LIB)/observe_taps.tcl
 observe_taps::move
+if {[observe_taps::check]} { error "observe taps off their macro pins" }
 
 # repair moves some port buffers back towards their loads
 source $::env(FLOW_LIB)/ports.tcl
