@@ -1,6 +1,10 @@
 namespace eval observe_taps {
     variable flop_pattern {*u_observe.signature*}
     variable buffer_patterns {sg13g2_buf_* sg13g2_dlygate*}
+    # a tap whose gate stands farther than this from its pin is fed by a
+    # buffer at the pin, so that the pin's net keeps a short stub
+    variable buffer_um 40
+    variable tap_buffer sg13g2_buf_2
 }
 
 proc observe_taps::block {} { ord::get_db_block }
@@ -200,8 +204,62 @@ proc observe_taps::move {} {
         invert_gate [$block findInst $name]
         incr inverted
     }
-    puts "observe taps: $moved moved onto their macro pins' nets, $inverted gates inverted"
-    return $moved
+    set buffered [buffer_far]
+    puts "observe taps: $moved moved onto their macro pins' nets, $inverted gates inverted, $buffered buffered at their pins"
+    return [expr {$moved + $buffered}]
+}
+
+# A tree gate that the placer put far from a pin it taps would hang a long
+# stub on the pin's net. A buffer beside the pin takes the tap instead, and
+# drives the tree's wire. Detailed placement legalises it afterwards.
+proc observe_taps::buffer_far {} {
+    variable buffer_um
+    variable tap_buffer
+    set block [block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $tap_buffer]
+    if {$master eq "NULL"} { error "observe taps: no cell $tap_buffer" }
+    set height [$master getHeight]
+    set width [$master getWidth]
+    set count 0
+    dict for {macro iterms} [taps] {
+        set inst [$block findInst $macro]
+        set box [$inst getBBox]
+        foreach iterm $iterms {
+            set pin "NULL"
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getInst] eq $inst} { set pin $load; break }
+            }
+            if {$pin eq "NULL"} continue
+            set rect [$pin getBBox]
+            set px [expr {([$rect xMin] + [$rect xMax]) / 2}]
+            set py [expr {([$rect yMin] + [$rect yMax]) / 2}]
+            lassign [[$iterm getInst] getLocation] gx gy
+            if {abs($gx - $px) + abs($gy - $py) <= $buffer_um * $dbu} continue
+            set n 0
+            while {[$block findInst "observe_tap_buf_$n"] ne "NULL" ||
+                   [$block findNet "observe_tap_net_$n"] ne "NULL"} { incr n }
+            set buffer [odb::dbInst_create $block $master "observe_tap_buf_$n"]
+            set net [odb::dbNet_create $block "observe_tap_net_$n"]
+            set pin_net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $net
+            [$buffer findITerm A] connect $pin_net
+            [$buffer findITerm X] connect $net
+            # just outside the macro's edge nearest the pin
+            set x [expr {$px - $width / 2}]
+            if {$py - [$box yMin] < [$box yMax] - $py} {
+                set y [expr {[$box yMin] - $height}]
+            } else {
+                set y [$box yMax]
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+    }
+    if {$count} { global_connect }
+    return $count
 }
 
 # every tap on the net of a pin of its own macro

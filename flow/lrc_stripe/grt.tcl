@@ -1,7 +1,10 @@
 # observe taps past the buffers of the route's repair
 source $::env(FLOW_LIB)/observe_taps.tcl
 global_route -start_incremental
-observe_taps::move
+if {[observe_taps::move]} {
+    detailed_placement
+    check_placement -verbose
+}
 global_route -end_incremental
 if {[observe_taps::check]} { error "observe taps off their macro pins" }
 
