@@ -4,7 +4,10 @@ if {$sdc_mode ni {func mbist shift capture flow}} {
 }
 
 # clocks
-source [file join [file dirname [info script]] tester.tcl]
+# the tester's edges; a copy of this file that carries them inline skips it
+if {![info exists tester_shift]} {
+  source [file join [file dirname [info script]] tester.tcl]
+}
 set tester [dict create shift $tester_shift capture $tester_capture]
 set core_period [dict get {func 8.0 mbist 8.0 flow 8.0 shift 0 capture 0} $sdc_mode]
 set cfg_period  [dict get {func 20.0 mbist 20.0 flow 20.0 shift 0 capture 0} $sdc_mode]

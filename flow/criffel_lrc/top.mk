@@ -46,8 +46,13 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) $(TOP_ORFS_TOOLS) \
   TOP_DIE_AREA="$(TOP_DIE_AREA)" TOP_CORE_AREA="$(TOP_CORE_AREA)"
 
+# the release that the revision pairs are wired for: ID's low byte and
+# IDCODE's version field (interface, Registers)
+TOP_REVISION_ID      = 0x20
+TOP_REVISION_VERSION = 2
+
 TOP_RTL = $(wildcard $(TOP_ROOT)/rtl/*.v)
-TOP_SDC = $(wildcard $(TOP_ROOT)/constraints/criffel_lrc*.sdc)
+TOP_SDC = $(wildcard $(TOP_ROOT)/constraints/criffel_lrc*.sdc) $(TOP_ROOT)/constraints/tester.tcl
 
 # $(call top_stage,orfs targets,log name)
 top_stage = mkdir -p $(TOP_BUILD)/logs && ulimit -v 25000000 && \
@@ -96,7 +101,7 @@ criffel_lrc-synth: $(TOP_STAMPS)/synth
 $(TOP_STAMPS)/synth: $(TOP_RTL) $(TOP_SDC) $(TOP_STRIPE_SLOW_LIB) $(TOP_ROOT)/tools/top.mk FORCE
 	@mkdir -p $(@D) $(TOP_SYNTH) $(TOP_RESULTS)
 	@$(stamp_same) || { \
-	  { echo 'set ::sdc_mode flow'; cat $(TOP_ROOT)/constraints/criffel_lrc.sdc; } > $(TOP_SYNTH)/criffel_lrc.sdc && \
+	  { echo 'set ::sdc_mode flow'; cat $(TOP_ROOT)/constraints/tester.tcl $(TOP_ROOT)/constraints/criffel_lrc.sdc; } > $(TOP_SYNTH)/criffel_lrc.sdc && \
 	  $(call top_synthesize,$(TOP_SYNTH)) && \
 	  tail -4 $(TOP_SYNTH)/synth_results.txt && \
 	  cp $(TOP_SYNTH)/criffel_lrc.v $(TOP_RESULTS)/1_2_yosys.v && \
@@ -155,13 +160,15 @@ $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt $(TOP_FLOW)/antennas.tcl $(TOP_FLOW)/cloc
 
 criffel_lrc-finish: $(TOP_STAMPS)/finish
 $(TOP_STAMPS)/finish: $(TOP_STAMPS)/route $(TOP_FLOW)/final_timing.tcl $(TOP_ROOT)/flow/lib/corner_spef.tcl \
-  $(TOP_ROOT)/flow/lib/extract_def.tcl $(TOP_ROOT)/scripts/spare_report.py FORCE
+  $(TOP_ROOT)/flow/lib/extract_def.tcl $(TOP_ROOT)/scripts/spare_report.py $(TOP_ROOT)/scripts/revision_report.py FORCE
 	@$(stamp_same) || { \
 	  $(call top_stage,do-finish,6_finish); \
 	  $(call top_def,6_final) && \
 	  $(call top_check,6_final) && \
 	  python3 $(TOP_ROOT)/scripts/spare_report.py $(TOP_BUILD)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
 	    --level criffel_lrc --table $(TOP_BUILD)/criffel_lrc_spares.rst && \
+	  python3 $(TOP_ROOT)/scripts/revision_report.py $(TOP_BUILD)/6_final.def \
+	    --id-low $(TOP_REVISION_ID) --version $(TOP_REVISION_VERSION) --table $(TOP_BUILD)/criffel_lrc_revision.rst && \
 	  $(stamp_write); }
 
 criffel_lrc-gds: $(TOP_STAMPS)/gds
