@@ -28,6 +28,9 @@ def main():
     parser.add_argument("--skew", type=float, default=0.8)
     parser.add_argument("--boundary", type=float, default=0.2)
     parser.add_argument("--macro-pins", type=int, default=8)
+    # no timed scan_en path has more slack than the settle cycles and the
+    # capture cycle together, which the tester's edges give
+    parser.add_argument("--tester", type=pathlib.Path, default=pathlib.Path("constraints/tester.tcl"))
     args = parser.parse_args()
 
     failures = []
@@ -72,6 +75,15 @@ def main():
             if setup < 0 or hold < 0:
                 failures.append(f"{mode} {corner}: setup {setup:.3f} ns, hold {hold:.3f} ns")
 
+    tester = args.tester.read_text() if args.tester.exists() else ""
+    shift_period = re.search(r"^set tester_shift\s+\{period ([\d.]+)", tester, re.M)
+    capture_period = re.search(r"^set tester_capture\s+\{period ([\d.]+)", tester, re.M)
+    settle = re.search(r"^set tester_settle_cycles\s+(\d+)", tester, re.M)
+    if not (shift_period and capture_period and settle):
+        failures.append(f"{args.tester}: no shift period, capture period or settle cycles")
+        window = 0.0
+    else:
+        window = int(settle[1]) * float(shift_period[1]) + float(capture_period[1])
     for mode in ("shift", "capture"):
         for corner in CORNERS:
             if (mode, corner) not in scan_enable:
@@ -81,6 +93,9 @@ def main():
             print(f"scan_en {edge} into {mode} at {corner}: slack {value:.3f} ns at {endpoint}")
             if value < 0:
                 failures.append(f"scan_en {edge} into {mode} at {corner}: slack {value:.3f} ns")
+            elif value > window:
+                failures.append(f"scan_en {edge} into {mode} at {corner}: slack {value:.3f} ns exceeds the "
+                                f"{window:.1f} ns of the settle and capture cycles, so no real path was timed")
 
     for corner in CORNERS:
         if corner not in skew:

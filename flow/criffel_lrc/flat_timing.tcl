@@ -128,8 +128,9 @@ if {$mode in {shift capture}} {
   }
   set ends [find_timing_paths -from $scan_enable -path_delay max -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} { error "flat timing: no path from scan_en in $mode" }
+  # the path's slack property is in the SDC's units (ns) already
   set worst [get_property [lindex $ends 0] slack]
   set endpoint [get_full_name [get_property [lindex $ends 0] endpoint]]
   puts [format "flat scan_en %-8s %-4s %s slack %7.3f ns at %s" $mode $corner \
-    [expr {$mode eq "capture" ? "fall" : "rise"}] [sta::time_sta_ui $worst] $endpoint]
+    [expr {$mode eq "capture" ? "fall" : "rise"}] $worst $endpoint]
 }
