@@ -33,7 +33,8 @@ atpg: $(ATPG)/atpg atpg-model
 	$(PYTHON) dft/report.py --run $(ATPG) -o $(ATPG)/report.txt $(ATPG_NETLISTS)
 
 # the model and the coverage goal must fail on bad inputs: a chain cut at one
-# scan input pin, and the report without the pending rows
+# scan input pin, and a pattern set cut short (one random batch, one
+# conflict a fault and no retries), which misses the goal in the partition
 atpg-control: $(ATPG)/atpg
 	@mkdir -p $(ATPG)/control
 	$(PYTHON) scripts/netlist_edit.py --tie 'sg13g2_sdfrbpq_1' 100 SCD "1'b0" -o $(ATPG)/control/top_cut.v $(ATPG_TOP_NETLIST)
@@ -41,7 +42,11 @@ atpg-control: $(ATPG)/atpg
 	  --constraints dft/test_constraints.txt -o $(ATPG)/control/model.txt $(ATPG)/control/top_cut.v $(ATPG_STRIPE_NETLIST) \
 	  > $(ATPG)/control/model.log 2>&1; then echo "atpg-control: FAIL, a cut chain was accepted"; exit 1; fi
 	@tail -1 $(ATPG)/control/model.log
-	@if $(PYTHON) dft/report.py --run $(ATPG) --pending /dev/null -o $(ATPG)/control/report.txt $(ATPG_NETLISTS) \
-	  > $(ATPG)/control/report.log 2>&1; then echo "atpg-control: FAIL, a coverage miss passed unlisted"; exit 1; fi
+	@mkdir -p $(ATPG)/control/short
+	$(ATPG)/atpg --model $(ATPG)/model.txt --out $(ATPG)/control/short --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
+	  --random-batches 1 --conflicts 1 --retry-conflicts 1 --no-what-if --sample $(ATPG_SAMPLE) \
+	  > $(ATPG)/control/short/run.log 2>&1 || { tail -5 $(ATPG)/control/short/run.log; exit 1; }
+	@if $(PYTHON) dft/report.py --run $(ATPG)/control/short --pending /dev/null -o $(ATPG)/control/report.txt $(ATPG_NETLISTS) \
+	  > $(ATPG)/control/report.log 2>&1; then echo "atpg-control: FAIL, a short pattern set passed the goal"; exit 1; fi
 	@grep '^coverage' $(ATPG)/control/report.log
 	@echo "atpg-control: pass, both bad inputs failed"
