@@ -172,11 +172,6 @@ set_max_delay $tap_bound -ignore_clock_latency -from [get_clocks core_clk] -to [
 # see above: core to TAP
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 
-# observe flops of the partitions, flat: see the partition's constraints
-if {$sdc_mode in {func mbist}} {
-  set observe_data [get_pins -quiet -hierarchical *u_observe.signature*/D]
-  if {[llength $observe_data]} {
-    # see the partition's constraints: the observe gate is shut in func and mbist
-    set_false_path -to $observe_data
-  }
-}
+# observe flops of the partitions, flat: as in the partition's constraints,
+# func and mbist hold their clock gate shut by case analysis, so they get no
+# clock there and need no exception

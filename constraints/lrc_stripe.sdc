@@ -67,9 +67,14 @@ set_output_delay {*}$outside -min 0.0 $data_outputs
 
 # observe flops
 # Their clock gate opens only with test_mode or scan_en, so in func and mbist
-# they capture nothing, and the map macros' negative setup leaves no room to
-# time them at 8 ns. Those modes carry a false path, which an RTL assertion
-# holds. The layout, which times one 8 ns clock with the test pins free,
+# they capture nothing, and the map macros' negative setup would leave no
+# room to time them at 8 ns. Those modes need no exception: with both pins
+# held at 0 by case analysis the gate's output is constant, so the timer
+# takes no clock to the observe flops and checks none of their data pins. A
+# false path there matched no path in any mode, and the sign-off's
+# exceptions check rejected it. The RTL assertion observe_held holds the
+# flops steady while the gate is shut. Shift and capture time them like any
+# register. The layout, which times one 8 ns clock with the test pins free,
 # times them over two cycles as a stand-in for capture at 20 ns.
 set observe_data [get_pins -quiet *u_observe.signature*/D]
 if {![info exists scan_shift] && [llength $observe_data]} {
@@ -77,7 +82,4 @@ if {![info exists scan_shift] && [llength $observe_data]} {
     set_multicycle_path -setup 2 -to $observe_data
     # see above: hold stays on the launching edge
     set_multicycle_path -hold 1 -to $observe_data
-} elseif {[info exists test_enable] && !$test_enable} {
-    # see above: the observe gate is shut in func and mbist
-    set_false_path -to [get_pins *u_observe.signature*/D]
 }
