@@ -51,10 +51,21 @@ pictures: $(STRIPE_STAMPS)/finish $(TOP_STAMPS)/finish
 	convert $(TOP_BUILD)/6_final.png -resize 640x -colors 64 runs/criffel_lrc_layout.png
 
 # the integration notes' pin table, from the top's final DEF
-PIN_TABLE_DEF = $(TOP_BUILD)/6_final.def
+PIN_TABLE_DEF = build/criffel_lrc/6_final.def
 .PHONY: pin-table
 pin-table:
 	$(PYTHON) scripts/pin_table.py $(PIN_TABLE_DEF) doc/criffel_lrc_pins.rst
+
+# the integration notes' tables of spare modules and revision pairs, from
+# the final DEFs of both levels
+.PHONY: spare-tables
+spare-tables:
+	$(PYTHON) scripts/spare_report.py $(STRIPE)/lrc_stripe_final.def $(addprefix --lef ,$(STRIPE_LEFS)) \
+	  --level lrc_stripe --table doc/lrc_stripe_spares.rst
+	$(PYTHON) scripts/spare_report.py build/criffel_lrc/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
+	  --level criffel_lrc --table doc/criffel_lrc_spares.rst
+	$(PYTHON) scripts/revision_report.py build/criffel_lrc/6_final.def --id-low $(TOP_REVISION_ID) \
+	  --version $(TOP_REVISION_VERSION) --table doc/criffel_lrc_revision.rst
 
 # the whole sign-off: both levels from the checkout to GDS, the sign-off
 # command on each, the project's own checks on the final netlists, and the

@@ -9,7 +9,8 @@ The first nine rows concern the architecture, the next eight the
 specification written from it, and the next two come from a second reading
 of the plan, made after the RTL was written. The last rows come from a
 review of the signed-off design at commit ``948dc16``, its layouts and its
-hand-off, and record the changes that followed.
+hand-off, and record the changes that followed. The last three come from a
+reading of the plan's next base (release 2.0) before its RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +233,40 @@ hand-off, and record the changes that followed.
        ``runs/status.rst``.
      - The integration notes; ``make pin-table`` (seen to fail on a DEF with
        a port left unplaced)
+   * - The map macros take B_DIN and B_ADDR with negative setup, and the
+       loop's writes reach those pins with no register between. An observe
+       flop on such a net needs its setup and up to four XOR levels before
+       the same edge, and misses func and mbist at 8 ns by 1.5 to 2.5 ns,
+       though its clock gate is shut there.
+     - high
+     - The observe flops are timed in shift and capture only. In func and
+       mbist a false path on their data pins carries a written reason (the
+       gate shut by ``test_mode``), and an assertion holds every observe
+       flop steady while ``test_mode`` and ``scan_en`` are 0.
+     - Sign-off ``slack`` in shift and capture at both corners
+       (``runs/signoff_07.rst``); the ``observe_held`` assertion in every
+       bench run, and ``make observe-assert-control``, where a copy that
+       opens the gate in func fires it
+   * - Taps on every macro input pin leave the pin itself a branch that
+       reaches only the macro, with tie cells, BIST drivers and hold buffers
+       behind the taps: about 98.2% against a hoped-for 99.5%, inside the
+       estimate's error of the 98% goal.
+     - medium
+     - The trees also take the BIST nets; taps sit on the pin side of
+       buffers, moved there by a flow stage after hold repair and checked at
+       the tree, global route and finish; the tap plan came from a what-if
+       on the 1.x netlists, and with 98.29% predicted the candidate banks got
+       read-side control in test mode (98.54% predicted).
+     - What-ifs of ``runs/atpg_02.rst``; the pattern run on the 2.0
+       netlists with coverage by class and level (``runs/atpg_03.rst``)
+   * - Once the partition's ceiling is 1,280,000 um2, a checkout of a 1.x
+       tag beside the new locked limits fails the lock check though its
+       design is unchanged, and a larger ceiling could read as a relaxed
+       target.
+     - medium
+     - The ceiling is the outline that the 62% start gives with the 2.0
+       cells, derived again rather than relaxed; the die's 7 mm2 stays. Each
+       1.x release rebuilds and signs off in a checkout of its own tag,
+       against the limits that the tag holds.
+     - The plan, Floorplan (Partition outline) with the 2.0 derivation and
+       utilization; the README's rebuild procedure for the 1.x tags

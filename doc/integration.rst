@@ -39,17 +39,18 @@ ID and IDCODE                    read 0x4C524320 and 0x24C52001; the low
 all views                        GDS, LEF, Liberty, netlists, SPEF and scan
                                  definitions are new; every cell may have
                                  moved
-partition outline                1,296.00 um wide, nine rows (34.02 um)
-                                 taller; the bands north and south of the
-                                 partitions shrink by as much
+partition outline                1,296.00 x 979.02 um, seven rows
+                                 (26.46 um) taller; the bands north and
+                                 south of the partitions shrink by as much
+                                 (160.86 and 161.28 um)
 scan chains                      new lengths and order, observe flops
                                  included; chain count and ports unchanged
 pattern set                      new, made on the 2.0 netlists; a 1.x
                                  pattern set fails on 2.0
 test protocol                    unchanged, except that the clock gates
                                  follow their functional enables in capture
-spare cells                      listed by instance name below, for a
-                                 metal-only change
+spare cells                      listed by instance name in Spare cells
+                                 and revision, for a metal-only change
 ===============================  ===========================================
 
 Release 1.2 changes no layout, netlist or view of release 1.1. It adds the
@@ -108,6 +109,55 @@ it, so the monitor must be wired on Metal4 and below. The abstract leaves
 the keep-out open on Metal1 to Metal4: ``make handoff`` cuts the DEF's
 routing blockages out of those layers' obstructions
 (``scripts/lef_keepout.py``).
+
+Spare cells and revision
+------------------------
+
+Each level has spare modules of 16 cells for metal-only changes: NOR4,
+NAND3, OR2 and AO21 (what the 1.1 ECO needed), AOI221, AND2, MUX2, XOR2, a
+2x buffer, two inverters, two NAND2, two NOR2 and a flop with reset
+(``sg13g2_dfrbpq_1``). The flow places them after the first global
+placement on a grid of 130 um in every rectangle of rows, legalises them
+where they stand and fixes them (``flow/lib/spares.tcl``). Their inputs,
+the flop's clock and reset included, are tied low by tie cells of their own
+(``spareN_tieK``, at most eight inputs each); their outputs are open. The
+gates are dont_touch; the flops are left free, because a dont_touch flop
+stops the tree builder. Spare cells are kept out of the scan chains and out
+of the equivalence proofs (``tools/equiv.mk`` removes them from a copy of
+each netlist), and the pattern report counts their faults apart from the
+levels' own.
+
+``scripts/spare_report.py`` gives the count, the area and the largest
+distance from a logic cell to the nearest module; the flow runs it on each
+level's final DEF and fails above 100 um. In release 2.0:
+
+===========  =======  =====  ==========  =========================
+level        modules  cells  area (um2)  largest distance to a module
+===========  =======  =====  ==========  =========================
+lrc_stripe   54       1,134  12,541      90.5 um
+criffel_lrc  110      2,310  25,547      85.7 um
+===========  =======  =====  ==========  =========================
+
+The partition's modules are inside each instance, as
+``u_stripeK/spareN_TYPE`` in a flat view. The tables below list every module
+by instance name with the place of its first cell; ``make spare-tables``
+writes them from the final DEFs of both levels.
+
+.. include:: lrc_stripe_spares.rst
+
+.. include:: criffel_lrc_spares.rst
+
+The release number is set in metal. Each of the twelve bits of ID's low
+byte and IDCODE's version field has a tie-high and a tie-low cell of its
+own, kept through synthesis and tie repair and placed side by side in the
+spine, and only one of the two drives the bit (``rtl/lrc_revision.v``). A
+later revision moves that connection in metal and vias alone; no cell
+moves. The finish stage of the top checks that every pair
+is there, side by side, with one driving cell, and that the wiring reads
+0x20 and 0x2 (``scripts/revision_report.py``, which also writes the table
+below).
+
+.. include:: criffel_lrc_revision.rst
 
 Pins
 ----
