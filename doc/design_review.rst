@@ -239,10 +239,13 @@ reading of the plan's next base (release 2.0) before its RTL was changed.
        the same edge, and misses func and mbist at 8 ns by 1.5 to 2.5 ns,
        though its clock gate is shut there.
      - high
-     - The observe flops are timed in shift and capture only. In func and
-       mbist a false path on their data pins carries a written reason (the
-       gate shut by ``test_mode``), and an assertion holds every observe
-       flop steady while ``test_mode`` and ``scan_en`` are 0.
+     - The observe flops are timed in shift and capture only. The plan put
+       a false path on their data pins in func and mbist; as built, the
+       gate that case analysis holds shut there takes the clock off them,
+       so the timer checks none of those pins and the false path matched no
+       path (sign-off's exceptions check rejected it), and the constraints
+       carry none. An assertion holds every observe flop steady while
+       ``test_mode`` and ``scan_en`` are 0.
      - Sign-off ``slack`` in shift and capture at both corners
        (``runs/signoff_07.rst``); the ``observe_held`` assertion in every
        bench run, and ``make observe-assert-control``, where a copy that
