@@ -333,31 +333,42 @@ has a 10 um halo, the end macros stand one halo from the west and east edges
 and neighbours stand two halos apart. The row is rounded up to whole sites.
 
 Utilization is the standard-cell area over the partition's area less the
-macros and their halos. The height is the one that puts the synthesized cell
-area at 62%, rounded up to whole rows. Every standard-cell row lies in the
-logic band between the halos of the two macro rows.
+macros and their halos. From release 2.0 the height is the one that puts
+the synthesized cells and the spare modules at 62%, rounded up to whole
+rows (release 1.x counted the synthesized cells alone, and had no spares).
+Every standard-cell row lies in the logic band between the halos of the two
+macro rows. The flow takes the synthesized area from synthesis and the
+spares' area as a setting (``STRIPE_SPARE_AREA`` in the partition's
+configuration, the 54 modules of ``scripts/spare_report.py``).
 
-The figures below are those of the routed partition of run lrc_stripe_06.
-The outline, rows and macro places are read from its DEF and the cell areas
-from synthesis and the final report.
+The figures below are those of the routed 2.0 partition of run
+lrc_stripe_07. The outline, rows and macro places are read from its DEF,
+the cell areas from synthesis, the spare report and sign-off.
 
-=========================  ======================================  ============
-figure                     arithmetic                              value
-=========================  ======================================  ============
-macro row                  10 + 2 x (416.64 + 20) + 402.61 + 10    1,295.89 um
-width                      2,700 sites of 0.48 um                  1,296.00 um
-1P macro with its halo     436.64 x 211.34                         92,279 um2
-2P macro with its halo     422.61 x 239.77                         101,329 um2
-six macros with halos      4 x 92,279 + 2 x 101,329                571,776 um2
-synthesized cells          run lrc_stripe_06                       409,729 um2
-height at 62%              (409,729 / 0.62 + 571,776) / 1,296      951.10 um
-height                     252 rows of 3.78 um                     952.56 um
-free area                  1,296.00 x 952.56 - 571,776             662,741 um2
-utilization, synthesized   409,729 / 662,741                       61.8%
-routed cells               with scan, clock tree and repair        546,013 um2
-utilization, routed        546,013 / 662,741                       82.4%
-logic band                 952.56 - 2 x (191.34 + 20), 140 rows    529.88 um
-=========================  ======================================  ============
+=========================  ================================================  ============
+figure                     arithmetic                                        value
+=========================  ================================================  ============
+macro row                  10 + 2 x (416.64 + 20) + 402.61 + 10              1,295.89 um
+width                      2,700 sites of 0.48 um                            1,296.00 um
+1P macro with its halo     436.64 x 211.34                                   92,279 um2
+2P macro with its halo     422.61 x 239.77                                   101,329 um2
+six macros with halos      4 x 92,279 + 2 x 101,329                          571,776 um2
+synthesized cells          run lrc_stripe_07                                 417,648 um2
+spare modules              54 of 16 cells with their ties                    12,541 um2
+height at 62%              ((417,648 + 12,541) / 0.62 + 571,776) / 1,296     976.57 um
+height                     259 rows of 3.78 um                               979.02 um
+outline                    1,296.00 x 979.02                                 1,268,810 um2
+free area                  1,268,810 - 571,776                               697,034 um2
+utilization, synthesized   (417,648 + 12,541) / 697,034                      61.7%
+routed cells               with scan, clock tree, repair and taps            572,530 um2
+utilization, routed        572,530 / 697,034                                 82.1%
+logic band                 979.02 - 2 x (191.34 + 20), 147 rows              556.34 um
+=========================  ================================================  ============
+
+The outline lies under the specification's ceiling of 1,280,000 um2 for
+the 2.0 base; the 1.x partition of run lrc_stripe_06 was 1,296.00 x
+952.56 um (252 rows, 409,729 um2 synthesized, 61.8%), so 2.0 is seven rows
+taller.
 
 Top level and die
 ~~~~~~~~~~~~~~~~~
@@ -381,14 +392,13 @@ east of it is closed to cells and the one west of it is held to 40% density.
 The supply taps are placed on the outermost TopMetal2 straps at the north and
 south edges, above the bands, and take no rows.
 
-The figures below are those of the top of run criffel_lrc_09. The outline
-and rows are read from its floorplan DEF and the placed cells from its final
-DEF. The top was synthesized for that run from the RTL with bounded seam-lane
-reads (commit 965e2ed). Synthesis counts each partition at the 1,156,480 um2
-of its timing view, which is taken off to give the top's own cells. The
-synthesized area is that of a trial of the run on the partition's earlier
-views; the release build's synthesis gives 5,089,247 um2 (463,329 um2 of the
-top's own, 38.8%), 0.3% less, which changes no conclusion below.
+The figures below are those of the 2.0 top of run criffel_lrc_10. The
+outline and rows are read from its floorplan DEF and the placed cells from
+its final DEF, fill cells left out. Synthesis counts each partition at the
+1,190,299.5 um2 of its 2.0 timing view, which is taken off to give the
+top's own cells. The taller 2.0 partitions leave the bands 26.46 um lower
+than in release 1.x (run criffel_lrc_09: 187.32 and 187.74 um, 93 band
+rows, 38.9% synthesized and 49.8% routed).
 
 ========================  ==============================================  ==============
 figure                    arithmetic                                      value
@@ -397,15 +407,15 @@ die height                (7,000,000 / 1.3) ^ 0.5 = 2,320.48, on track    2,320.
 die width                 1.3 x 2,320.08 = 3,016.10, on the site          3,015.84 um
 die area                  3,015.84 x 2,320.08                             6,996,990 um2
 spine                     3,015.84 - 2 x 30.24 - 2 x 1,296.00             363.36 um
-south band                (2,320.08 - 2 x 952.56 - 39.90) / 2, on track   187.32 um
-north band                2,320.08 - 2 x 952.56 - 39.90 - 187.32          187.74 um
-band rows                 93 rows, 363.36 + 2 x 600 = 1,563.36 um wide    540,439 um2
-spine rows                with the spine's part of the channel            653,039 um2
-top rows                  540,439 + 653,039                               1,193,478 um2
-top cells, synthesized    5,090,466 - 4 x 1,156,479.5                     464,548 um2
-utilization, synthesized  464,548 / 1,193,478                             38.9%
-top cells, routed         223,538 um2 of them in the bands                593,808 um2
-utilization, routed       593,808 / 1,193,478                             49.8%
+south band                (2,320.08 - 2 x 979.02 - 39.90) / 2, on track   160.86 um
+north band                2,320.08 - 2 x 979.02 - 39.90 - 160.86          161.28 um
+band rows                 79 rows, up to 363.36 + 2 x 600 um wide         457,706 um2
+spine rows                with the spine's part of the channel            671,760 um2
+top rows                  457,706 + 671,760                               1,129,466 um2
+top cells, synthesized    5,224,997 - 4 x 1,190,299.5                     463,799 um2
+utilization, synthesized  463,799 / 1,129,466                             41.1%
+top cells, routed         225,512 um2 of them in the bands                618,745 um2
+utilization, routed       618,745 / 1,129,466                             54.8%
 ========================  ==============================================  ==============
 
 Disparity range
@@ -434,7 +444,11 @@ netlists of run lrc_stripe_06 and of the top of run criffel_lrc_09, as the
 cells driven only by the growing registers and the group or index counters,
 and in the seam lanes also the cells that drive only the arrays. They are
 scaled with ``D/16`` and ``D - 1``, and all other logic keeps its area. The
-figures at ``D = 64`` are estimates.
+figures at ``D = 64`` are estimates. They were made on the 1.x netlists. The
+2.0 base adds the observe registers, the read-side control and the spare
+modules, none of which grows with ``D``; they make the partition seven rows
+taller at ``D = 48`` and would add as much at ``D = 64``, which only widens
+the margin by which ``D = 64`` misses the die below.
 
 ===================================  =================================  ===========  ===========
 figure                               rule                               D = 48       D = 64
@@ -454,7 +468,7 @@ rest of the top                      fixed                              271,404 
 top cells, synthesized               sum of the two                     464,548 um2  530,299 um2
 ===================================  =================================  ===========  ===========
 
-The die at ``D = 64`` is compared with the built one in two ways, within the
+The die at ``D = 64`` is compared with the 1.x build in two ways, within the
 die of 7 mm2 and as the smallest 1.3 to 1 die that keeps the top at the
 38.9% of its rows that it was built with. The rows at ``D = 64`` are scaled
 from those of run criffel_lrc_09. The band rows scale with the height of each
@@ -463,7 +477,7 @@ rows with the height of the partition rows and the spine's width, less the
 keep-out.
 
 ==========================  ======================  ======================  ======================
-figure                      D = 48, built           D = 64, 7 mm2 die       D = 64, top at 38.9%
+figure                      D = 48, 1.x build       D = 64, 7 mm2 die       D = 64, top at 38.9%
 ==========================  ======================  ======================  ======================
 partition rows and channel  2 x 952.56 + 39.90      2 x 1,031.94 + 39.90    2 x 1,031.94 + 39.90
                             = 1,945.02 um           = 2,103.78 um           = 2,103.78 um
