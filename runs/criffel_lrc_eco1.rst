@@ -74,15 +74,15 @@ The ``[frozen]`` start is the 1.0 top's final DEF, since sign-off's OpenROAD
 cannot read the router's newer database format (schema 0.139 against its
 0.129).
 
-=================  =====  ====
-figure             goal   run
-=================  =====  ====
-cells_added        10     10
-cells_removed      0      0
-cells_resized      (none) 0
-cells_moved        0      0
-nets_rerouted      36     36
-=================  =====  ====
+=================  ======  ====
+figure             goal    run
+=================  ======  ====
+cells_added        10      10
+cells_removed      0       0
+cells_resized      (none)  0
+cells_moved        0       0
+nets_rerouted      36      36
+=================  ======  ====
 
 Ports, pins, pin order, outline, clock tree and placement show no change.
 
