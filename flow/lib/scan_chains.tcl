@@ -102,6 +102,34 @@ proc scan_loads {net} {
   return $found
 }
 
+# every output port that a net reaches through buffers and inverters, at any
+# depth: the last flop of a chain may reach a functional output through
+# fewer repeaters than its scan output
+proc output_ports {net} {
+  set found {}
+  set frontier [list [list $net 0]]
+  for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
+    set following {}
+    foreach item $frontier {
+      lassign $item net inversions
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list port [$bterm getName] {} $inversions] }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[llength [set next [repeater_output $inst]]]} {
+          lassign $next out inverting
+          if {$out ne "NULL"} { lappend following [list $out [expr {$inversions + $inverting}]] }
+        }
+      }
+    }
+    set frontier $following
+  }
+  return $found
+}
+
 proc clocked {name} {
   global clocking
   if {![dict exists $clocking $name]} { return "none none" }
@@ -135,10 +163,11 @@ foreach start [lsort -dictionary $starts] {
     dict set seen [$net getName] 1
     set reached [scan_loads $net]
 
-    # the last flop may also drive a functional output
+    # the last flop may also drive a functional output, nearer than its
+    # scan output
     set outputs [lsearch -all -inline -index 0 $reached port]
-    if {[llength $outputs] == [llength $reached] && [llength $outputs] > 1} {
-      set reached [lsearch -all -inline -glob -index 1 $outputs {scan_out*}]
+    if {[llength $outputs] && [llength $outputs] == [llength $reached]} {
+      set reached [lsearch -all -inline -glob -index 1 [output_ports $net] {scan_out*}]
     }
     if {[llength $reached] != 1} {
       puts $handle "fault [llength $reached] scan loads on net [$net getName]"
