@@ -70,13 +70,16 @@ spare-tables:
 # the whole sign-off: both levels from the checkout to GDS, the sign-off
 # command on each, the project's own checks on the final netlists, and the
 # scan patterns with their proof, power and hand-off
+# SIGNOFF_ARGS passes options to both sign-off runs, such as --record after
+# a change that moves the recorded figures
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory lrc_stripe-gds lrc_stripe-views lrc_stripe-equiv lrc_stripe-rtl-equiv
-	signoff run signoff/lrc_stripe.toml
+	signoff run signoff/lrc_stripe.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory criffel_lrc-take-views
 	$(MAKE) --no-print-directory criffel_lrc-gds criffel_lrc-rtl-equiv
-	signoff run signoff/criffel_lrc.toml
+	signoff run signoff/criffel_lrc.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory lrc_stripe-scan-sim lrc_stripe-mbist-sim criffel_lrc-scan-sim criffel_lrc-mbist-sim \
 	  unit mbist-faults mbist-faults-netlist bench-sim xcheck criffel_lrc-flat-timing criffel_lrc-ir-modes hold-share
 	$(MAKE) --no-print-directory atpg atpg-control handoff
