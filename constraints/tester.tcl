@@ -3,7 +3,7 @@
 # the shift and capture clocks and port budgets, so the sign-off times what
 # the tester applies. Inputs change at "inputs", outputs are strobed at
 # "strobe", and core_clk and cfg_clk are high from "rise" to "fall".
-set tester_shift   {period 40.0 inputs 0.0 strobe 15.0 rise 27.0 fall 37.0}
+set tester_shift   {period 40.0 inputs 0.0 strobe 12.0 rise 24.0 fall 34.0}
 set tester_capture {period 20.0 inputs 0.0 strobe 5.0 rise 12.0 fall 17.0}
 
 # scan_en falls at the start of a settle cycle of the shift period, with the

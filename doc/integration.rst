@@ -465,8 +465,8 @@ cycle              period       action
 setup, once        2 x 40 ns    ``test_mode`` 1, ``scan_en`` 1, the three
                                 resets low, clocks stopped
 load and unload    708 x 40 ns  ``scan_in`` applied at 0 ns, ``scan_out``
-                                strobed at 15 ns, ``core_clk`` and
-                                ``cfg_clk`` high from 27 to 37 ns; the
+                                strobed at 12 ns, ``core_clk`` and
+                                ``cfg_clk`` high from 24 to 34 ns; the
                                 previous pattern's response comes out
 settle             40 ns        ``scan_en`` low, clocks stopped
 capture            20 ns        the pattern's inputs at 0 ns, outputs

@@ -61,7 +61,7 @@ output_ns = [0.0, 1.6]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 13.0]
+input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 [[timing.port]]
 name = "*"
