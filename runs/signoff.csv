@@ -13,20 +13,6 @@ criffel_lrc,setup_slack_ns,1.15178
 criffel_lrc,synth_cells,26384
 criffel_lrc,timed_endpoints,51344
 criffel_lrc,wire_length_um,2.70694e+06
-criffel_lrc_eco1,bench_row_cycles,2786
-criffel_lrc_eco1,cell_area_um2,596600
-criffel_lrc_eco1,core_area_um2,3.59889e+06
-criffel_lrc_eco1,die_area_um2,6.99699e+06
-criffel_lrc_eco1,excepted_endpoints,3156
-criffel_lrc_eco1,exceptions,16
-criffel_lrc_eco1,hold_slack_ns,0.050418
-criffel_lrc_eco1,max_delays_ns,68
-criffel_lrc_eco1,period_ns,8
-criffel_lrc_eco1,power_mw,198.795
-criffel_lrc_eco1,setup_slack_ns,1.15177
-criffel_lrc_eco1,synth_cells,26439
-criffel_lrc_eco1,timed_endpoints,51344
-criffel_lrc_eco1,wire_length_um,2.70785e+06
 lrc_stripe,bench_row_cycles,2885
 lrc_stripe,cell_area_um2,546013
 lrc_stripe,core_area_um2,685335
