@@ -29,3 +29,7 @@ criffel_lrc_09,finish,0.243,0.000,0.052,7669,0,596490,flat figures; sign-off set
 criffel_lrc_eco1a,finish,,,,,0,,release 1.1 ECO with the bare STATUS decode; equiv failed on xfer_rdata[10] (writes load 1); rejected
 criffel_lrc_eco1b,finish,,,,,0,,ECO gates legalized by the placer; router moved 3 neighbouring nets, 39 rerouted against 36 planned; rejected
 criffel_lrc_eco1,finish,0.243,0.000,0.052,,0,596600,release 1.1 ECO: 10 cells in spans free of Metal2, 36 nets rerouted; sign-off setup 1.152 hold 0.050
+lrc_stripe_07a,grt,,,,,,,first 2.0 partition; 116 of 294 observe taps off their pins after the tree (262 after placement); stopped at the tap check
+lrc_stripe_07b,finish,0.353,0.000,0.048,0,0,,taps moved onto the pins' nets through buffered and inverted copies; two A_DIN pins 0.94 ns of slew at sign-off (limit 0.595); rejected
+lrc_stripe_07,finish,0.351,0.000,0.010,0,0,572527,2.0 base: taps fed by a buffer beside the pin where the tree gate stands over 40 um away; sign-off setup 0.295 hold 0.105; 164 hold buffers
+criffel_lrc_10,finish,0.285,0.000,0.061,9230,0,618745,2.0 top, flat figures; sign-off setup 0.591 hold 0.060; no hold buffer; boundary 0.185 ns slow; skew 0.626 ns slow; overflow at the partitions' pin edges cleared by detailed routing
