@@ -22,13 +22,81 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # unconstrained endpoints and unclocked registers
+# Two kinds of register are unclocked by design and are left out by name:
+# the spare modules' flops, whose clock pins are tied low, and the registers
+# clocked only through an observe gate (the observe flops and the lockups
+# beside them in their chains), which case analysis holds shut in func and
+# mbist. Everything else counts.
+# the register that drives a flop's scan input, through buffers
+proc scan_source {cell} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+        foreach candidate [$block getInsts] {
+            if {[string map {\\ {}} [$candidate getName]] eq $cell} { set inst $candidate; break }
+        }
+    }
+    if {$inst eq "NULL"} { return "" }
+    set net [[$inst findITerm SCD] getNet]
+    for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+            return [string map {\\ {}} [$driver getName]]
+        }
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet]; break }
+        }
+    }
+    return ""
+}
+
+set by_design {}
+foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match {*u_observe.u_gate.u_icg} [$gate getName]]} continue
+    # the gate's clock net and the tree below it, through its buffers
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            if {[string match {sg13g2_*buf*} [[$sink getMaster] getName]] ||
+                [string match {sg13g2_inv*} [[$sink getMaster] getName]]} {
+                foreach driven [$sink getITerms] {
+                    if {[$driven isOutputSignal]} { lappend nets [$driven getNet] }
+                }
+            } else {
+                dict set by_design [string map {\\ {}} [$sink getName]] 1
+            }
+        }
+    }
+}
+puts "flow checks: [dict size $by_design] registers behind the observe gates"
 set setup_file $::env(CHECK_REPORT).setup
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $setup_file
 set handle [open $setup_file]
 set findings 0
+set left_out 0
 foreach line [split [read $handle] "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning:*" $name]} { continue }
+    set cell [join [lrange [split $name /] 0 end-1] /]
+    if {[string match {spare*_flop} $cell] || [dict exists $by_design $cell]} {
+        incr left_out
+        continue
+    }
+    # a scan input fed by such a register, through buffers, is launched by
+    # nothing in func either
+    if {[file tail $name] eq "SCD" && [dict exists $by_design [scan_source $cell]]} {
+        incr left_out
+        continue
+    }
 
     # an input port that drives nothing has no path to constrain
     set port [get_ports -quiet $name]
@@ -39,6 +107,7 @@ foreach line [split [read $handle] "\n"] {
     incr findings
 }
 close $handle
+puts "flow checks: $left_out unclocked pins of spare and observe registers left out"
 puts $out "unconstrained_endpoints $findings"
 
 # slack at the slow corner
