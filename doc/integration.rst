@@ -279,23 +279,24 @@ in shift. The top level takes 1.6% and a partition 0.4%, which are 1.28% and
 sources, so the drop in the chip's grid up to the taps lies outside these
 2%. Each figure below belongs to the run named in its row.
 
-=====================  ==============  ===============  ===========  =====================================
+=====================  ==============  ===============  ===========  ===========
 figure                 lrc_stripe      criffel_lrc      limits       run
-=====================  ==============  ===============  ===========  =====================================
-power, workload        40.6 mW         200.8 mW                      Sign-off 03, runs lrc_stripe_06 and
-                                                                     criffel_lrc_08
-drop, workload         0.083%          0.842%           0.32% and    Sign-off 03
+=====================  ==============  ===============  ===========  ===========
+power, workload        41.4 mW         204.7 mW                      Sign-off 07
+drop, workload         0.104%          0.908%           0.32% and    Sign-off 07
                                                         1.28%
-power, shift           23.99 mW        111.89 mW                     Test-mode IR drop run 01
-power, MBIST           40.35 mW        187.94 mW                     Test-mode IR drop run 01
-drop, shift at 1.25x,  0.197 and       0.693 and        0.4% and     Test-mode IR drop run 01
-VDD and VSS            0.183%          0.738%           1.6%
-drop, MBIST at 1.25x,  0.247 and       1.075 and        0.4% and     Test-mode IR drop run 01
-VDD and VSS            0.141%          1.142%           1.6%
-=====================  ==============  ===============  ===========  =====================================
+power, shift           25.33 mW        117.03 mW                     Sign-off 07
+power, MBIST           42.38 mW        196.68 mW                     Sign-off 07
+drop, shift at 1.25x,  0.183 and       0.721 and        0.4% and     Sign-off 07
+VDD and VSS            0.166%          0.818%           1.6%
+drop, MBIST at 1.25x,  0.214 and       1.117 and        0.4% and     Sign-off 07
+VDD and VSS            0.139%          1.267%           1.6%
+=====================  ==============  ===============  ===========  ===========
 
-The top's figures include its four partitions. The test-mode run was made
-on the layouts before runs lrc_stripe_06 and criffel_lrc_08. All drops are
+The top's figures include its four partitions. The shift and MBIST figures
+are those of ``make criffel_lrc-ir-modes`` on the 2.0 layouts, shift at an
+activity of 0.5; the drop at the patterns' own busiest load is in Stuck-at
+patterns run 03. All drops are
 static, at the typical corner.
 
 Views and corners
@@ -441,11 +442,13 @@ given in Port budgets. ``scan_en`` is switched between the shift and capture
 phases within the same budget as ``scan_in``, and the census, map and
 register ports are held still.
 
-``scan_en`` needs 21.5 to 22.9 ns to reach every scan enable, more than the
-capture cycle leaves it. It therefore falls in a settle cycle of one shift
-period, with the clocks stopped, ahead of each capture cycle, and rises at
-the start of the first shift cycle after it, whose clock edge comes 35 ns
-after the capture edge.
+``scan_en`` reaches every scan enable through a long buffer tree, so it
+falls in a settle cycle of one shift period, with the clocks stopped, ahead
+of each capture cycle, and rises at the start of the first shift cycle
+after it, whose clock edge comes 32 ns after the capture edge. Both edges
+are timed from the tester's edges in the flat timing of the two netlists:
+at the slow corner the rise into shift has 22.435 ns of slack and the fall
+through the settle cycle into capture 52.949 ns (Sign-off 07).
 
 ``core_rst_n``, ``cfg_rst_n`` and ``trst_n`` must be held high through shift
 and capture, since ``test_mode`` passes them to the registers with no
@@ -487,18 +490,22 @@ as padding.
 ========================  ===========================================
 item                      value
 ========================  ===========================================
-patterns                  2,601
-compared bits             71,454,672 unloaded, 319,923 at the outputs
-test time at 25 MHz,      73.76 ms
+patterns                  2,760
+compared bits             77,500,800 unloaded, 339,480 at the outputs
+test time at 25 MHz,      78.27 ms
 patterns x (708 + 1)
-with the settle cycle     73.82 ms
-and the 20 ns capture
-stuck-at test coverage    95.89% partition, 100.00% top, 96.86% both
+with the setup, settle    78.36 ms
+cycles, 20 ns captures
+and the last unload
+stuck-at test coverage    98.59% partition, 100.00% top, 98.92% both,
+                          uncollapsed; spare and revision cells apart
 ========================  ===========================================
 
-The coverage falls short of the 98% goal in the partition because of its
-SRAMs (Stuck-at patterns run 01, which gives the faults by class and the
-gain of an SRAM bypass and of observe and control points at the macros).
+The coverage meets the 98% goal in all and in each level's own cells
+(Stuck-at patterns run 03, which gives the faults by class and level). The
+remaining faults are on the SRAMs' own pins, on tie cells and on logic that
+reaches only SRAM pins or needs a known SRAM output. A 1.x pattern set does
+not fit the 2.0 chains.
 The pattern generator is ``dft/atpg.cpp`` on the model of ``dft/model.py``,
 with the constraints of ``dft/test_constraints.txt``.
 
@@ -538,9 +545,9 @@ make target                run
                            pattern generator's verdict
 =========================  ===================================================
 
-The first five targets passed on the netlists of one build of commit
-``c710d66`` (Test netlists 01), and the two pattern targets on the release
-1.1 netlists (Stuck-at patterns run 01). ``make signoff`` runs all seven,
+All seven targets passed on the 2.0 netlists in ``make signoff`` of the
+clean checkout of commit ``068a085`` (Sign-off 07; the pattern runs in
+Stuck-at patterns run 03). ``make signoff`` runs all seven,
 and ``make ci`` runs the two MBIST simulations, 8 patterns and 8 of the
 sampled faults.
 
@@ -555,10 +562,9 @@ density rules and fill         Not run at either level. The rows are closed     
                                metal, poly or active fill. The chip's fill
                                step must fill it, and density is judged on
                                the chip.
-the kit's extra DRC rules      Left out of the top's sign-off (``[decks]``       Sign-off 03
-                               ``extra_rules = false``). A separate drc run
-                               with them passed on the layout of run
-                               criffel_lrc_08.
+the kit's extra DRC rules      Run and passed at both levels in ``make           Sign-off 07
+                               signoff``. ``--release`` leaves them out above
+                               10,000 cells, as the sign-off command does.
 antenna deck without the       Run by hand on the GDS of run criffel_lrc_08,     Sign-off 03
 diode credit                   with no marker. The deck is not part of the
                                project and was never seen to fail on a bad
@@ -581,16 +587,15 @@ hand-off constraints           Not read by another vendor's timer. One file     
                                OpenSTA, and its setup difference (0.2395
                                against 0.231 ns) was not judged.
 stuck-at patterns              Single stuck-at faults only, proved at zero       Stuck-at patterns
-                               delay. No transition, path-delay or               run 01
+                               delay. No transition, path-delay or               run 03
                                RAM-sequential patterns and no compression. The
                                STIL file was read back and parsed, but neither
                                simulated itself nor read by a tester's tools.
-netlist simulations            Zero delay. The TAP is not in the scan runs,      Test netlists 01
-                               faults in the top's own logic and in two
-                               macros at once are not modelled, and the
-                               netlists predate the seam-lane change of commit
-                               ``965e2ed``. A broken BIST path is seen only in
-                               a stripe with a fault run of the right kind.
+netlist simulations            Zero delay. The TAP is not in the scan runs,      Sign-off 07
+                               and faults in the top's own logic and in two
+                               macros at once are not modelled. A broken BIST
+                               path is seen only in a stripe with a fault run
+                               of the right kind.
 the abstract in a chip flow    Not tried. It obstructs Metal1 to TopMetal2 over  none
                                the whole outline, the surroundings of every
                                supply tap included, but Metal1 to Metal4 over

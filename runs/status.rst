@@ -1,11 +1,116 @@
-Status of release 1.2
+Status of release 2.0
 =====================
 
 This page holds the detail behind the README's status: what is closed, what
 was left as it is and why, and the changes made after the RTL freeze. The
-figures of release 1.0 come from its release run (``runs/signoff_04.rst``),
-those of release 1.1 from ``runs/signoff_05.rst`` and
-``runs/criffel_lrc_eco1.rst``, unless a run is named.
+figures of release 2.0 come from its clean-checkout run
+(``runs/signoff_07.rst``), with the layouts of ``runs/lrc_stripe_07.rst`` and
+``runs/criffel_lrc_10.rst`` and the patterns of ``runs/atpg_03.rst``. Those
+of release 1.0 come from ``runs/signoff_04.rst``, of 1.1 from
+``runs/signoff_05.rst`` and ``runs/criffel_lrc_eco1.rst``, and of 1.2 from
+``runs/signoff_06.rst``, unless a run is named.
+
+Release 2.0
+-----------
+
+* A new base of both levels, built again from the RTL, with D = 48, the
+  macros, clocks, modes, ports, pin sides and the 1.1 function unchanged.
+  The RTL changes, each in its own commit: ``STATUS.MBIST_FAIL`` in the RTL
+  (``0fba1d4``), the clock gates' test enable on ``scan_en`` (``0b4893f``),
+  observe registers at all 24 SRAMs (``6a25882``), read-side control on the
+  candidate banks in test mode (``4dbb079``), the revision pairs
+  (``8d78142``) and the solver's assertions guarded by a reset that has
+  acted (``17adca3``).
+* ``lrc_stripe`` and ``criffel_lrc``: SIGNOFF PASS at both levels from a
+  clean checkout by ``make signoff``, then with ``--release``;
+  ``signoff/pending`` is empty. The kit's extra DRC rules ran and passed at
+  both levels in ``make signoff``.
+* Stuck-at test coverage 98.59% in the partition, 100.00% in the top's own
+  cells and 98.92% in both, uncollapsed, against 98%; the faults of spare
+  cells and revision pairs are counted apart (``runs/atpg_03.rst``). The
+  tap plan came from the what-ifs of ``runs/atpg_02.rst``.
+* All patterns pass on the final netlists in the event-driven simulator by
+  the scan protocol, 200 sampled faults agree with the generator, and the
+  controls fail as they should. The STIL's waveforms come from
+  ``constraints/tester.tcl``, the same file that sets the shift and capture
+  clocks and port budgets of the top's constraints.
+* The scan shift through all 40 chains, March C- through the TAP, and the
+  fault runs with the flag word and STATUS[10] pass on the final netlists.
+* Flat timing of both netlists: setup, hold, skew (0.626 ns slow) and the
+  boundary spread (0.185 ns slow) meet their limits, and the rise of
+  ``scan_en`` into shift and its fall through the settle cycle into capture
+  are timed from the tester's edges.
+* Spare modules: 54 in the partition and 110 at the top, every logic cell
+  within 90.5 um of one; the integration notes list them and the revision
+  pairs by instance name.
+* All bench runs pass from ten random start states and from all ones
+  (``make bench-starts``).
+
+Weaknesses of release 2.0
+-------------------------
+
+* Partition mutants 4 and 96 survive its own bench. Mutant 4 holds the
+  right map's port-A enable high outside hold cycles: the extra reads change
+  no output, and the kit's model flags none. Mutant 96 lets the solver
+  accept a command while busy, which the interface forbids and an RTL
+  assertion reports.
+* Top mutants 15, 21, 101 and 106 survive the top-level testbench. 15
+  changes a bit of a right pixel's second-best entry, which the candidate
+  memory stores and nothing reads. 21 leaves a map's read register
+  unreset, and every read loads it before its value is used. 101 holds a
+  collar's port enable low in stripe 0; it shows only on a faulty memory,
+  and the sign-off bench arms its one memory fault in stripe 3 (``make
+  mbist-faults`` arms faults in every stripe). 106 lets the solver's side of
+  a full candidate bank win while the solver works on the other bank; the
+  front end never writes a full bank.
+* The plan put a false path on the observe flops' data pins in func and
+  mbist. There, case analysis holds their clock gate shut, so the timer
+  propagates no clock to them and checks none of those pins; the false path
+  matched no path, the sign-off's exceptions check rejected it, and the
+  constraints carry none. The ``observe_held`` assertion, seen to fire on a
+  copy that opens the gate (``make observe-assert-control``), is the guard.
+* Repair at placement, the tree and global route buffers and inverts copies
+  of the SRAM pins' nets, so the observe taps are moved back onto the pins'
+  nets after each repair (12 tree gates turned from XOR to XNOR or back),
+  and 291 of the 294 taps are fed by a buffer beside the pin, because the
+  placer put their tree gates 40 um or more away. The buffers take about
+  2,600 um2 of the partition. Trees grouped by pin position would need
+  fewer.
+* The partition bench's observe test raises ``scan_en`` for two cycles,
+  which in a netlist with chains shifts every register, and then resets the
+  core; the RTL has no chains, so it cannot show the shift itself.
+* The equivalence proofs do not pair registers one to one. They hold the
+  outputs and macro pins equal from any power-up with ``scan_en`` low, and
+  leave glitches on clocks and resets unjudged. Spare cells are removed
+  from both netlists before the proofs.
+* The drop runs in shift and MBIST solve the grid in openroad, because the
+  router's own solver gave a Metal1 rail ten times its resistance
+  (``runs/ir_modes_01.rst``). They are static, at the typical corner.
+* Density rules and metal fill were not run at either level.
+* The standalone hand-off constraints lose the clock-reconvergence credit on
+  output paths, so they read some output paths worse than the project's
+  constraints; they are never optimistic.
+* The 1.x releases were not rebuilt from their tags in this release; the
+  README gives the procedure, and each tag's own records are its evidence.
+  Only the lock check of a ``v1.2`` checkout was run: beside the 2.0 locked
+  limits it fails on ``signoff/lrc_stripe.limits.toml``, and in a folder of
+  its own it has nothing to compare.
+* The chain test of the pattern generator detects faults in 512 random
+  shift states rather than the loads' own states; the sampled cross-check is
+  the evidence. A stuck-open lockup latch counts as UR. The STIL file is
+  read back and parsed by a second parser but not simulated itself.
+
+The weaknesses of release 1.x below that 2.0 removes: no spare cells, no
+register that tells the releases apart, STATUS[10] only by an ECO with one
+armed fault in the sign-off bench, seeds 4 and 5 of the bench stopping on
+solver assertions, the coverage short of 98%, and the fall of ``scan_en``
+into capture argued rather than timed.
+
+RTL freeze of release 2.0
+-------------------------
+
+The 2.0 RTL is frozen from commit ``02a7868``, on which both levels were
+first routed in full. No change to ``rtl/`` has been made since.
 
 Release 1.2
 -----------
@@ -72,8 +177,8 @@ Release 1.0
   final netlists of both levels, and one memory fault of each kind in each
   macro type on the top's final netlist (``runs/test_netlists_01.rst``).
 
-Weaknesses
-----------
+Weaknesses of release 1.x
+-------------------------
 
 * Partition mutants 20 and 95 survive its own bench. Mutant 20 (the
   two-port collar's hold guard on port A ignored) matters only for a BIST
@@ -168,8 +273,8 @@ Weaknesses
   cannot occur, because the cheapest pair of a row is always consistent.
   The RTL and the model keep the rule, and no test reaches it.
 
-RTL freeze
-----------
+RTL freeze of release 1.0
+-------------------------
 
 The RTL was frozen at commit ``2c59e5e``, at D = 48, with a partition
 outline of 1,296.00 x 952.56 um and a die of 3,015.84 x 2,320.08 um. A change
