@@ -573,11 +573,11 @@ IR drop                        Static only, at the typical corner, with ideal   
                                taps. Dynamic drop, electromigration, the         run 01
                                capture pulse, package resistance and the slow
                                and fast corners were not run.
-power                          Activity from a run without cell delays, so       Sign-off 03
+power                          Activity from a run without cell delays, so       Sign-off 07
                                glitch power is left out.
-equivalence                    Proved with ``scan_en`` low only, without the     Sign-off 03
+equivalence                    Proved with ``scan_en`` low only, without the     Sign-off 07
                                scan outputs. Glitches on clocks and resets are
-                               not judged. In the partition 78 of 17,971
+                               not judged. In the partition 79 of 17,971
                                compare points rest on 20,000 random cycles.
 clock-domain crossings         Structure only. The crossings listed with a       Sign-off 03
                                reason are not verified, and shift mode was not

@@ -43,8 +43,8 @@ Release 2.0
 * Spare modules: 54 in the partition and 110 at the top, every logic cell
   within 90.5 um of one; the integration notes list them and the revision
   pairs by instance name.
-* All bench runs pass from ten random start states and from all ones
-  (``make bench-starts``).
+* All 15 runs of ``make bench`` pass from ten random start states and from
+  all ones (``make bench-starts``, 165 runs, on commit ``a0eb55b``).
 
 Weaknesses of release 2.0
 -------------------------
@@ -82,7 +82,10 @@ Weaknesses of release 2.0
 * The equivalence proofs do not pair registers one to one. They hold the
   outputs and macro pins equal from any power-up with ``scan_en`` low, and
   leave glitches on clocks and resets unjudged. Spare cells are removed
-  from both netlists before the proofs.
+  from both netlists before the proofs. In the sign-off's own rtl check of
+  the partition, 79 of 17,971 compare points rest on 20,000 random cycles
+  rather than a proof; the project's proof of the same netlist against the
+  RTL (``make lrc_stripe-rtl-equiv``) is complete.
 * The drop runs in shift and MBIST solve the grid in openroad, because the
   router's own solver gave a Metal1 rail ten times its resistance
   (``runs/ir_modes_01.rst``). They are static, at the typical corner.
