@@ -76,12 +76,13 @@ hold, fast, every mode           +0.061 ns (+0.223 ns slow)
 core_clk skew                    0.626 ns slow, 0.247 ns fast (limit 0.8)
 boundary spread, worst edge      0.185 ns slow (u_stripe2), 0.118 ns fast
                                  (limit 0.2)
-scan_en into shift, slow         rise, +25.435 ns
+scan_en into shift, slow         rise, +22.435 ns
 scan_en into capture, slow       fall through the settle cycle, +52.949 ns
 ===============================  =========================================
 
-The scan_en figures are those of the earlier shift clock (rising at 27 ns).
-A first version of the check printed these slacks a billion times too large,
+The figures are those of the clean checkout, with the shift clock rising
+at 24 ns; with the earlier clock at 27 ns the rise had +25.435 ns. A first
+version of the check printed these slacks a billion times too large,
 because the path's slack was converted to ns twice; it passed them. The
 check now fails any scan_en slack beyond the settle and capture cycles, and
 was seen to fail on those logs.
