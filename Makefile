@@ -162,3 +162,4 @@ include dft/atpg.mk
 include dft/patterns.mk
 include dft/stil.mk
 include eco/eco2.mk
+include tools/eco2.mk
