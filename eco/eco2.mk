@@ -74,3 +74,23 @@ $(ECO2_STAMPS)/gds: $(ECO2_STAMPS)/layout $(TOP_STAMPS)/gds FORCE
 	  $(stamp_write); }
 
 eco2: eco2-sources eco2-gds
+
+# the project's own checks of the ECO's layout, with the partition's 2.0
+# netlist and views
+ECO2_TOP_NETLIST = $(ECO2_RESULTS)/6_final.v
+
+.PHONY: eco2-layout-checks eco2-scan-sim eco2-flat-timing eco2-ir-modes eco2-hold-share eco2-flow-gate eco2-spares
+eco2-scan-sim: $(ECO2_STAMPS)/layout
+	$(MAKE) --no-print-directory criffel_lrc-scan-sim SCAN_TOP_NETLIST=$(ECO2_TOP_NETLIST) SCAN_TOP_DIR=$(ECO2)/scan
+
+eco2-flat-timing: $(ECO2_STAMPS)/layout
+	$(MAKE) --no-print-directory criffel_lrc-flat-timing TOP_RESULTS=$(ECO2_RESULTS) TOP_FLAT=$(abspath $(ECO2))/flat
+
+eco2-ir-modes: $(ECO2_STAMPS)/layout
+	$(MAKE) --no-print-directory criffel_lrc-ir-modes TOP_RESULTS=$(ECO2_RESULTS) IR_BUILD=$(abspath $(ECO2))/irmodes
+
+eco2-hold-share: $(ECO2_STAMPS)/layout
+	$(PYTHON) scripts/hold_buffer_share.py 2 $(STRIPE)/lrc_stripe_final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+	$(PYTHON) scripts/hold_buffer_share.py 2 $(ECO2)/6_final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+eco2-layout-checks: eco2-scan-sim eco2-flat-timing eco2-ir-modes eco2-hold-share

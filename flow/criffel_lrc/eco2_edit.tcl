@@ -67,6 +67,53 @@ proc mean_xy {points} {
   list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
 }
 
+# A signal may stand on several nets of a buffer tree. A new load goes on
+# the nearest net of the same polarity that stays within the kit's fanout
+# limit, so the limit holds without a new buffer.
+set max_fanout 8
+proc loads {net} {
+  set count 0
+  foreach term [$net getITerms] { if {[$term isInputSignal]} { incr count } }
+  return $count
+}
+proc repeater {cell} { string match {sg13g2_[bi][un][fv]_*} [master_of $cell] }
+proc tree_nets {net polarity} {
+  set found [list [list $net $polarity]]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal] || ![repeater [$term getInst]]} continue
+    set cell [$term getInst]
+    set flip [string match sg13g2_inv_* [master_of $cell]]
+    set out [[$cell findITerm [expr {$flip ? "Y" : "X"}]] getNet]
+    if {$out ne "NULL"} { lappend found {*}[tree_nets $out [expr {$polarity ^ $flip}]] }
+  }
+  return $found
+}
+proc distance_to {cell other} {
+  lassign [xy $cell] x y
+  lassign [xy $other] u v
+  expr {abs($x - $u) + abs($y - $v)}
+}
+proc same_signal {net cell} {
+  global max_fanout
+  set root $net
+  set polarity 0
+  while 1 {
+    set source [driver $root]
+    if {![repeater $source]} break
+    set polarity [expr {$polarity ^ [string match sg13g2_inv_* [master_of $source]]}]
+    set root [pin_net $source A]
+  }
+  set best ""
+  foreach candidate [tree_nets $root $polarity] {
+    lassign $candidate other flip
+    if {$flip || [loads $other] >= $max_fanout} continue
+    set distance [distance_to [driver $other] $cell]
+    if {$best eq "" || $distance < [lindex $best 1]} { set best [list $other $distance] }
+  }
+  if {$best eq ""} { fail "no net of [$net getName] with room for a load" }
+  return [lindex $best 0]
+}
+
 # the counter, the row's end and the register file's nets
 set count {}
 for {set bit 0} {$bit < 16} {incr bit} { lappend count [net "u_seam.cycle_counter\[$bit\]"] }
@@ -248,19 +295,18 @@ foreach leaf [$block getNets] {
 }
 if {$clock eq ""} { fail "no core_clk leaf without boundary registers" }
 
-# its reset: that of the nearest register file flop, the synchronized core reset
-set reset ""
-set reset_distance 0
+# its reset: the synchronized core reset of the register file, from the
+# nearest net of its buffer tree with room for one more load
+set reset_root ""
 foreach cell [$block getInsts] {
   if {![string match u_reg_file.* [$cell getName]] || [[$cell getMaster] findMTerm RESET_B] eq "NULL"} continue
   if {[string match sg13g2_tie* [master_of [driver [pin_net $cell RESET_B]]]]} continue
-  lassign [xy $cell] x y
-  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-  if {$reset eq "" || $distance < $reset_distance} {
-    set reset [pin_net $cell RESET_B]
-    set reset_distance $distance
-  }
+  set reset_root [pin_net $cell RESET_B]
+  break
 }
+if {$reset_root eq ""} { fail "no register file flop with a reset" }
+set reset [same_signal $reset_root $flop]
+set reset_distance [distance_to [driver $reset] $flop]
 puts [format "eco: flop clock %s (%.1f um), reset %s (%.1f um)" [$clock getName] [expr {double($clock_distance) / $dbu}] \
   [$reset getName] [expr {double($reset_distance) / $dbu}]]
 
@@ -304,7 +350,13 @@ foreach gate $gates {
   set cell [dict get $chosen $name]
   foreach {pin source} [concat $inputs $outputs] {
     if {[string is integer $source]} { set source [lindex $c $source] }
-    set target [expr {[string match overrun_* $source] ? [eco_net $source] : [net $source]}]
+    if {[string match overrun_* $source]} {
+      set target [eco_net $source]
+    } elseif {[[$cell findITerm $pin] isInputSignal]} {
+      set target [same_signal [net $source] $cell]
+    } else {
+      set target [net $source]
+    }
     attach [$cell findITerm $pin] $target
   }
 }
