@@ -6,13 +6,20 @@ the Nth instance (from 0, in file order) of a cell that matches a pattern.
   --tie CELL N PIN VALUE    connect the pin to a constant
   --swap CELL N M PIN       exchange the nets on the pin of two instances
   --remove NAME             drop every instance whose name matches, such as
-                            the spare cells that stay out of a proof"""
+                            the spare cells that stay out of a proof
+  --keep FILE               with --remove, keep the instances that FILE names,
+                            one a line ('#' starts a comment), and the spare
+                            tie cells that drive them: the spare cells that an
+                            ECO put to use"""
 
 import argparse
 import re
 import sys
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+CONNECTION = re.compile(r"\.\w+\s*\(\s*(\\\S+|[^()\s]+)\s*\)")
+SPARE = re.compile(r"^spare\d")
+SPARE_TIE = re.compile(r"^spare\d+_tie\d+$")
 
 
 def instances(lines, pattern):
@@ -41,6 +48,24 @@ def pin_span(text, pin):
     return match.end(), position - 1
 
 
+def used_names(path):
+    """Instance names of a used-spares list, each checked to be a spare."""
+    names = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) > 1:
+                sys.exit(f"netlist_edit: {path}:{number}: one instance name a line, not '{line.strip()}'")
+            if not SPARE.match(words[0].split("/")[-1]):
+                sys.exit(f"netlist_edit: {path}:{number}: {words[0]} is not a spare cell")
+            names.append(words[0])
+    if not names:
+        sys.exit(f"netlist_edit: {path} names no instance")
+    return names
+
+
 def pick(lines, found, index, cell):
     if index >= len(found):
         sys.exit(f"netlist_edit: {len(found)} instances of {cell}, asked for number {index}")
@@ -53,6 +78,7 @@ def main():
     parser.add_argument("--tie", nargs=4, metavar=("CELL", "N", "PIN", "VALUE"))
     parser.add_argument("--swap", nargs=4, metavar=("CELL", "N", "M", "PIN"))
     parser.add_argument("--remove", metavar="NAME")
+    parser.add_argument("--keep", metavar="FILE")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("netlist")
     args = parser.parse_args()
@@ -60,14 +86,36 @@ def main():
     with open(args.netlist) as text:
         lines = text.read().splitlines(keepends=True)
 
+    if args.keep and not args.remove:
+        sys.exit("netlist_edit: --keep goes with --remove")
+
     if args.remove:
         found = [(first, last) for first, last in instances(lines, r"\S+")
                  if re.fullmatch(args.remove, INSTANCE.match(lines[first]).group(2).lstrip("\\"))]
         if not found:
             sys.exit(f"netlist_edit: no instance matches {args.remove}")
+        kept = []
+        if args.keep:
+            names = {INSTANCE.match(lines[first]).group(2).lstrip("\\"): (first, last) for first, last in found}
+            listed = used_names(args.keep)
+            missing = [name for name in listed if name not in names]
+            if missing:
+                sys.exit(f"netlist_edit: {len(missing)} listed instances are not among those matching "
+                         f"{args.remove}: {' '.join(missing)}")
+            kept = [names[name] for name in dict.fromkeys(listed)]
+            read = {net for first, last in kept for net in CONNECTION.findall("".join(lines[first:last + 1]))}
+            # A used gate may keep a tied input, so the tie cell that drives
+            # it stays too, or the proof would see that input float.
+            ties = sorted(span for name, span in names.items() if SPARE_TIE.match(name) and span not in kept and
+                          set(CONNECTION.findall("".join(lines[span[0]:span[1] + 1]))) & read)
+            kept += ties
+            found = [span for span in found if span not in set(kept)]
         for first, last in reversed(found):
             del lines[first:last + 1]
         print(f"netlist_edit: {len(found)} instances matching {args.remove} removed")
+        if args.keep:
+            print(f"netlist_edit: {len(kept) - len(ties)} listed in {args.keep} kept, "
+                  f"with {len(ties)} tie cells that drive them")
     elif args.tie:
         cell, index, pin, value = args.tie
         first, last, text = pick(lines, instances(lines, cell), int(index), cell)
