@@ -5,8 +5,12 @@ STRIPE_EQUIV = $(STRIPE)/equiv
 STRIPE_EQUIV_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(foreach macro,$(STRIPE_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 # The spare cells stay out of every proof: they have no outputs, and their
-# flops are in no chain.
-strip_spares = $(PYTHON) scripts/netlist_edit.py --remove 'spare[0-9]+_[A-Za-z0-9_]+' -o $(2) $(1) > $(2).log
+# flops are in no chain. The top's spare cells that an ECO wired into logic,
+# which USED_SPARES lists one a line, stay in with the ties that drive them.
+USED_SPARES ?=
+# $(call strip_spares,netlist,stripped,used spares list or empty)
+strip_spares = $(PYTHON) scripts/netlist_edit.py --remove 'spare[0-9]+_[A-Za-z0-9_]+' $(if $(3),--keep $(3)) \
+	-o $(2) $(1) > $(2).log
 strip_scan_out = test -s $(1) && perl -0pe 's/,\s*scan_out\b//; s/output\s*(\[\d+:0\])\s*scan_out\s*;/wire $$1 scan_out;/' $(1) > $(2) && \
 	grep -q 'wire \[[0-9]*:0\] scan_out;' $(2)
 
@@ -118,6 +122,6 @@ criffel_lrc-rtl-equiv: $(TOP_RESULTS)/6_final.def $(RTL_EQUIV_TOP)/synth/criffel
 	  -o $(RTL_EQUIV_TOP)/in/ref.v $(TOP_ROOT)/rtl/criffel_lrc.v > $(RTL_EQUIV_TOP)/ref.log 2>&1 || \
 	  { cat $(RTL_EQUIV_TOP)/ref.log; exit 1; }
 	@$(call strip_scan_out,$(RTL_EQUIV_TOP_NETLIST),$(RTL_EQUIV_TOP)/final_scan.v)
-	@$(call strip_spares,$(RTL_EQUIV_TOP)/final_scan.v,$(RTL_EQUIV_TOP)/in/final.v)
+	@$(call strip_spares,$(RTL_EQUIV_TOP)/final_scan.v,$(RTL_EQUIV_TOP)/in/final.v,$(USED_SPARES))
 	@$(call rtl_equiv_job,criffel_lrc,$(RTL_EQUIV_TOP_LIBS),core_clk cfg_clk tck,free) > $(RTL_EQUIV_TOP)/job.yaml
 	@$(call rtl_equiv_run,$(RTL_EQUIV_TOP))
