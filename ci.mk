@@ -7,9 +7,9 @@ CI = build/ci
 CI_PENDING = signoff/pending
 STRIPE_MACRO_LIST = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 
-# $(call flow_gate,level,database,sdc,extra libs,router report)
+# $(call flow_gate,level,database,sdc,extra libs,router report[,used spares list])
 flow_gate = CHECK_MACROS="$(STRIPE_MACRO_LIST)" CHECK_EXTRA_LIBS="$(4)" CHECK_DB=$(2) CHECK_SDC=$(3) \
-	CHECK_REPORT=$(CI)/$(1)_flow.txt FLOW_HOME=$(FLOW_HOME) \
+	CHECK_REPORT=$(CI)/$(1)_flow.txt CHECK_USED_SPARES="$(6)" FLOW_HOME=$(FLOW_HOME) \
 	$(call pnr_script,flow/lib/flow_checks.tcl,$(CI)/$(1)_flow.log) && \
 	$(PYTHON) scripts/check_flow.py $(1) $(CI)/$(1)_flow.txt $(CI)/$(1)_flow.log $(5) $(CI_PENDING)
 
@@ -36,7 +36,7 @@ ci-top:
 	$(MAKE) --no-print-directory criffel_lrc-take-views
 	$(MAKE) --no-print-directory criffel_lrc-gds criffel_lrc-check-floorplan criffel_lrc-flat-timing criffel_lrc-ir-modes \
 	  criffel_lrc-rtl-equiv lrc_stripe-mbist-sim criffel_lrc-mbist-sim
-	$(call flow_gate,criffel_lrc,$(TOP_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(TOP_REPORTS)/5_route_drc.rpt)
+	$(call flow_gate,criffel_lrc,$(TOP_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(TOP_REPORTS)/5_route_drc.rpt,$(USED_SPARES))
 	signoff run signoff/criffel_lrc.toml --early $(TOP_BUILD)/3_place.def --out $(CI)/criffel_lrc_early
 	$(MAKE) --no-print-directory atpg atpg-control patterns-sim-ci patterns-xcheck-ci patterns-controls
 

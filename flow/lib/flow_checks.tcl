@@ -8,6 +8,28 @@ foreach lib $::env(CHECK_EXTRA_LIBS) {
 }
 read_db $::env(CHECK_DB)
 
+# spare cells that an ECO wired into logic
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+    set handle [open $::env(CHECK_USED_SPARES)]
+    set number 0
+    foreach line [split [read $handle] "\n"] {
+        incr number
+        set name [string trim [lindex [split $line #] 0]]
+        if {$name eq ""} continue
+        if {[llength [split $name]] != 1 || ![regexp {^spare[0-9]} $name]} {
+            error "flow checks: $::env(CHECK_USED_SPARES):$number: '$name' is not one spare cell's name"
+        }
+        if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+            error "flow checks: $::env(CHECK_USED_SPARES):$number: no instance $name in the layout"
+        }
+        dict set used_spares $name 1
+    }
+    close $handle
+    if {![dict size $used_spares]} { error "flow checks: $::env(CHECK_USED_SPARES) names no instance" }
+    puts "flow checks: [dict size $used_spares] used spare cells checked like any other"
+}
+
 set out [open $::env(CHECK_REPORT) w]
 
 # constraints: every read line must match
@@ -26,7 +48,7 @@ estimate_parasitics -global_routing
 # the spare modules' flops, whose clock pins are tied low, and the registers
 # clocked only through an observe gate (the observe flops and the lockups
 # beside them in their chains), which case analysis holds shut in func and
-# mbist. Everything else counts.
+# mbist. Everything else counts, a spare flop that an ECO put to use too.
 # the register that drives a flop's scan input, through buffers
 proc scan_source {cell} {
     set block [ord::get_db_block]
@@ -87,7 +109,7 @@ foreach line [split [read $handle] "\n"] {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning:*" $name]} { continue }
     set cell [join [lrange [split $name /] 0 end-1] /]
-    if {[string match {spare*_flop} $cell] || [dict exists $by_design $cell]} {
+    if {([string match {spare*_flop} $cell] && ![dict exists $used_spares $cell]) || [dict exists $by_design $cell]} {
         incr left_out
         continue
     }
