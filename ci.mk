@@ -63,7 +63,7 @@ spare-tables:
 	$(PYTHON) scripts/spare_report.py $(STRIPE)/lrc_stripe_final.def $(addprefix --lef ,$(STRIPE_LEFS)) \
 	  --level lrc_stripe --table doc/lrc_stripe_spares.rst
 	$(PYTHON) scripts/spare_report.py build/criffel_lrc/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
-	  --level criffel_lrc --table doc/criffel_lrc_spares.rst
+	  --level criffel_lrc --table doc/criffel_lrc_spares.rst $(if $(USED_SPARES),--used $(USED_SPARES))
 	$(PYTHON) scripts/revision_report.py build/criffel_lrc/6_final.def --id-low $(TOP_REVISION_ID) \
 	  --version $(TOP_REVISION_VERSION) --table doc/criffel_lrc_revision.rst
 
