@@ -39,6 +39,10 @@ static void fail(const string &message) {
     std::exit(1);
 }
 
+static bool spare_name(const string &local) {
+    return local.rfind("spare", 0) == 0 && local.size() > 5 && std::isdigit(local[5]);
+}
+
 // model
 
 struct InputRole {
@@ -183,8 +187,7 @@ struct Model {
                 words >> fault.node >> fault.value >> fault.klass >> fault.path >> fault.pin;
                 fault.partition = fault.path.rfind("u_stripe", 0) == 0 && fault.path.find('/') != string::npos;
                 string local = fault.path.substr(fault.path.rfind('/') + 1);
-                fault.apart = (local.rfind("spare", 0) == 0 && local.size() > 5 && std::isdigit(local[5])) ||
-                              local.rfind("u_revision.", 0) == 0;
+                fault.apart = spare_name(local) || local.rfind("u_revision.", 0) == 0;
                 faults.push_back(fault);
             } else if (!word.empty()) {
                 fail(path + ": cannot read line " + line.substr(0, 60));
@@ -207,6 +210,38 @@ struct Model {
             class_faults[klass].push_back(index);
         }
         levelize();
+    }
+
+    // spare cells that an ECO wired into logic: their faults count in their level
+    vector<string> use_spares(const string &path, long &moved) {
+        std::ifstream in(path);
+        if (!in) fail("cannot open " + path);
+        vector<string> names;
+        std::map<string, int> matched;
+        string line;
+        for (int number = 1; std::getline(in, line); number++) {
+            std::istringstream words(line.substr(0, line.find('#')));
+            string name, extra;
+            if (!(words >> name)) continue;
+            if (words >> extra) fail(path + ":" + std::to_string(number) + ": one instance name a line");
+            if (!spare_name(name.substr(name.rfind('/') + 1)))
+                fail(path + ":" + std::to_string(number) + ": " + name + " is not a spare cell");
+            if (matched.emplace(name, 0).second) names.push_back(name);
+        }
+        if (names.empty()) fail(path + " names no instance");
+        moved = 0;
+        for (auto &fault : faults) {
+            auto found = matched.find(fault.path);
+            if (found == matched.end()) continue;
+            fault.apart = false;
+            found->second++;
+            moved++;
+        }
+        string missing;
+        for (auto &name : names)
+            if (!matched[name]) missing += " " + name;
+        if (!missing.empty()) fail(path + ": not in the model:" + missing);
+        return names;
     }
 
     void levelize() {
@@ -728,6 +763,7 @@ struct Options {
     int subset_random = 64;
     bool what_if = true;
     vector<string> observe_points;
+    string used_spares;
 };
 
 template <typename Body>
@@ -1457,6 +1493,8 @@ struct Program : Writer {
         return mode;
     }
 
+    vector<string> used_spares;
+
     void write_summary(const string &path, double runtime) {
         FILE *out = std::fopen(path.c_str(), "w");
         if (!out) fail("cannot write " + path);
@@ -1467,6 +1505,12 @@ struct Program : Writer {
         std::fprintf(out, "  \"runtime_s\": %.1f,\n  \"patterns\": %zu,\n  \"longest_chain\": %d,\n", runtime,
                      patterns.bits.size(), cycles);
         std::fprintf(out, "  \"faults\": %zu,\n  \"classes\": %d,\n", model.faults.size(), model.classes);
+        if (!used_spares.empty()) {
+            std::fprintf(out, "  \"used_spares\": [");
+            for (size_t k = 0; k < used_spares.size(); k++)
+                std::fprintf(out, "%s\"%s\"", k ? ", " : "", used_spares[k].c_str());
+            std::fprintf(out, "],\n");
+        }
         std::fprintf(out, "  \"what_if\": [");
         for (size_t k = 0; k < what_ifs.size(); k++)
             std::fprintf(out, "%s\n    {\"name\": \"%s\", \"classes\": %ld, \"faults\": %ld, \"partition\": %ld, \"top\": %ld, \"patterns\": %zu}",
@@ -1514,6 +1558,7 @@ int main(int argc, char **argv) {
         else if (arg == "--retry-conflicts") options.retry_conflicts = std::stol(value());
         else if (arg == "--sample") options.sample = std::stoi(value());
         else if (arg == "--no-what-if") options.what_if = false;
+        else if (arg == "--used-spares") options.used_spares = value();
         else fail("unknown option " + arg);
     }
     if (options.model.empty() || options.out.empty()) fail("usage: atpg --model FILE --out FOLDER [--threads N] [--seed N]");
@@ -1521,6 +1566,12 @@ int main(int argc, char **argv) {
     run.log("reading " + options.model);
     run.model.read(options.model);
     Model &model = run.model;
+    if (!options.used_spares.empty()) {
+        long moved = 0;
+        run.used_spares = model.use_spares(options.used_spares, moved);
+        run.log(std::to_string(run.used_spares.size()) + " used spare cells in " + options.used_spares + ", " +
+                std::to_string(moved) + " faults counted in their level");
+    }
     run.log(std::to_string(model.nodes) + " nodes, " + std::to_string(model.levels) + " levels, " +
             std::to_string(model.faults.size()) + " faults in " + std::to_string(model.classes) + " classes");
     run.status.assign(model.classes, UNTRIED);
