@@ -12,6 +12,10 @@ ATPG_TOP_NETLIST ?= build/criffel_lrc/flow/results/ihp-sg13g2/criffel_lrc/base/6
 ATPG_STRIPE_NETLIST ?= $(firstword $(wildcard build/criffel_lrc/stripe/lrc_stripe_final.v) build/lrc_stripe/lrc_stripe_final.v)
 ATPG_NETLISTS = $(ATPG_TOP_NETLIST) $(ATPG_STRIPE_NETLIST)
 ATPG_CXXFLAGS = -O2 -std=c++17 -pthread
+# the spare cells that an ECO wired into logic, one a line; their faults count
+# in their level and the report lists them
+ATPG_USED_SPARES ?= $(USED_SPARES)
+atpg_used = $(if $(ATPG_USED_SPARES),--used-spares $(ATPG_USED_SPARES))
 
 .PHONY: atpg atpg-model atpg-control
 
@@ -28,9 +32,9 @@ atpg-model:
 # the whole set, its faults, the sampled cross-check and the report with the coverage goal
 atpg: $(ATPG)/atpg atpg-model
 	$(ATPG)/atpg --model $(ATPG)/model.txt --out $(ATPG) --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
-	  --sample $(ATPG_SAMPLE) > $(ATPG)/run.log 2>&1 || { tail -5 $(ATPG)/run.log; exit 1; }
+	  --sample $(ATPG_SAMPLE) $(atpg_used) > $(ATPG)/run.log 2>&1 || { tail -5 $(ATPG)/run.log; exit 1; }
 	@grep -v "deterministic: [0-9]* of" $(ATPG)/run.log
-	$(PYTHON) dft/report.py --run $(ATPG) -o $(ATPG)/report.txt $(ATPG_NETLISTS)
+	$(PYTHON) dft/report.py --run $(ATPG) $(atpg_used) -o $(ATPG)/report.txt $(ATPG_NETLISTS)
 
 # the model and the coverage goal must fail on bad inputs: a chain cut at one
 # scan input pin, and a pattern set cut short (one random batch, one
@@ -44,9 +48,9 @@ atpg-control: $(ATPG)/atpg
 	@tail -1 $(ATPG)/control/model.log
 	@mkdir -p $(ATPG)/control/short
 	$(ATPG)/atpg --model $(ATPG)/model.txt --out $(ATPG)/control/short --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
-	  --random-batches 1 --conflicts 1 --retry-conflicts 1 --no-what-if --sample $(ATPG_SAMPLE) \
+	  --random-batches 1 --conflicts 1 --retry-conflicts 1 --no-what-if --sample $(ATPG_SAMPLE) $(atpg_used) \
 	  > $(ATPG)/control/short/run.log 2>&1 || { tail -5 $(ATPG)/control/short/run.log; exit 1; }
-	@if $(PYTHON) dft/report.py --run $(ATPG)/control/short --pending /dev/null -o $(ATPG)/control/report.txt $(ATPG_NETLISTS) \
+	@if $(PYTHON) dft/report.py --run $(ATPG)/control/short $(atpg_used) --pending /dev/null -o $(ATPG)/control/report.txt $(ATPG_NETLISTS) \
 	  > $(ATPG)/control/report.log 2>&1; then echo "atpg-control: FAIL, a short pattern set passed the goal"; exit 1; fi
 	@grep '^coverage' $(ATPG)/control/report.log
 	@echo "atpg-control: pass, both bad inputs failed"

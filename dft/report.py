@@ -2,7 +2,9 @@
 """Tables of the pattern generator's results: faults by class and level,
 coverage, the largest undetected groups and the what-if runs. It also holds
 the coverage goal: a level under it passes only while signoff/pending lists
-it, and a listed level that meets the goal fails, so that its row is removed."""
+it, and a listed level that meets the goal fails, so that its row is removed.
+With --used-spares, the spare cells that an ECO wired into logic count in
+their level, and a section lists their faults by class."""
 
 import argparse
 import collections
@@ -15,6 +17,16 @@ EXCLUDED = ("UT", "UB", "UB-CG", "UR")
 LEVELS = {"partition": "lrc_stripe", "top": "criffel_lrc", "all": "both", "spare": "spare and revision cells"}
 GOAL_LEVELS = ("partition", "top", "all")
 APART = re.compile(r"^(spare\d|u_revision\.)")
+SPARE = re.compile(r"^spare\d")
+MEANINGS = {
+    "DT": "detected",
+    "UT": "tied: stuck at the value that a tie cell forces",
+    "UB": "blocked: testable only with the constraints lifted and every X source loaded and observed",
+    "UB-CG": "blocked, and observed only through a clock gate's enable",
+    "UR": "redundant: no test even with every constraint lifted, nor in shift",
+    "AU": "untestable in capture, testable with the SRAM outputs free",
+    "ND": "not decided: the search was aborted",
+}
 
 
 def coverage(counts):
@@ -51,6 +63,47 @@ def instance_cells(netlists):
     return cells
 
 
+def used_spares(path):
+    """Instance names of a used-spares list, one a line, '#' comments."""
+    names = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) > 1 or not SPARE.match(words[0].split("/")[-1]):
+            sys.exit(f"report: {path}:{number}: {line.strip()!r} is not one spare cell's name")
+        if words[0] not in names:
+            names.append(words[0])
+    if not names:
+        sys.exit(f"report: {path} names no instance")
+    return names
+
+
+def used_section(used, faults, cells):
+    """The used spare cells' faults by class, each undetected one, and why."""
+    levels = sorted({LEVELS["partition" if name.startswith("u_stripe") and "/" in name else "top"] for name in used})
+    by_class = collections.Counter(name for name, _, _, _ in faults)
+    lines = [f"used spare cells: {len(used)}, their {len(faults)} faults counted in {' and '.join(levels)}", ""]
+    rows = [[name, MEANINGS[name], by_class.get(name, 0)] for name in CLASSES]
+    lines.append(table(rows, ["class", "what it means", "faults"]))
+    lines.append("")
+    order = sorted(faults, key=lambda fault: (CLASSES.index(fault[0]), used.index(fault[1]), fault[2], fault[3]))
+    rows = [[path, cells[path], pin, value, name] for name, path, pin, value in order if name != "DT"]
+    lines.append(table(rows, ["instance", "cell", "pin", "stuck at", "class"]) if rows else
+                 "every fault of the used spare cells is detected")
+    lines.append("")
+    flops = [name for name in used if name.endswith("_flop")]
+    if flops:
+        what = "is a non-scan spare flop" if len(flops) == 1 else "are non-scan spare flops"
+        lines.append(f"reason: {', '.join(flops)} {what}, an X source in capture like the TAP's flops, so no "
+                     "single-capture pattern observes the logic before it or the logic after it; that logic's "
+                     "function rests on the functional testbench.")
+    else:
+        lines.append("reason: no used spare cell is a flop, so their faults are classed like those of any other cell.")
+    lines.append("")
+    return lines
+
+
 def group_name(path):
     local = path.split("/")[-1]
     parts = local.split(".")
@@ -74,6 +127,7 @@ def main():
     parser.add_argument("--run", required=True, help="the generator's output folder")
     parser.add_argument("--goal", type=float, default=98.0)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--used-spares", metavar="FILE", help="the spare cells that an ECO wired into logic")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
@@ -88,6 +142,16 @@ def main():
             sys.exit(f"report: cannot read {line.strip()!r}")
         status[int(words[1])] = words[2]
     cells = instance_cells(args.netlists)
+    used = used_spares(args.used_spares) if args.used_spares else []
+    missing = [name for name in used if name not in cells]
+    if missing:
+        sys.exit(f"report: used spares not in the netlists: {' '.join(missing)}")
+    if used != summary.get("used_spares", []):
+        sys.exit(f"report: the generator ran with used spares {summary.get('used_spares', [])}, not {used}")
+    if used:
+        LEVELS["spare"] = "unused spare and revision cells"
+    used_set = set(used)
+    used_faults = []
     by_cell = collections.Counter()
     by_group = collections.Counter()
     counts = {level: collections.Counter() for level in LEVELS}
@@ -97,7 +161,9 @@ def main():
         klass, value, path, pin = line.split()
         name = status[int(klass)]
         level = "partition" if "/" in path and path.startswith("u_stripe") else "top"
-        if APART.match(path.split("/")[-1]):
+        if path in used_set:
+            used_faults.append((name, path, pin, value))
+        if APART.match(path.split("/")[-1]) and path not in used_set:
             level = "spare"
         else:
             counts["all"][name] += 1
@@ -146,6 +212,8 @@ def main():
     rows = [[level, group, name, number] for (level, group, name), number in by_group.most_common(15)]
     lines.append(table(rows, ["level", "hierarchy", "class", "faults"]) if rows else "no undetected faults by hierarchy")
     lines.append("")
+    if used:
+        lines += used_section(used, used_faults, cells)
 
     pending = set()
     try:
