@@ -38,7 +38,62 @@ ci-top:
 	  criffel_lrc-rtl-equiv lrc_stripe-mbist-sim criffel_lrc-mbist-sim
 	$(call flow_gate,criffel_lrc,$(TOP_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(TOP_REPORTS)/5_route_drc.rpt,$(USED_SPARES))
 	signoff run signoff/criffel_lrc.toml --early $(TOP_BUILD)/3_place.def --out $(CI)/criffel_lrc_early
-	$(MAKE) --no-print-directory atpg atpg-control patterns-sim-ci patterns-xcheck-ci patterns-controls
+	$(MAKE) --no-print-directory atpg atpg-control used-spares-control patterns-sim-ci patterns-xcheck-ci patterns-controls
+
+# every check that reads a used-spares list must fail on a name that the
+# design lacks and on one that is not a spare, and must take a real list:
+# two of the top's spares, whose faults move to the top's row
+USED_CONTROL = $(CI)/used_spares
+USED_CONTROL_DEF = $(TOP_BUILD)/6_final.def
+# $(call used_must_fail,what,command,log)
+# A failure counts only when the check names the bad entry, so that a check
+# that cannot run at all does not pass for one that refused the list.
+used_must_fail = if $(2) > $(3) 2>&1; then echo "used-spares-control: FAIL, $(1) took $$list"; exit 1; fi; \
+	tail -1 $(3) | grep -qF "$$(cat $(USED_CONTROL)/$$list.txt)" || \
+	  { echo "used-spares-control: FAIL, $(1) failed without naming the entry"; tail -3 $(3); exit 1; }; \
+	echo "  $(1): $$(tail -1 $(3))"
+# $(call used_flow_check,list,output prefix)
+used_flow_check = CHECK_MACROS="$(STRIPE_MACRO_LIST)" CHECK_EXTRA_LIBS=$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib \
+	CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_SDC=constraints/criffel_lrc_func.sdc CHECK_REPORT=$(2).txt \
+	CHECK_USED_SPARES=$(1) FLOW_HOME=$(FLOW_HOME) $(call pnr_script,flow/lib/flow_checks.tcl,$(2).log)
+
+.PHONY: used-spares-control
+used-spares-control:
+	@rm -rf $(USED_CONTROL) && mkdir -p $(USED_CONTROL)
+	@test -x $(ATPG)/atpg && test -s $(ATPG)/model.txt && test -s $(ATPG)/summary.json && test -s $(USED_CONTROL_DEF)
+	@grep -o -m1 'spare[0-9]*_nand3' $(ATPG_TOP_NETLIST) > $(USED_CONTROL)/real.txt
+	@grep -o -m1 'spare[0-9]*_flop' $(ATPG_TOP_NETLIST) >> $(USED_CONTROL)/real.txt
+	@test $$(wc -l < $(USED_CONTROL)/real.txt) -eq 2
+	@printf 'spare9999_nand3\n' > $(USED_CONTROL)/absent.txt
+	@grep -o -m1 'u_revision[.][A-Za-z0-9_]*' $(ATPG_TOP_NETLIST) > $(USED_CONTROL)/not_spare.txt
+	@for list in absent not_spare; do \
+	  echo "used-spares-control: $$list"; \
+	  file=$(USED_CONTROL)/$$list; \
+	  $(call used_must_fail,netlist edit,$(call strip_spares,$(ATPG_TOP_NETLIST),$$file.v,$$file.txt),$$file.edit.log); \
+	  $(call used_must_fail,pattern generator,$(ATPG)/atpg --model $(ATPG)/model.txt --out $(USED_CONTROL) \
+	    --threads 1 --used-spares $$file.txt,$$file.atpg.log); \
+	  $(call used_must_fail,pattern report,$(PYTHON) dft/report.py --run $(ATPG) --used-spares $$file.txt \
+	    -o $$file.report.txt $(ATPG_NETLISTS),$$file.report.log); \
+	  $(call used_must_fail,spare report,$(PYTHON) scripts/spare_report.py $(USED_CONTROL_DEF) \
+	    $(addprefix --lef ,$(TOP_LEFS)) --level criffel_lrc --used $$file.txt,$$file.spares.log); \
+	  $(call used_must_fail,flow gate,$(call used_flow_check,$$file.txt,$$file.flow),$$file.flow.out); \
+	done
+	@echo "used-spares-control: real list $$(tr '\n' ' ' < $(USED_CONTROL)/real.txt)"
+	@$(call strip_spares,$(ATPG_TOP_NETLIST),$(USED_CONTROL)/real.v,$(USED_CONTROL)/real.txt)
+	@tail -1 $(USED_CONTROL)/real.v.log
+	@for name in $$(cat $(USED_CONTROL)/real.txt); do grep -q " $$name (" $(USED_CONTROL)/real.v || exit 1; done
+	@$(PYTHON) scripts/spare_report.py $(USED_CONTROL_DEF) $(addprefix --lef ,$(TOP_LEFS)) --level criffel_lrc \
+	  --used $(USED_CONTROL)/real.txt | grep '2 spare cells used'
+	@mkdir -p $(USED_CONTROL)/short
+	@$(ATPG)/atpg --model $(ATPG)/model.txt --out $(USED_CONTROL)/short --threads $(ATPG_THREADS) --seed $(ATPG_SEED) \
+	  --random-batches 1 --conflicts 1 --retry-conflicts 1 --no-what-if --sample $(ATPG_SAMPLE) \
+	  --used-spares $(USED_CONTROL)/real.txt > $(USED_CONTROL)/short/run.log 2>&1 || { tail -5 $(USED_CONTROL)/short/run.log; exit 1; }
+	@grep 'used spare cells in' $(USED_CONTROL)/short/run.log
+	@$(PYTHON) dft/report.py --run $(USED_CONTROL)/short --used-spares $(USED_CONTROL)/real.txt --pending /dev/null \
+	  -o $(USED_CONTROL)/short/report.txt $(ATPG_NETLISTS) > /dev/null 2>&1; \
+	  grep -q '^used spare cells: 2, their [0-9]* faults counted in criffel_lrc' $(USED_CONTROL)/short/report.txt && \
+	  grep -q '^reason: ' $(USED_CONTROL)/short/report.txt && grep '^used spare cells' $(USED_CONTROL)/short/report.txt
+	@echo "used-spares-control: pass, both bad lists failed in every check and the real list was taken"
 
 # the README's pictures of the routed partition and top level
 .PHONY: pictures
