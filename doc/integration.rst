@@ -127,6 +127,22 @@ of the equivalence proofs (``tools/equiv.mk`` removes them from a copy of
 each netlist), and the pattern report counts their faults apart from the
 levels' own.
 
+A spare cell is in use once an ECO connects it into logic, and it keeps its
+spare name. The ECO stage writes the used cells to a list, one instance name
+a line, with ``#`` starting a comment (``spare37_nand3``), and
+``USED_SPARES=FILE`` hands that list to every check that sets spares apart:
+the top's proof against the RTL keeps the listed cells and the tie cells
+that drive them, the flow gate checks a listed spare flop like any register,
+the pattern generator and report count the listed cells' faults in the
+level's own and list them by class, and ``spare_report.py --used`` counts
+the cells and modules used and left and marks them in the table. Only the
+unused spares stay apart. A listed name that is not a spare, or that the
+netlist or layout does not hold, fails the check that reads it, and ``make
+used-spares-control`` shows each one fail so. A used spare flop is not a
+scan flop: the test model takes it as an X source in capture, like the
+TAP's flops, so no single-capture pattern observes the logic before it or
+after it, and that logic rests on the functional testbench.
+
 ``scripts/spare_report.py`` gives the count, the area and the largest
 distance from a logic cell to the nearest module; the flow runs it on each
 level's final DEF and fails above 100 um. In release 2.0:
