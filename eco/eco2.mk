@@ -55,7 +55,8 @@ $(ECO2_STAMPS)/layout: $(TOP_STAMPS)/finish $(TOP_FLOW)/eco2_edit.tcl $(TOP_FLOW
 	  grep '^eco route: .* nets held\|^Violations left' $(ECO2_LOGS)/route.log && \
 	  python3 scripts/def_splice.py --patched $(ECO2_LAYOUT)/patched.def --routed $(ECO2_LAYOUT)/routed.def \
 	    --changed $(ECO2_LAYOUT)/changed_nets.txt --routed-as $(ECO2_LAYOUT)/routed_as.txt \
-	    --dropped $(ECO2_LAYOUT)/dropped_vias.txt --drc $(ECO2_LAYOUT)/route_drc.rpt --out $(ECO2_LAYOUT)/eco.def && \
+	    --dropped $(ECO2_LAYOUT)/dropped_vias.txt --drc $(ECO2_LAYOUT)/route_drc.rpt \
+	    --drc-left $(ECO2_LAYOUT)/route_drc_left.rpt --out $(ECO2_LAYOUT)/eco.def && \
 	  $(ECO2_ENV) $(call top_timing,$(TOP_FLOW)/eco2_final.tcl,$(ECO2_LOGS)/final.log) || { tail -20 $(ECO2_LOGS)/final.log; exit 1; }; \
 	  grep '^eco final: ' $(ECO2_LOGS)/final.log && \
 	  cp $(TOP_BASE_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc && \
@@ -83,8 +84,9 @@ ECO2_TOP_NETLIST = $(ECO2_RESULTS)/6_final.v
 eco2-scan-sim: $(ECO2_STAMPS)/layout
 	$(MAKE) --no-print-directory criffel_lrc-scan-sim SCAN_TOP_NETLIST=$(ECO2_TOP_NETLIST) SCAN_TOP_DIR=$(ECO2)/scan
 
+# -o keeps the 2.0 finish stage from running again with the ECO's results
 eco2-flat-timing: $(ECO2_STAMPS)/layout
-	$(MAKE) --no-print-directory criffel_lrc-flat-timing TOP_RESULTS=$(ECO2_RESULTS) TOP_FLAT=$(abspath $(ECO2))/flat
+	$(MAKE) --no-print-directory -o $(TOP_STAMPS)/finish criffel_lrc-flat-timing TOP_RESULTS=$(ECO2_RESULTS) TOP_FLAT=$(abspath $(ECO2))/flat
 
 eco2-ir-modes: $(ECO2_STAMPS)/layout
 	$(MAKE) --no-print-directory criffel_lrc-ir-modes TOP_RESULTS=$(ECO2_RESULTS) IR_BUILD=$(abspath $(ECO2))/irmodes
@@ -94,3 +96,50 @@ eco2-hold-share: $(ECO2_STAMPS)/layout
 	$(PYTHON) scripts/hold_buffer_share.py 2 $(ECO2)/6_final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 eco2-layout-checks: eco2-scan-sim eco2-flat-timing eco2-ir-modes eco2-hold-share
+
+# every check that tells spare cells apart reads the list of the spare cells
+# that the ECO connected, so those join the top's own logic
+ECO2_GATE = $(CI)/criffel_lrc_eco2
+.PHONY: eco2-flow-gate eco2-spares
+eco2-flow-gate: $(ECO2_STAMPS)/layout
+	@mkdir -p $(CI)
+	$(call flow_gate,criffel_lrc_eco2,$(ECO2_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(ECO2_LAYOUT)/route_drc_left.rpt,$(ECO2)/used_spares.txt)
+
+eco2-spares: $(ECO2_STAMPS)/layout
+	$(PYTHON) scripts/spare_report.py $(ECO2)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) --level criffel_lrc \
+	  --used $(ECO2)/used_spares.txt --table $(ECO2)/criffel_lrc_spares.rst
+
+# test patterns of release 2.1: the 1.2 generator, model and classes on the
+# ECO's netlist with the partition's 2.0 netlist
+ECO2_ATPG = $(ECO2)/atpg
+ECO2_PATTERNS_ARGS = PATTERNS_FILE=$(ECO2_ATPG)/patterns.txt PATTERNS_XCHECK=$(ECO2_ATPG)/xcheck.txt \
+  PATTERNS_FAULTS=$(ECO2_ATPG)/faults.txt PATTERNS_DIR=$(ECO2)/atpg_sim PATTERNS_TOP_NETLIST=$(ECO2_TOP_NETLIST) \
+  PATTERNS_CELLS=$(wildcard $(HANDOFF)/criffel_lrc/criffel_lrc_scan_cells.csv)
+.PHONY: eco2-atpg eco2-patterns
+eco2-atpg: $(ECO2_STAMPS)/layout
+	$(MAKE) --no-print-directory atpg atpg-control ATPG=$(ECO2_ATPG) ATPG_TOP_NETLIST=$(ECO2_TOP_NETLIST) \
+	  USED_SPARES=$(ECO2)/used_spares.txt
+
+eco2-patterns: $(ECO2_STAMPS)/layout
+	$(MAKE) --no-print-directory patterns-sim patterns-xcheck patterns-controls $(ECO2_PATTERNS_ARGS)
+	$(MAKE) --no-print-directory stil stil-syntax STIL_PATTERNS=$(ECO2_ATPG)/patterns.txt STIL_DIR=$(ECO2)/stil \
+	  STIL_NETLIST=$(ECO2_TOP_NETLIST)
+
+# the splice must refuse a router violation beyond the anchor windows and a
+# via to drop that the wiring does not hold
+.PHONY: eco2-splice-control
+eco2-splice-control: $(ECO2_STAMPS)/layout
+	@mkdir -p $(ECO2)/control
+	@{ cat $(ECO2_LAYOUT)/route_drc.rpt; printf 'violation type: Short\n\tsrcs: net:overrun_flag net:overrun_set\n\tbbox = (1.0, 1.0) - (1.2, 1.2) on Layer Metal2\n'; } \
+	  > $(ECO2)/control/route_drc.rpt
+	@{ cat $(ECO2_LAYOUT)/dropped_vias.txt; echo "overrun_flag Metal1 1000 1000 Via1_XY"; } > $(ECO2)/control/dropped_vias.txt
+	@for case in drc dropped; do \
+	  drc=$(ECO2_LAYOUT)/route_drc.rpt; dropped=$(ECO2_LAYOUT)/dropped_vias.txt; \
+	  if [ $$case = drc ]; then drc=$(ECO2)/control/route_drc.rpt; else dropped=$(ECO2)/control/dropped_vias.txt; fi; \
+	  if python3 scripts/def_splice.py --patched $(ECO2_LAYOUT)/patched.def --routed $(ECO2_LAYOUT)/routed.def \
+	      --changed $(ECO2_LAYOUT)/changed_nets.txt --routed-as $(ECO2_LAYOUT)/routed_as.txt --dropped $$dropped \
+	      --drc $$drc --drc-left $(ECO2)/control/left.rpt --out $(ECO2)/control/eco.def > $(ECO2)/control/$$case.log 2>&1; then \
+	    echo "eco2-splice-control: FAIL, the splice took the bad $$case input"; exit 1; fi; \
+	  echo "eco2-splice-control: $$case refused: $$(tail -1 $(ECO2)/control/$$case.log)"; \
+	done
+	@echo "eco2-splice-control: pass"

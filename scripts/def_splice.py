@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--routed-as", required=True, help="how the scratch session routed each stub net")
     parser.add_argument("--dropped", required=True, help="vias dropped from stub nets")
     parser.add_argument("--drc", required=True, help="the scratch router's violations")
+    parser.add_argument("--drc-left", required=True, help="the router's violations beyond the windows, as its report")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -89,6 +90,14 @@ def main():
     anchor_count = len(re.findall(r"^\s*-\s+eco_anchor_\d+\s", routed_text, re.M))
     window_ends = 0
     others = []
+    left = []
+    for block in re.findall(r"violation type: .+?\n\s*srcs: .+?\n\s*bbox = .+?\n", report):
+        kind, sources = re.match(r"violation type: (.+?)\n\s*srcs: (.+?)\n", block).groups()
+        nets = re.findall(r"net:(\S+)", sources)
+        if not (kind == "Short" and len(nets) == 2 and any(net.startswith("eco_held_") for net in nets)):
+            left.append(block)
+    with open(args.drc_left, "w") as handle:
+        handle.write("".join(left))
     for kind, sources, box in violations:
         nets = re.findall(r"net:(\S+)", sources)
         if kind == "Short" and len(nets) == 2 and any(net.startswith("eco_held_") for net in nets) \
@@ -100,6 +109,10 @@ def main():
         fail("router violations beyond the anchor windows:\n  " + "\n  ".join(others))
     if window_ends != 2 * anchor_count:
         fail(f"{window_ends} window ends for {anchor_count} anchors, not two each")
+
+    for name in dropped:
+        if kinds.get(name) != "stub":
+            fail(f"{name}: a via to drop on a net that is not a stub")
 
     with open(args.patched) as handle:
         patched_text = handle.read()
