@@ -93,7 +93,7 @@
    "+test=regs",
    "+test=config",
    "+test=resets",
-   "+test=mbist",
+   "+test=mbist +mem_fault=stuck +mem_fault_inst=u_stripe0.u_cand_banks.u_right_bank1 +mem_fault_when=bist +mbist_expect=000008",
    "+test=mbist_status",
    "+test=mbist_status +mem_fault=cfid +mem_fault_inst=u_stripe3.u_left_map +mem_fault_when=bist +mbist_expect=400000"
   ]
