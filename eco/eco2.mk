@@ -20,3 +20,5 @@ $(ECO2_STAMPS)/tb: tb/criffel_lrc_tb.sv $(wildcard eco/tb.patch) FORCE
 	  rm -rf $(ECO2_SRC)/tb && mkdir -p $(ECO2_SRC)/tb && cp tb/criffel_lrc_tb.sv $(ECO2_SRC)/tb/ && \
 	  { test ! -f eco/tb.patch || patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --forward --quiet < eco/tb.patch; } && \
 	  $(stamp_write); }
+
+include eco/eco2_tests.mk
