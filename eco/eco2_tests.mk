@@ -4,8 +4,7 @@ ECO2_RTL_FILES = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(wildcard rtl/*.v))
 ECO2_TB_FILES = $(ECO2_SRC)/tb/criffel_lrc_tb.sv
 ECO2_BENCH_DIR ?= $(ECO2)/bench
 ECO2_BENCH_RUNS ?= $(BENCH_RUNS) test=overrun
-ECO2_BENCH_FAULT_RUNS ?= $(BENCH_FAULT_RUNS) \
-  test=mbist,mem_fault=stuck,mem_fault_inst=u_stripe0.u_cand_banks.u_right_bank1,mem_fault_when=bist,mbist_expect=000008
+ECO2_BENCH_FAULT_RUNS ?= $(BENCH_FAULT_RUNS)
 
 # RTL_PROBES lets the overrun run look inside the RTL for the cycle in which
 # a set meets a clear; a netlist has other names, so its runs go without it

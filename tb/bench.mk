@@ -9,12 +9,14 @@ BENCH_RUNS ?= test=workload test=slant test=seams test=stalls,seed=1 test=stalls
               test=order test=regs test=config test=resets test=mbist test=mbist_status
 
 # runs that arm a memory fault, which only the fault models can do, one in
-# each stripe (flag 6k + m for macro m of stripe k)
+# each stripe (flag 6k + m for macro m of stripe k), and the design file's
+# mbist run with its fault in stripe 0
 BENCH_FAULT_RUNS ?= \
   test=mbist_status,mem_fault=stuck,mem_fault_inst=u_stripe1.u_cand_banks.u_left_bank0,mem_fault_when=bist,mbist_expect=000040 \
   test=mbist_status,mem_fault=stuck,mem_fault_inst=u_stripe0.u_cand_banks.u_right_bank1,mem_fault_when=bist,mbist_expect=000008 \
   test=mbist_status,mem_fault=addr,mem_fault_inst=u_stripe2.u_right_map,mem_fault_when=bist,mbist_expect=020000 \
-  test=mbist_status,mem_fault=cfid,mem_fault_inst=u_stripe3.u_left_map,mem_fault_when=bist,mbist_expect=400000
+  test=mbist_status,mem_fault=cfid,mem_fault_inst=u_stripe3.u_left_map,mem_fault_when=bist,mbist_expect=400000 \
+  test=mbist,mem_fault=stuck,mem_fault_inst=u_stripe0.u_cand_banks.u_right_bank1,mem_fault_when=bist,mbist_expect=000008
 
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MACROS := $(sort $(shell grep -ho 'RM_IHPSG13_[0-9A-Za-z_]*' rtl/*.v 2>/dev/null))
