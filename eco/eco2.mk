@@ -143,3 +143,5 @@ eco2-splice-control: $(ECO2_STAMPS)/layout
 	  echo "eco2-splice-control: $$case refused: $$(tail -1 $(ECO2)/control/$$case.log)"; \
 	done
 	@echo "eco2-splice-control: pass"
+
+include eco/eco2_tests.mk
