@@ -103,7 +103,7 @@ ECO2_GATE = $(CI)/criffel_lrc_eco2
 .PHONY: eco2-flow-gate eco2-spares
 eco2-flow-gate: $(ECO2_STAMPS)/layout
 	@mkdir -p $(CI)
-	$(call flow_gate,criffel_lrc_eco2,$(ECO2_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(ECO2_LAYOUT)/route_drc_left.rpt,$(ECO2)/used_spares.txt)
+	CHECK_SPEF=$(ECO2_RESULTS)/6_final.spef $(call flow_gate,criffel_lrc_eco2,$(ECO2_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(ECO2_LAYOUT)/route_drc_left.rpt,$(ECO2)/used_spares.txt)
 
 eco2-spares: $(ECO2_STAMPS)/layout
 	$(PYTHON) scripts/spare_report.py $(ECO2)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) --level criffel_lrc \

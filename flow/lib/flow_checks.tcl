@@ -41,7 +41,13 @@ if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
 }
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
+# A layout read back from DEF, as an ECO's, has no global routes to
+# estimate from, so its extracted parasitics are read instead.
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+} else {
+    estimate_parasitics -global_routing
+}
 
 # unconstrained endpoints and unclocked registers
 # Two kinds of register are unclocked by design and are left out by name:
@@ -107,7 +113,7 @@ set findings 0
 set left_out 0
 foreach line [split [read $handle] "\n"] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Warning:*" $name]} { continue }
+    if {$name eq "" || [string match "Warning:*" $name] || [string match {\[INFO *} $name]} { continue }
     set cell [join [lrange [split $name /] 0 end-1] /]
     if {([string match {spare*_flop} $cell] && ![dict exists $used_spares $cell]) || [dict exists $by_design $cell]} {
         incr left_out
