@@ -154,9 +154,12 @@ HANDOFF_BUILD = yes
 HANDOFF_STRIPE = $(STRIPE)
 HANDOFF_TOP = $(TOP_BUILD)
 HANDOFF_STRIPE_RESULTS = $(HANDOFF_STRIPE)/results/ihp-sg13g2/lrc_stripe/base
-HANDOFF_RELEASE = 2.0
-HANDOFF_PATTERNS = build/atpg/patterns.txt
-HANDOFF_TOP_RESULTS = $(HANDOFF_TOP)/flow/results/ihp-sg13g2/criffel_lrc/$(TOP_VARIANT)
+# release 2.1: the top from the ECO's database, the partition as in 2.0, and
+# the patterns generated again on the ECO's netlist
+HANDOFF_RELEASE = 2.1
+HANDOFF_ECO = $(ECO2)
+HANDOFF_PATTERNS = $(ECO2)/atpg/patterns.txt
+HANDOFF_TOP_RESULTS = $(HANDOFF_TOP)/flow/results/ihp-sg13g2/criffel_lrc/$(ECO2_VARIANT)
 HANDOFF_TAKEN = $(HANDOFF_TOP)/stripe
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_MODES = func mbist shift capture
@@ -168,7 +171,7 @@ HANDOFF_STRIPE_LEFS = $(HANDOFF_LEFS) $(foreach macro,$(STRIPE_MACROS),$(KIT)/sg
 HANDOFF_TOP_LEFS = $(HANDOFF_LEFS) $(HANDOFF_TAKEN)/lrc_stripe.lef
 HANDOFF_STRIPE_FILES = views/lrc_stripe.lef views/lrc_stripe_slow.lib views/lrc_stripe_typ.lib \
 	views/lrc_stripe_fast.lib lrc_stripe.gds lrc_stripe_final.v
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_STRIPE)/,$(HANDOFF_STRIPE_FILES)) $(HANDOFF_TOP)/6_final.def \
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_STRIPE)/,$(HANDOFF_STRIPE_FILES)) $(HANDOFF_ECO)/6_final.def \
 	$(addprefix $(HANDOFF_STRIPE_RESULTS)/6_final.,odb def) $(HANDOFF_STRIPE)/lrc_stripe_final.spef \
 	$(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb def v gds) $(HANDOFF_TOP_RESULTS)/6_final_kit.spef \
 	$(addprefix $(HANDOFF_TAKEN)/,lrc_stripe.lef lrc_stripe_slow.lib lrc_stripe_typ.lib lrc_stripe_fast.lib \
@@ -200,7 +203,7 @@ handoff_scan = CHAINS_DB=$(2) CHAINS_SDC=constraints/$(1)_shift.sdc CHAINS_MACRO
 
 .PHONY: handoff
 handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
-	$(if $(HANDOFF_BUILD),$(MAKE) --no-print-directory criffel_lrc-take-views criffel_lrc-gds)
+	$(if $(HANDOFF_BUILD),$(MAKE) --no-print-directory criffel_lrc-take-views criffel_lrc-gds eco2-gds)
 	for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: missing $$file"; exit 1; }; done
 	for file in lrc_stripe.lef lrc_stripe_slow.lib lrc_stripe_typ.lib lrc_stripe_fast.lib; do \
 	  cmp $(HANDOFF_STRIPE)/views/$$file $(HANDOFF_TAKEN)/$$file || \
@@ -227,7 +230,7 @@ handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
 	  test -s $(HANDOFF)/criffel_lrc/criffel_lrc_$$corner.lib || { echo "handoff: no $$corner view"; exit 1; }; \
 	done
 	test -s $(HANDOFF)/criffel_lrc/criffel_lrc.lef
-	$(PYTHON) scripts/lef_keepout.py --def $(HANDOFF_TOP)/6_final.def --lef $(HANDOFF)/criffel_lrc/criffel_lrc.lef
+	$(PYTHON) scripts/lef_keepout.py --def $(HANDOFF_ECO)/6_final.def --lef $(HANDOFF)/criffel_lrc/criffel_lrc.lef
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/criffel_lrc/criffel_lrc.gds
 	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/criffel_lrc/criffel_lrc.v
 
