@@ -133,7 +133,8 @@ listed reads as zero, and a write to it is acknowledged and has no effect.
 address  name        type   content
 =======  ==========  =====  =====================================================
 0x0000   ID          RO     [31:8] 0x4C5243
-                            [7:0] RELEASE, 0x20 in release 2.0, 0x01 in 1.x
+                            [7:0] RELEASE, 0x21 in release 2.1, 0x20 in 2.0,
+                            0x01 in 1.x
 0x0004   CONFIG      RW     [1:0] PASSES, reset 3; 2 or 3 passes, 0 and 1 act as 2
                             [14:8] MARGIN, reset 8; fallback cost margin
                             [16] TOLERANCE, reset 1; consistency tolerance of 1
@@ -143,10 +144,12 @@ address  name        type   content
                             [8] MBIST_RUNNING, RO
                             [9] MBIST_DONE, RO
                             [10] MBIST_FAIL, RO; any macro failed the last run
+                            [11] LINE_OVERRUN, sticky, write 1 to clear; a
+                            row completed with ROW_CYCLES over 3,700 (2.1)
 0x000C   ROW_COUNT   RO     [15:0] rows completed since reset, wrapping
 0x0010   ROW_CYCLES  RO     [15:0] cycles from the start of the last completed
                             row's first pass to its last map word entering the
-                            map FIFOs
+                            map FIFOs, saturating at 65,535
 =======  ==========  =====  =====================================================
 
 The low byte of ID and bits 31:28 of IDCODE give the release. The byte
@@ -159,6 +162,7 @@ release                 ID [7:0]        IDCODE [31:28]
 ======================  ==============  =================
 1.0, 1.1, 1.2           0x01            0x1
 2.0                     0x20            0x2
+2.1                     0x21            0x2
 ======================  ==============  =================
 
 CONFIG is sampled once a row, in the cycle in which the seam resolver
@@ -166,6 +170,19 @@ issues the row's first pass. The partitions and the seam resolver both work
 from that copy, so a write takes effect at the next row. Where a write to STATUS clears
 ORDER_ERROR in the cycle in which a new order error sets it, the flag is
 set. ERROR_STRIPE is written only when ORDER_ERROR goes from 0 to 1.
+
+ROW_CYCLES holds the time of the last completed row only. LINE_OVERRUN
+(release 2.1) records that some row since it was last cleared took longer
+than the 1080i line period of 3,700 cycles. It is set in the cycle in which
+a row completes whose count, the value that ROW_CYCLES takes in that cycle,
+is 3,701 or more. The cycle counter stops at 65,535 rather than wrapping, so
+a row longer than its range reads 65,535 in ROW_CYCLES and sets the flag
+too. The flag is compared once per row, at its end, so the idle gap between
+rows never sets it, however long. Writing STATUS with bit 11 set clears the
+flag, and writing 0 to bit 11 leaves it. Where a clear and a set fall in
+the same cycle, the flag is set, as for ORDER_ERROR. A core reset clears
+it, and the first read after the reset returns it as 0. In releases 1.x and
+2.0 bit 11 reads 0.
 
 ID.RELEASE and the IDCODE version are set in metal. Each of their twelve
 bits has a tie-high and a tie-low cell of its own and is wired to one of

@@ -145,3 +145,12 @@ eco2-splice-control: $(ECO2_STAMPS)/layout
 	@echo "eco2-splice-control: pass"
 
 include eco/eco2_tests.mk
+
+# the masks that change: a layer-by-layer comparison of the 2.0 and 2.1 top
+# GDS, in which the partition's cell must not differ
+.PHONY: eco2-masks
+eco2-masks: $(ECO2_STAMPS)/gds
+	$(PYTHON_EXE) scripts/gds_xor.py $(TOP_BASE_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --same lrc_stripe --table $(ECO2)/masks.rst
+	cmp $(STRIPE)/lrc_stripe.gds $(TOP_STRIPE_TAKEN)/lrc_stripe.gds
+	@echo "eco2-masks: the partition's GDS is the one that 2.0 built, byte for byte"
