@@ -13,11 +13,11 @@ flow_gate = CHECK_MACROS="$(STRIPE_MACRO_LIST)" CHECK_EXTRA_LIBS="$(4)" CHECK_DB
 	$(call pnr_script,flow/lib/flow_checks.tcl,$(CI)/$(1)_flow.log) && \
 	$(PYTHON) scripts/check_flow.py $(1) $(CI)/$(1)_flow.txt $(CI)/$(1)_flow.log $(5) $(CI_PENDING)
 
-.PHONY: ci ci-function ci-stripe ci-top
+.PHONY: ci ci-function ci-stripe ci-top ci-eco2
 
-ci: ci-function ci-stripe ci-top
-	@echo "ci: function, lrc_stripe and criffel_lrc passed"
-	@echo "3 passed, 0 failed"
+ci: ci-function ci-stripe ci-top ci-eco2
+	@echo "ci: function, lrc_stripe, criffel_lrc and the 2.1 ECO passed"
+	@echo "4 passed, 0 failed"
 
 ci-function:
 	@mkdir -p $(CI)
@@ -39,6 +39,14 @@ ci-top:
 	$(call flow_gate,criffel_lrc,$(TOP_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(TOP_REPORTS)/5_route_drc.rpt,$(USED_SPARES))
 	signoff run signoff/criffel_lrc.toml --early $(TOP_BUILD)/3_place.def --out $(CI)/criffel_lrc_early
 	$(MAKE) --no-print-directory atpg atpg-control used-spares-control patterns-sim-ci patterns-xcheck-ci patterns-controls
+
+# release 2.1: the metal-only ECO on the 2.0 top, its proof, its gates and
+# its frozen check, and the patched bench with its control
+ci-eco2:
+	@mkdir -p $(CI)
+	$(MAKE) --no-print-directory eco2-sources eco2-synth eco2-gds eco2-rtl-equiv eco2-flow-gate eco2-splice-control \
+	  eco2-masks eco2-spares eco2-bench eco2-overrun-control
+	signoff run signoff/criffel_lrc_eco2.toml --only lock,design,bench,frozen --out $(CI)/criffel_lrc_eco2
 
 # every check that reads a used-spares list must fail on a name that the
 # design lacks and on one that is not a spare, and must take a real list:
@@ -122,9 +130,10 @@ spare-tables:
 	$(PYTHON) scripts/revision_report.py build/criffel_lrc/6_final.def --id-low $(TOP_REVISION_ID) \
 	  --version $(TOP_REVISION_VERSION) --table doc/criffel_lrc_revision.rst
 
-# the whole sign-off: both levels from the checkout to GDS, the sign-off
-# command on each, the project's own checks on the final netlists, and the
-# scan patterns with their proof, power and hand-off
+# the whole sign-off: both 2.0 levels from the checkout to GDS, the sign-off
+# command on each and the project's own checks on their final netlists; then
+# the 2.1 ECO on the 2.0 top, its sign-off and checks, and the 2.1 scan
+# patterns with their proof, power and hand-off
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record after
 # a change that moves the recorded figures
 SIGNOFF_ARGS ?=
@@ -137,8 +146,12 @@ signoff:
 	signoff run signoff/criffel_lrc.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory lrc_stripe-scan-sim lrc_stripe-mbist-sim criffel_lrc-scan-sim criffel_lrc-mbist-sim \
 	  unit mbist-faults mbist-faults-netlist bench-sim xcheck criffel_lrc-flat-timing criffel_lrc-ir-modes hold-share
-	$(MAKE) --no-print-directory atpg atpg-control handoff
-	$(MAKE) --no-print-directory patterns-sim patterns-xcheck patterns-controls patterns-power stil stil-syntax
+	$(MAKE) --no-print-directory eco2-sources eco2-synth eco2-gds eco2-rtl-equiv
+	signoff run signoff/criffel_lrc_eco2.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco2-bench eco2-overrun-control eco2-netlist-sim eco2-layout-checks eco2-flow-gate \
+	  eco2-spares eco2-splice-control eco2-masks
+	$(MAKE) --no-print-directory eco2-atpg handoff
+	$(MAKE) --no-print-directory eco2-patterns
 
 # hold-repair buffers under 2% of each level's cell area
 .PHONY: hold-share

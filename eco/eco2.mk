@@ -122,8 +122,9 @@ eco2-atpg: $(ECO2_STAMPS)/layout
 
 eco2-patterns: $(ECO2_STAMPS)/layout
 	$(MAKE) --no-print-directory patterns-sim patterns-xcheck patterns-controls $(ECO2_PATTERNS_ARGS)
-	$(MAKE) --no-print-directory stil stil-syntax STIL_PATTERNS=$(ECO2_ATPG)/patterns.txt STIL_DIR=$(ECO2)/stil \
-	  STIL_NETLIST=$(ECO2_TOP_NETLIST)
+	$(MAKE) --no-print-directory stil stil-syntax patterns-power STIL_PATTERNS=$(ECO2_ATPG)/patterns.txt STIL_DIR=$(ECO2)/stil \
+	  STIL_NETLIST=$(ECO2_TOP_NETLIST) ATPG=$(ECO2_ATPG) ATPG_POWER=$(ECO2)/atpg_power \
+	  POWER_TOP_RESULTS=$(ECO2_RESULTS)
 
 # the splice must refuse a router violation beyond the anchor windows and a
 # via to drop that the wiring does not hold
