@@ -134,7 +134,7 @@ spare-tables:
 # command on each and the project's own checks on their final netlists; then
 # the 2.1 ECO on the 2.0 top, its sign-off and checks, and the 2.1 scan
 # patterns with their proof, power and hand-off
-# SIGNOFF_ARGS passes options to both sign-off runs, such as --record after
+# SIGNOFF_ARGS passes options to the three sign-off runs, such as --record after
 # a change that moves the recorded figures
 SIGNOFF_ARGS ?=
 .PHONY: signoff
