@@ -10,7 +10,9 @@ specification written from it, and the next two come from a second reading
 of the plan, made after the RTL was written. The last rows come from a
 review of the signed-off design at commit ``948dc16``, its layouts and its
 hand-off, and record the changes that followed. The last three come from a
-reading of the plan's next base (release 2.0) before its RTL was changed.
+reading of the plan's next base (release 2.0) before its RTL was changed,
+and the last four from a reading of the metal-only change of release 2.1
+before its ECO was written.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +275,57 @@ reading of the plan's next base (release 2.0) before its RTL was changed.
        against the limits that the tag holds.
      - The plan, Floorplan (Partition outline) with the 2.0 derivation and
        utilization; the README's rebuild procedure for the 1.x tags
+   * - The ECO adds no cell, so the cells it uses keep their spare names.
+       The proofs remove every cell named as a spare, so the flag's flop and
+       gates vanish and a row of 3,800 cycles followed by a STATUS read
+       differs from the patched RTL. The pattern generator counts the same
+       faults apart, and the flow gate skips spare flops.
+     - high
+     - A spare is in use by its connections. The ECO stage writes the list
+       of the spare cells it connects, and the proof against the RTL, the
+       pattern generator and report, the flow gate and the spare table read
+       it, so used spares join the top's logic and only unused ones stay
+       apart; a name in the list that is not a spare, or not in the design,
+       fails the check that reads it.
+     - ``make eco2-rtl-equiv`` (the ECO's netlist against the patched RTL,
+       16 used cells kept) and sign-off's ``equiv`` and ``rtl``; the pattern
+       report's row of unused spares and its section on the 16 used cells
+       (``runs/criffel_lrc_eco2.rst``); ``make used-spares-control``
+   * - The cycle counter saturates at 65,535. A flop set when the count
+       reaches 3,701 is one cycle late for a row of exactly 3,701 cycles,
+       needs a second spare flop and clock sink, and is set in the idle gap
+       before every row at the line rate, where starts come about 3,707
+       cycles apart.
+     - medium
+     - One flop, loaded with (row completes and count of at least 3,701) or
+       (flag and not cleared); the interface states the saturation and the
+       rule.
+     - The bench's ``overrun`` run: rows of exactly 3,700 and 3,701 cycles,
+       a row over 65,535 cycles, source-paced rows about 2,800 cycles long
+       every 3,707 cycles, on the patched RTL and on the ECO's netlist
+   * - The router moves neighbours and clock trunks in an incremental
+       route, as it did in release 1.1 (39 nets rerouted against 36
+       planned), and sign-off's reader cannot take the router's database as
+       a [frozen] start.
+     - medium
+     - The changed nets are routed in a scratch session from the patched
+       DEF with every other net held as special wiring; a net that only
+       gains a pin keeps its wiring and gets a branch to it; the wiring is
+       spliced into the patched DEF, and [frozen] starts from the 2.0 final
+       DEF. The flop's clock is a core_clk leaf that clocks no boundary
+       register.
+     - Sign-off's ``frozen`` check and goals (cells added, removed and
+       moved 0, 54 nets rerouted against 55 planned, Via4 to TopMetal2
+       unchanged), and flat timing with the boundary spread on the ECO
+       (``runs/criffel_lrc_eco2.rst``)
+   * - The flag's flop is a non-scan spare flop, which the test model takes
+       as an X source. A stuck-at 0 on the compare gate's output leaves the
+       flag never set, and no single-capture pattern sees it. The top's
+       coverage moves by about 100 faults in 234,780, so the goal passes
+       with the new function untested.
+     - low
+     - The new logic's faults count in the top's own cells and the pattern
+       report lists them by class with this reason; the flag's function
+       rests on the functional testbench.
+     - The pattern report on the 2.1 netlists: 124 faults of the used
+       cells, 4 detected, 3 tied, 115 blocked, 2 redundant

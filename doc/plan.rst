@@ -517,3 +517,57 @@ full-rate operation and MBIST on all macros, and in shift. The top carries
 the current north-south on its own TopMetal1 and takes 1.6%. A partition is
 fed over its whole TopMetal1 and takes 0.4%. At the measured workload power
 these are 1.28% and 0.32%.
+
+Metal-only change (release 2.1)
+-------------------------------
+
+Release 2.1 adds ``STATUS.LINE_OVERRUN`` (interface, Registers) and reads
+ID 0x21. It is made on the routed 2.0 top through the top's spare modules,
+so the base layers, pins and outline of both levels and every layer from
+Via4 up are those of 2.0, and the partition is not touched. The RTL change is
+``eco/rtl.patch``, which ``make eco2-sources`` applies to a copy of the 2.0
+RTL; the 2.0 sources and flow stay as they are, and ``make`` rebuilds the 2.0
+databases from them.
+
+The flag is one flop. It loads (the row completes and the count is at
+least 3,701) or (the flag is set and no STATUS write with bit 11 set is
+under way). The count is compared from its top bit down,
+
+    count >= 0xE75 = c15 | c14 | c13 | c12 | c11 c10 c9 (c8 | c7 | c6 c5 c4 (c3 | c2 (c1 | c0))),
+
+by nine gates, and four more form the flag's next state. Two gates put the
+flag on read data bit 11, next to the CONFIG term that the bit already
+carries, behind the STATUS decode and the inverted write flag.
+
+==========  ================  ======================================
+module      place (um)        cells used
+==========  ================  ======================================
+spare59     877 to 900, 119   OR2, AOI221, NAND3, NOR2, NOR4: the
+                              count's low nine bits
+spare46     877 to 897, 43    NAND3, OR2, NOR4, NAND2, AND2: the
+                              count's upper bits and the set term
+spare47     999 to 1041, 43   NAND3, AOI221, INV, flop, AND2, AO21:
+                              the clear, the flop and the read term
+==========  ================  ======================================
+
+Each gate takes the nearest free spare cell of its kind to what it reads.
+An input that stands on several nets of a buffer tree is taken from the
+nearest net of the same polarity with room under the kit's fanout limit of
+8, so no buffer is needed. The flop's clock is the nearest ``core_clk`` leaf
+that clocks no register next to a partition or a port
+(``clknet_leaf_167_core_clk``, 7.6 um away), and its reset the nearest net
+of the register file's synchronized core reset with room.
+
+The ECO is a scripted stage on the 2.0 top's final database
+(``flow/criffel_lrc/eco2_edit.tcl``). No cell is added, moved or removed.
+It writes the 55 changed nets and the 16 used spare cells to lists. The
+changed nets are routed in a scratch session from the patched DEF
+(``eco2_route.tcl``), in which every other net is made special with its
+present shapes, so that the router neither moves nor rips it up. A net that
+only gains a pin keeps its wiring, held the same way, and a branch is
+routed from the new pin to a window of that wiring on Metal2 to Metal4. The
+new nets, the tie nets that lose inputs and the nets without a straight
+stretch for a window are routed whole, on Metal2 to Metal4 only. ID[0]
+keeps its wiring, loses the via on the tie-low cell's pin and gains a
+branch from the tie-high cell. ``scripts/def_splice.py`` puts the routed
+wiring into the patched DEF, and the flow's report and GDS steps run on it.
