@@ -120,14 +120,15 @@ pin-table:
 	$(PYTHON) scripts/pin_table.py $(PIN_TABLE_DEF) doc/criffel_lrc_pins.rst
 
 # the integration notes' tables of spare modules and revision pairs, from
-# the final DEFs of both levels
+# the final DEFs of the partition and of the release 2.1 top, with the spare
+# cells that its ECO used
 .PHONY: spare-tables
 spare-tables:
 	$(PYTHON) scripts/spare_report.py $(STRIPE)/lrc_stripe_final.def $(addprefix --lef ,$(STRIPE_LEFS)) \
 	  --level lrc_stripe --table doc/lrc_stripe_spares.rst
-	$(PYTHON) scripts/spare_report.py build/criffel_lrc/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
-	  --level criffel_lrc --table doc/criffel_lrc_spares.rst $(if $(USED_SPARES),--used $(USED_SPARES))
-	$(PYTHON) scripts/revision_report.py build/criffel_lrc/6_final.def --id-low $(TOP_REVISION_ID) \
+	$(PYTHON) scripts/spare_report.py $(ECO2)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
+	  --level criffel_lrc --table doc/criffel_lrc_spares.rst --used $(ECO2)/used_spares.txt
+	$(PYTHON) scripts/revision_report.py $(ECO2)/6_final.def --id-low 0x21 \
 	  --version $(TOP_REVISION_VERSION) --table doc/criffel_lrc_revision.rst
 
 # the whole sign-off: both 2.0 levels from the checkout to GDS, the sign-off

@@ -24,7 +24,41 @@ release      change
              the SRAMs, read-side control in test mode, clock gates'
              test enable on ``scan_en``, a metal-programmable revision,
              spare cells, ``STATUS.MBIST_FAIL`` in the RTL
+2.1 (v2.1)   ``STATUS.LINE_OVERRUN`` (bit 11) and ID 0x21, made by a
+             metal-only ECO on the routed 2.0 top through its spare
+             modules
 ===========  ===========================================================
+
+Release 2.1 changes the top's metal and nothing else. An integrator of 2.0
+sees two changes at the ports: STATUS bit 11, ``LINE_OVERRUN``, and ID
+0x4C524321 (IDCODE stays 0x24C52001). The partition's GDS, LEF, Liberty
+views, netlist and SPEF are those of 2.0. The top's LEF has the same pins,
+outline and blockages; its GDS, netlist, SPEF, Liberty views, scan
+definitions and pattern set are new. The cells and their places, the scan
+chains and the clock tree are those of 2.0, except that one spare flop is a
+new sink of ``clknet_leaf_167_core_clk``.
+
+==========================  ===============================================
+item                        change from 2.0
+==========================  ===============================================
+STATUS[11]                  ``LINE_OVERRUN``, sticky, write 1 to clear; a
+                            row completed with ROW_CYCLES over 3,700
+                            (interface, Registers); 0 in 2.0
+ID and IDCODE               ID reads 0x4C524321; IDCODE unchanged
+masks                       Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+                            Metal4 of the top cell; Via4, Metal5, TopVia1,
+                            TopMetal1, TopVia2, TopMetal2, the base layers
+                            and every other cell, ``lrc_stripe`` included,
+                            are those of 2.0
+spare cells                 16 cells of modules spare59, spare46 and
+                            spare47 used (listed in the spare table), 2,294
+                            cells of 110 modules left, 107 modules untouched
+nets                        55 changed, 54 of them rewired in metal; 24 keep
+                            their 2.0 wiring and gain a branch
+timing, power, drop         compared with 2.0 in ``runs/criffel_lrc_eco2.rst``
+pattern set                 new, made on the 2.1 netlists; the 2.0 set
+                            was not run on 2.1 and is not for it
+==========================  ===============================================
 
 Release 2.0 keeps the function of release 1.1, the ports, pin sides,
 clocks, modes, macros and the die of 3,015.84 x 2,320.08 um. An integrator
@@ -145,7 +179,8 @@ after it, and that logic rests on the functional testbench.
 
 ``scripts/spare_report.py`` gives the count, the area and the largest
 distance from a logic cell to the nearest module; the flow runs it on each
-level's final DEF and fails above 100 um. In release 2.0:
+level's final DEF and fails above 100 um. In release 2.0, before the 2.1 ECO
+used 16 of the top's cells:
 
 ===========  =======  =====  ==========  =========================
 level        modules  cells  area (um2)  largest distance to a module
@@ -156,8 +191,9 @@ criffel_lrc  110      2,310  25,547      85.7 um
 
 The partition's modules are inside each instance, as
 ``u_stripeK/spareN_TYPE`` in a flat view. The tables below list every module
-by instance name with the place of its first cell; ``make spare-tables``
-writes them from the final DEFs of both levels.
+by instance name with the place of its first cell, and the top's table
+marks the cells that the 2.1 ECO used; ``make spare-tables`` writes them
+from the partition's final DEF and the 2.1 top's.
 
 .. include:: lrc_stripe_spares.rst
 
@@ -170,8 +206,9 @@ spine, and only one of the two drives the bit (``rtl/lrc_revision.v``). A
 later revision moves that connection in metal and vias alone; no cell
 moves. The finish stage of the top checks that every pair
 is there, side by side, with one driving cell, and that the wiring reads
-0x20 and 0x2 (``scripts/revision_report.py``, which also writes the table
-below).
+0x20 and 0x2, and the 2.1 ECO checks its own layout for 0x21 and 0x2
+(``scripts/revision_report.py``, which also writes the table below from the
+2.1 top).
 
 .. include:: criffel_lrc_revision.rst
 
