@@ -155,3 +155,11 @@ eco2-masks: $(ECO2_STAMPS)/gds
 	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --same lrc_stripe --table $(ECO2)/masks.rst
 	cmp $(STRIPE)/lrc_stripe.gds $(TOP_STRIPE_TAKEN)/lrc_stripe.gds
 	@echo "eco2-masks: the partition's GDS is the one that 2.0 built, byte for byte"
+
+# the record's picture: the wiring that the ECO adds and removes, around the
+# three spare modules it uses
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_STAMPS)/gds
+	klayout -zz -r flow/criffel_lrc/eco_picture.py -rd before=$(TOP_BASE_RESULTS)/6_final.gds \
+	  -rd after=$(ECO2_RESULTS)/6_final.gds -rd png=$(ECO2)/eco_wiring.png -rd box="840 20 1060 152"
+	convert $(ECO2)/eco_wiring.png -resize 1000x -colors 64 runs/criffel_lrc_eco2_wiring.png
