@@ -33,3 +33,4 @@ lrc_stripe_07a,grt,,,,,,,first 2.0 partition; 116 of 294 observe taps off their 
 lrc_stripe_07b,finish,0.353,0.000,0.048,0,0,,taps moved onto the pins' nets through buffered and inverted copies; two A_DIN pins 0.94 ns of slew at sign-off (limit 0.595); rejected
 lrc_stripe_07,finish,0.351,0.000,0.010,0,0,572527,2.0 base: taps fed by a buffer beside the pin where the tree gate stands over 40 um away; sign-off setup 0.295 hold 0.105; 164 hold buffers
 criffel_lrc_10,finish,0.285,0.000,0.061,9230,0,618745,2.0 top, flat figures; sign-off setup 0.591 hold 0.060; no hold buffer; boundary 0.185 ns slow; skew 0.626 ns slow; overflow at the partitions' pin edges cleared by detailed routing
+criffel_lrc_eco2,finish,0.285,0.000,0.061,0,0,618745,2.1 metal-only ECO on the 2.0 top: 16 spare cells, 55 nets changed, 54 rerouted; sign-off setup 0.591 hold 0.060; masks Metal1-4 and Via1-3 only

@@ -13,6 +13,20 @@ criffel_lrc,setup_slack_ns,0.591032
 criffel_lrc,synth_cells,26386
 criffel_lrc,timed_endpoints,51372
 criffel_lrc,wire_length_um,2.73379e+06
+criffel_lrc_eco2,bench_row_cycles,2786
+criffel_lrc_eco2,cell_area_um2,618745
+criffel_lrc_eco2,core_area_um2,3.59889e+06
+criffel_lrc_eco2,die_area_um2,6.99699e+06
+criffel_lrc_eco2,excepted_endpoints,3160
+criffel_lrc_eco2,exceptions,16
+criffel_lrc_eco2,hold_slack_ns,0.060236
+criffel_lrc_eco2,max_delays_ns,68
+criffel_lrc_eco2,period_ns,8
+criffel_lrc_eco2,power_mw,204.734
+criffel_lrc_eco2,setup_slack_ns,0.591032
+criffel_lrc_eco2,synth_cells,26274
+criffel_lrc_eco2,timed_endpoints,51380
+criffel_lrc_eco2,wire_length_um,2.7357e+06
 lrc_stripe,bench_row_cycles,2885
 lrc_stripe,cell_area_um2,572527
 lrc_stripe,core_area_um2,719602
