@@ -1,14 +1,53 @@
-Status of release 2.0
+Status of release 2.1
 =====================
 
 This page holds the detail behind the README's status: what is closed, what
 was left as it is and why, and the changes made after the RTL freeze. The
-figures of release 2.0 come from its clean-checkout run
+figures of release 2.1 come from its clean-checkout run
+(``runs/signoff_08.rst``) and ``runs/criffel_lrc_eco2.rst``; those of
+release 2.0 from its clean-checkout run
 (``runs/signoff_07.rst``), with the layouts of ``runs/lrc_stripe_07.rst`` and
 ``runs/criffel_lrc_10.rst`` and the patterns of ``runs/atpg_03.rst``. Those
 of release 1.0 come from ``runs/signoff_04.rst``, of 1.1 from
 ``runs/signoff_05.rst`` and ``runs/criffel_lrc_eco1.rst``, and of 1.2 from
 ``runs/signoff_06.rst``, unless a run is named.
+
+Release 2.1
+-----------
+
+* ``STATUS.LINE_OVERRUN`` and ID 0x21 by a metal-only ECO on the routed 2.0
+  top through 16 cells of spare modules 59, 46 and 47; no cell added,
+  removed or moved, 54 nets rerouted of 55 changed, masks Metal1 to Metal4
+  and Via1 to Via3 of the top cell only.
+* ``criffel_lrc_eco2``: SIGNOFF PASS from a clean checkout, then with
+  ``--release``; ``lrc_stripe`` and ``criffel_lrc`` (2.0) SIGNOFF PASS in
+  the same run; ``signoff/pending`` is empty.
+* Every check of the project's own on the 2.1 netlists passed
+  (``runs/signoff_08.rst``), the 2.1 patterns included.
+* Top mutant 101 is now caught: the sign-off benches of 2.0 and 2.1 arm a
+  memory fault in stripe 0 as well. The 2.0 bench's fault-free ``mbist``
+  run became that run, since sign-off takes at most 12 runs, and the 2.1
+  bench's ``stalls`` run with seed 2 gave its place to ``overrun``; ``make
+  bench`` and ``make eco2-bench`` still run both.
+* The 1.2 tag was rebuilt and signed off (``runs/rebuild_v12.rst``).
+
+Weaknesses of release 2.1
+-------------------------
+
+* A STATUS clear that meets a set in the same cycle is checked at the ports
+  only as a consistent outcome of a sweep; the same cycle is confirmed by a
+  probe in RTL runs alone. A netlist in which the clear won would pass the
+  netlist run.
+* The new logic sits behind the flag's non-scan spare flop: of its 124
+  faults 4 are detected, 3 tied, 115 blocked and 2 redundant. Its function
+  rests on the functional testbench.
+* No sign-off mutant fell on the new logic in its draw; nine hand-made
+  faulty copies of the patched RTL each failed the overrun run.
+* Top mutants 15, 21 and 106 and partition mutants 4 and 96 survive, as in
+  2.0 (below).
+* The ID[0] wiring keeps a dangling Metal2 and Metal3 stub over the tie-low
+  cell, whose via was dropped.
+* CI took 46 minutes beside the clean run, over its aim of 30.
 
 Release 2.0
 -----------
