@@ -18,7 +18,7 @@ The record check compares each figure of the run with the tag's own
 ``runs/signoff.csv``, so every recorded figure came out as it was released
 (setup and hold +0.252 and +0.122 ns in the partition, +1.152 and +0.050 ns
 at the top and in the 1.1 ECO). The lock check had nothing to compare in
-that folder (``there is no ../shared/lock``), as the README's procedure
+that folder (the command found no locked set beside the checkout), as the README's procedure
 intends; beside the 2.0 locked limits it fails on the partition's outline
 ceiling, which 2.0 raised.
 
