@@ -186,6 +186,7 @@ module criffel_lrc (
   wire        solver_idle;
   wire [15:0] row_count;
   wire [15:0] row_cycles;
+  wire        row_overrun;
 
   lrc_seam_resolver u_seam (
     .clk              (core_clk),
@@ -217,7 +218,8 @@ module criffel_lrc (
     .east_rdata       (sme_rdata[20:0]),
     .idle             (solver_idle),
     .row_count        (row_count),
-    .row_cycles       (row_cycles)
+    .row_cycles       (row_cycles),
+    .row_overrun      (row_overrun)
   );
 
   // the image edges have no seam
@@ -299,6 +301,7 @@ module criffel_lrc (
     .mbist_fail         (mbist_fail),
     .row_count          (row_count),
     .row_cycles         (row_cycles),
+    .row_overrun        (row_overrun),
     .id_release         (id_release),
     .config_passes      (config_passes),
     .config_margin      (config_margin),

@@ -19,6 +19,7 @@ module lrc_reg_file (
   input      [23:0] mbist_fail,
   input      [15:0] row_count,
   input      [15:0] row_cycles,
+  input             row_overrun,
   input      [7:0]  id_release,
 
   output reg [1:0]  config_passes,
@@ -81,10 +82,12 @@ module lrc_reg_file (
   wire write        = pending & access_we;
   wire write_config = write & (access_addr == ADDR_CONFIG);
   wire clear_error  = write & (access_addr == ADDR_STATUS) & access_wdata[0];
+  wire clear_overrun = write & (access_addr == ADDR_STATUS) & access_wdata[5];
 
   // registers
   reg       error_flag;
   reg [1:0] error_stripe;
+  reg       overrun_flag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,6 +96,7 @@ module lrc_reg_file (
       config_tolerance <= 1'b1;
       error_flag       <= 1'b0;
       error_stripe     <= 2'd0;
+      overrun_flag     <= 1'b0;
     end else begin
       if (write_config) begin
         config_passes    <= access_wdata[1:0];
@@ -102,6 +106,7 @@ module lrc_reg_file (
       if (order_error & ~error_flag)
         error_stripe <= order_error_stripe;
       error_flag <= order_error | (error_flag & ~clear_error);
+      overrun_flag <= row_overrun | (overrun_flag & ~clear_overrun);
     end
   end
 
@@ -112,7 +117,7 @@ module lrc_reg_file (
     case (access_addr)
       ADDR_ID:         read_value = {ID_VALUE, id_release};
       ADDR_CONFIG:     read_value = {15'd0, config_tolerance, 1'b0, config_margin, 6'd0, config_passes};
-      ADDR_STATUS:     read_value = {21'd0, |mbist_fail, mbist_done, mbist_running, 3'd0, idle, error_stripe, 1'b0, error_flag};
+      ADDR_STATUS:     read_value = {20'd0, overrun_flag, |mbist_fail, mbist_done, mbist_running, 3'd0, idle, error_stripe, 1'b0, error_flag};
       ADDR_ROW_COUNT:  read_value = {16'd0, row_count};
       ADDR_ROW_CYCLES: read_value = {16'd0, row_cycles};
       default:         read_value = 32'd0;

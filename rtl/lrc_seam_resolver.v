@@ -35,7 +35,8 @@ module lrc_seam_resolver #(
 
   output             idle,
   output reg [15:0]  row_count,
-  output reg [15:0]  row_cycles
+  output reg [15:0]  row_cycles,
+  output             row_overrun
 );
 
   localparam SPAN = D - 1;
@@ -204,6 +205,10 @@ module lrc_seam_resolver #(
       end
     end
   end
+
+  // a row over the 1080i line period, taken at its end so that the
+  // saturated count of a very long row counts too
+  assign row_overrun = row_finished & (cycle_counter > 16'd3700);
 
   // bounds from the labelling summaries
   reg  [6:0] left_west  [0:3];

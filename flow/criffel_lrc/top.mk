@@ -48,8 +48,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # the release that the revision pairs are wired for: ID's low byte and
 # IDCODE's version field (interface, Registers)
-TOP_REVISION_ID      = 0x20
-TOP_REVISION_VERSION = 2
+TOP_REVISION_ID      = 0x30
+TOP_REVISION_VERSION = 3
 
 TOP_RTL = $(wildcard $(TOP_ROOT)/rtl/*.v)
 TOP_SDC = $(wildcard $(TOP_ROOT)/constraints/criffel_lrc*.sdc) $(TOP_ROOT)/constraints/tester.tcl
