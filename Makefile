@@ -18,7 +18,6 @@ help:
 	@echo "function: bench bench-sim unit mbist-faults mbist-faults-controls cases xcheck"
 	@echo "checks: ci signoff hold-share handoff"
 	@echo "test patterns: atpg atpg-control patterns-sim patterns-xcheck patterns-controls patterns-power stil stil-syntax"
-	@echo "release 2.1: eco2-sources eco2-bench eco2-overrun-control eco2-netlist-sim"
 
 FORCE:
 
@@ -162,5 +161,3 @@ include ci.mk
 include dft/atpg.mk
 include dft/patterns.mk
 include dft/stil.mk
-include eco/eco2.mk
-include tools/eco2.mk

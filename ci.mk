@@ -13,11 +13,11 @@ flow_gate = CHECK_MACROS="$(STRIPE_MACRO_LIST)" CHECK_EXTRA_LIBS="$(4)" CHECK_DB
 	$(call pnr_script,flow/lib/flow_checks.tcl,$(CI)/$(1)_flow.log) && \
 	$(PYTHON) scripts/check_flow.py $(1) $(CI)/$(1)_flow.txt $(CI)/$(1)_flow.log $(5) $(CI_PENDING)
 
-.PHONY: ci ci-function ci-stripe ci-top ci-eco2
+.PHONY: ci ci-function ci-stripe ci-top
 
-ci: ci-function ci-stripe ci-top ci-eco2
-	@echo "ci: function, lrc_stripe, criffel_lrc and the 2.1 ECO passed"
-	@echo "4 passed, 0 failed"
+ci: ci-function ci-stripe ci-top
+	@echo "ci: function, lrc_stripe and criffel_lrc passed"
+	@echo "3 passed, 0 failed"
 
 ci-function:
 	@mkdir -p $(CI)
@@ -39,14 +39,6 @@ ci-top:
 	$(call flow_gate,criffel_lrc,$(TOP_RESULTS)/6_final.odb,constraints/criffel_lrc_func.sdc,$(TOP_STRIPE_TAKEN)/lrc_stripe_slow.lib,$(TOP_REPORTS)/5_route_drc.rpt,$(USED_SPARES))
 	signoff run signoff/criffel_lrc.toml --early $(TOP_BUILD)/3_place.def --out $(CI)/criffel_lrc_early
 	$(MAKE) --no-print-directory atpg atpg-control used-spares-control patterns-sim-ci patterns-xcheck-ci patterns-controls
-
-# release 2.1: the metal-only ECO on the 2.0 top, its proof, its gates and
-# its frozen check, and the patched bench with its control
-ci-eco2:
-	@mkdir -p $(CI)
-	$(MAKE) --no-print-directory eco2-sources eco2-synth eco2-gds eco2-rtl-equiv eco2-flow-gate eco2-splice-control \
-	  eco2-masks eco2-spares eco2-bench eco2-overrun-control
-	signoff run signoff/criffel_lrc_eco2.toml --only lock,design,bench,frozen --out $(CI)/criffel_lrc_eco2
 
 # every check that reads a used-spares list must fail on a name that the
 # design lacks and on one that is not a spare, and must take a real list:
@@ -120,22 +112,20 @@ pin-table:
 	$(PYTHON) scripts/pin_table.py $(PIN_TABLE_DEF) doc/criffel_lrc_pins.rst
 
 # the integration notes' tables of spare modules and revision pairs, from
-# the final DEFs of the partition and of the release 2.1 top, with the spare
-# cells that its ECO used
+# the final DEFs of both levels
 .PHONY: spare-tables
 spare-tables:
 	$(PYTHON) scripts/spare_report.py $(STRIPE)/lrc_stripe_final.def $(addprefix --lef ,$(STRIPE_LEFS)) \
 	  --level lrc_stripe --table doc/lrc_stripe_spares.rst
-	$(PYTHON) scripts/spare_report.py $(ECO2)/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
-	  --level criffel_lrc --table doc/criffel_lrc_spares.rst --used $(ECO2)/used_spares.txt
-	$(PYTHON) scripts/revision_report.py $(ECO2)/6_final.def --id-low 0x21 \
+	$(PYTHON) scripts/spare_report.py build/criffel_lrc/6_final.def $(addprefix --lef ,$(TOP_LEFS)) \
+	  --level criffel_lrc --table doc/criffel_lrc_spares.rst
+	$(PYTHON) scripts/revision_report.py build/criffel_lrc/6_final.def --id-low $(TOP_REVISION_ID) \
 	  --version $(TOP_REVISION_VERSION) --table doc/criffel_lrc_revision.rst
 
-# the whole sign-off: both 2.0 levels from the checkout to GDS, the sign-off
-# command on each and the project's own checks on their final netlists; then
-# the 2.1 ECO on the 2.0 top, its sign-off and checks, and the 2.1 scan
-# patterns with their proof, power and hand-off
-# SIGNOFF_ARGS passes options to the three sign-off runs, such as --record after
+# the whole sign-off: both levels from the checkout to GDS, the sign-off
+# command on each, the project's own checks on the final netlists, and the
+# scan patterns with their proof, power and hand-off
+# SIGNOFF_ARGS passes options to both sign-off runs, such as --record after
 # a change that moves the recorded figures
 SIGNOFF_ARGS ?=
 .PHONY: signoff
@@ -147,12 +137,8 @@ signoff:
 	signoff run signoff/criffel_lrc.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory lrc_stripe-scan-sim lrc_stripe-mbist-sim criffel_lrc-scan-sim criffel_lrc-mbist-sim \
 	  unit mbist-faults mbist-faults-netlist bench-sim xcheck criffel_lrc-flat-timing criffel_lrc-ir-modes hold-share
-	$(MAKE) --no-print-directory eco2-sources eco2-synth eco2-gds eco2-rtl-equiv
-	signoff run signoff/criffel_lrc_eco2.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory eco2-bench eco2-overrun-control eco2-netlist-sim eco2-layout-checks eco2-flow-gate \
-	  eco2-spares eco2-splice-control eco2-masks
-	$(MAKE) --no-print-directory eco2-atpg handoff
-	$(MAKE) --no-print-directory eco2-patterns
+	$(MAKE) --no-print-directory atpg atpg-control handoff
+	$(MAKE) --no-print-directory patterns-sim patterns-xcheck patterns-controls patterns-power stil stil-syntax
 
 # hold-repair buffers under 2% of each level's cell area
 .PHONY: hold-share
@@ -168,12 +154,9 @@ HANDOFF_BUILD = yes
 HANDOFF_STRIPE = $(STRIPE)
 HANDOFF_TOP = $(TOP_BUILD)
 HANDOFF_STRIPE_RESULTS = $(HANDOFF_STRIPE)/results/ihp-sg13g2/lrc_stripe/base
-# release 2.1: the top from the ECO's database, the partition as in 2.0, and
-# the patterns generated again on the ECO's netlist
-HANDOFF_RELEASE = 2.1
-HANDOFF_ECO = $(ECO2)
-HANDOFF_PATTERNS = $(ECO2)/atpg/patterns.txt
-HANDOFF_TOP_RESULTS = $(HANDOFF_TOP)/flow/results/ihp-sg13g2/criffel_lrc/$(ECO2_VARIANT)
+HANDOFF_RELEASE = 3.0-base
+HANDOFF_PATTERNS = build/atpg/patterns.txt
+HANDOFF_TOP_RESULTS = $(HANDOFF_TOP)/flow/results/ihp-sg13g2/criffel_lrc/$(TOP_VARIANT)
 HANDOFF_TAKEN = $(HANDOFF_TOP)/stripe
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_MODES = func mbist shift capture
@@ -185,7 +168,7 @@ HANDOFF_STRIPE_LEFS = $(HANDOFF_LEFS) $(foreach macro,$(STRIPE_MACROS),$(KIT)/sg
 HANDOFF_TOP_LEFS = $(HANDOFF_LEFS) $(HANDOFF_TAKEN)/lrc_stripe.lef
 HANDOFF_STRIPE_FILES = views/lrc_stripe.lef views/lrc_stripe_slow.lib views/lrc_stripe_typ.lib \
 	views/lrc_stripe_fast.lib lrc_stripe.gds lrc_stripe_final.v
-HANDOFF_INPUTS = $(addprefix $(HANDOFF_STRIPE)/,$(HANDOFF_STRIPE_FILES)) $(HANDOFF_ECO)/6_final.def \
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_STRIPE)/,$(HANDOFF_STRIPE_FILES)) $(HANDOFF_TOP)/6_final.def \
 	$(addprefix $(HANDOFF_STRIPE_RESULTS)/6_final.,odb def) $(HANDOFF_STRIPE)/lrc_stripe_final.spef \
 	$(addprefix $(HANDOFF_TOP_RESULTS)/6_final.,odb def v gds) $(HANDOFF_TOP_RESULTS)/6_final_kit.spef \
 	$(addprefix $(HANDOFF_TAKEN)/,lrc_stripe.lef lrc_stripe_slow.lib lrc_stripe_typ.lib lrc_stripe_fast.lib \
@@ -217,7 +200,7 @@ handoff_scan = CHAINS_DB=$(2) CHAINS_SDC=constraints/$(1)_shift.sdc CHAINS_MACRO
 
 .PHONY: handoff
 handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
-	$(if $(HANDOFF_BUILD),$(MAKE) --no-print-directory criffel_lrc-take-views criffel_lrc-gds eco2-gds)
+	$(if $(HANDOFF_BUILD),$(MAKE) --no-print-directory criffel_lrc-take-views criffel_lrc-gds)
 	for file in $(HANDOFF_INPUTS); do test -s $$file || { echo "handoff: missing $$file"; exit 1; }; done
 	for file in lrc_stripe.lef lrc_stripe_slow.lib lrc_stripe_typ.lib lrc_stripe_fast.lib; do \
 	  cmp $(HANDOFF_STRIPE)/views/$$file $(HANDOFF_TAKEN)/$$file || \
@@ -244,7 +227,7 @@ handoff: $(if $(HANDOFF_BUILD),$(STRIPE_STAMPS)/views $(STRIPE_STAMPS)/gds)
 	  test -s $(HANDOFF)/criffel_lrc/criffel_lrc_$$corner.lib || { echo "handoff: no $$corner view"; exit 1; }; \
 	done
 	test -s $(HANDOFF)/criffel_lrc/criffel_lrc.lef
-	$(PYTHON) scripts/lef_keepout.py --def $(HANDOFF_ECO)/6_final.def --lef $(HANDOFF)/criffel_lrc/criffel_lrc.lef
+	$(PYTHON) scripts/lef_keepout.py --def $(HANDOFF_TOP)/6_final.def --lef $(HANDOFF)/criffel_lrc/criffel_lrc.lef
 	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/criffel_lrc/criffel_lrc.gds
 	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/criffel_lrc/criffel_lrc.v
 
