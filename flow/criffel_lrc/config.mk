@@ -66,7 +66,7 @@ export SLEW_MARGIN = 25
 export CAP_MARGIN  = 25
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/clock_balance.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_timing.tcl

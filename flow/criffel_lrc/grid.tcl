@@ -24,7 +24,10 @@ add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 5.0 -spacing 5.0 -pitch 20.0 -offset 2.0
 add_pdn_stripe -grid top -layer TopMetal2 -width 12.0 -spacing 6.0 -pitch 60.0 -offset $pair_offset \
   -extend_to_boundary
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+# A full-width stack at each rail would cover five of every ten microns of
+# Metal2 and Metal4 under the straps, half the spine's vertical tracks. Two
+# columns of cuts carry the rows' current and leave the rest to signals.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # partitions

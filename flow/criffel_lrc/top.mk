@@ -141,7 +141,7 @@ $(TOP_STAMPS)/cts: $(TOP_STAMPS)/place $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/cl
 
 # global route is judged by its paths, congestion and picture before detailed routing
 criffel_lrc-grt: $(TOP_STAMPS)/grt
-$(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts $(TOP_FLOW)/diodes.tcl FORCE
+$(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/diodes.tcl FORCE
 	@$(stamp_same) || { \
 	  $(call top_stage,do-5_1_grt,5_1_grt); \
 	  $(call top_def,5_1_grt) && \
