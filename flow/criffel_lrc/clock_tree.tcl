@@ -56,12 +56,14 @@ source [file join [file dirname [info script]] clock_report.tcl]
 # the top, sit 0.1 ns short of it. Left so, the partitions launch about
 # 0.2 ns early until the balance after routing, and repair pads hundreds of
 # hold paths into the top's registers. Buffers at each clock pin, each sized
-# to bring the estimated gap closest to 0.02 ns and kept only where that
+# to bring the estimated gap closest to 0.07 ns and kept only where that
 # gains, balance the port registers to the top's before any repair. Routed
-# wires make a partition 0.04 to 0.07 ns later than estimated, the more so
-# behind a weak buffer, so only the two strongest sizes are tried.
+# wires make a partition 0.02 to 0.08 ns later than estimated, the more so
+# behind a weak buffer, so only the two strongest sizes are tried. The
+# balance after routing can delay an early partition but cannot speed up a
+# late one, so the target sits at the later end of that range.
 source [file join [file dirname [info script]] partition_clock.tcl]
-set gap_target 0.02
+set gap_target 0.07
 set delay_sizes {sg13g2_buf_16 sg13g2_buf_8}
 set dbu [[ord::get_db_block] getDefUnits]
 foreach inst [get_cells -filter "ref_name == lrc_stripe" *] {
