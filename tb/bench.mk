@@ -5,8 +5,11 @@ BENCH_PERIOD ?= 8
 BENCH_JOBS ?= 4
 
 # one entry per run, plusargs joined by commas
+# paced and idle stand here and not in the design file's sign-off runs, whose
+# twelve places are all taken by runs that catch faults of their own
 BENCH_RUNS ?= test=workload test=slant test=seams test=stalls,seed=1 test=stalls,seed=2 \
-              test=order test=regs test=config test=resets test=mbist test=mbist_status
+              test=order test=regs test=config test=resets test=mbist test=mbist_status \
+              test=paced test=idle
 
 # runs that arm a memory fault, which only the fault models can do, one in
 # each stripe (flag 6k + m for macro m of stripe k), and the design file's
