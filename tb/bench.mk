@@ -9,7 +9,7 @@ BENCH_JOBS ?= 4
 # twelve places are all taken by runs that catch faults of their own
 BENCH_RUNS ?= test=workload test=slant test=seams test=stalls,seed=1 test=stalls,seed=2 \
               test=order test=regs test=config test=resets test=mbist test=mbist_status \
-              test=paced test=idle
+              test=overrun test=paced test=idle
 
 # runs that arm a memory fault, which only the fault models can do, one in
 # each stripe (flag 6k + m for macro m of stripe k), and the design file's
@@ -37,9 +37,11 @@ BENCH_FAULT_MODELS = tb/models/sram_1p512x32_fault.v tb/models/sram_2p512x16_fau
                      $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_BUILD_FILES ?= $(filter-out $(BENCH_MACRO_FILES),$(BENCH_DUT_FILES)) $(BENCH_FAULT_MODELS)
 
+# RTL_PROBES lets the overrun run look inside the RTL for the cycle in which
+# a set of LINE_OVERRUN meets a clear; netlists and sign-off go without it
 BENCH_VERILATOR_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module criffel_lrc_tb \
                         --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                        +define+FUNCTIONAL
+                        +define+FUNCTIONAL +define+RTL_PROBES
 
 .PHONY: cases bench bench-build bench-starts xcheck
 
@@ -71,6 +73,9 @@ bench: $(BENCH_BIN)
 	  fi; \
 	done; \
 	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	probe=$$(grep -m1 '^PROBE set and clear in cycle' "$(BENCH_DIR)/test=overrun.log" 2>/dev/null); \
+	if [ -n "$$probe" ]; then echo "overrun probe: $$probe"; \
+	else echo "overrun probe FAIL: the overrun run did not put a clear in the cycle of a set"; failed=1; fi; \
 	exit $$failed
 
 # every run again from ten random start states and from all ones
@@ -130,3 +135,4 @@ observe-assert-control:
 	  echo "observe-assert-control FAIL: $(OBSERVE_CONTROL_DEFINE) ran without the hold assertion firing"; \
 	  tail -5 $(OBSERVE_CONTROL_DIR)/run.log; exit 1; \
 	fi
+
