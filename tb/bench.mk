@@ -136,3 +136,55 @@ observe-assert-control:
 	  tail -5 $(OBSERVE_CONTROL_DIR)/run.log; exit 1; \
 	fi
 
+# controls of the bench's own checks
+# The overrun run on a copy of the RTL whose LINE_OVERRUN is never set must
+# fail on a LINE_OVERRUN finding. The copy's register file loses the flag's set
+# term by an edit that must match.
+OVERRUN_CONTROL_DIR ?= $(BENCH_DIR)/overrun_control
+OVERRUN_CONTROL_RTL = $(OVERRUN_CONTROL_DIR)/rtl
+OVERRUN_SET_LINE = overrun_flag <= row_overrun | (overrun_flag & ~clear_overrun);
+OVERRUN_UNSET_LINE = overrun_flag <= overrun_flag & ~clear_overrun;
+
+.PHONY: overrun-control paced-control bench-controls
+
+overrun-control:
+	@rm -rf $(OVERRUN_CONTROL_RTL); mkdir -p $(OVERRUN_CONTROL_RTL)
+	@cp rtl/*.v $(OVERRUN_CONTROL_RTL)/
+	@grep -qF '$(OVERRUN_SET_LINE)' rtl/lrc_reg_file.v || \
+	  { echo "overrun-control FAIL: the register file has no set term to remove"; exit 1; }
+	@python3 -c 'import sys; f, old, new = sys.argv[1:]; text = open(f).read(); \
+	  assert text.count(old) == 1, "set term not found once"; open(f, "w").write(text.replace(old, new))' \
+	  $(OVERRUN_CONTROL_RTL)/lrc_reg_file.v '$(OVERRUN_SET_LINE)' '$(OVERRUN_UNSET_LINE)'
+	@grep -qF '$(OVERRUN_UNSET_LINE)' $(OVERRUN_CONTROL_RTL)/lrc_reg_file.v && \
+	  ! grep -q 'row_overrun |' $(OVERRUN_CONTROL_RTL)/lrc_reg_file.v || \
+	  { echo "overrun-control FAIL: the copy still sets the flag"; exit 1; }
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(OVERRUN_CONTROL_DIR) \
+	  BENCH_DUT_FILES="$(patsubst rtl/%,$(OVERRUN_CONTROL_RTL)/%,$(wildcard rtl/*.v)) $(BENCH_MACRO_FILES) $(BENCH_CELL_FILES)"
+	@log=$(OVERRUN_CONTROL_DIR)/test=overrun.log; \
+	$(OVERRUN_CONTROL_DIR)/obj/Vcriffel_lrc_tb +test=overrun +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	last=$$(grep -v -E '^- |^FIGURE |^$$' $$log | tail -n 1); \
+	finding=$$(grep -m1 -E '^ERROR .*LINE_OVERRUN' $$log | cut -c1-140); \
+	if [ ! -s $$log ]; then echo "overrun-control FAIL: no log"; exit 1; \
+	elif [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "overrun-control FAIL: the overrun run passed without the flag's set term"; exit 1; \
+	elif [ -z "$$finding" ]; then \
+	  echo "overrun-control FAIL: the run failed without a LINE_OVERRUN finding: $$(grep -m1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; exit 1; \
+	else echo "overrun-control: fails without the set term as expected: $$finding"; fi
+
+# The paced run with its rows one cycle early must fail on its pacing check.
+PACED_CONTROL_GAP ?= 3706
+
+paced-control: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/paced_control
+	@log=$(BENCH_DIR)/paced_control/run.log; \
+	$(BENCH_BIN) +test=paced +paced_gap=$(PACED_CONTROL_GAP) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	last=$$(grep -v -E '^- |^FIGURE |^$$' $$log | tail -n 1); \
+	finding=$$(grep -m1 -E "^ERROR .*first census word came $(PACED_CONTROL_GAP) cycles" $$log | cut -c1-140); \
+	if [ ! -s $$log ]; then echo "paced-control FAIL: no log"; exit 1; \
+	elif [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "paced-control FAIL: the paced run passed with a gap of $(PACED_CONTROL_GAP)"; exit 1; \
+	elif [ -z "$$finding" ]; then \
+	  echo "paced-control FAIL: the run failed without a pacing finding: $$(grep -m1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; exit 1; \
+	else echo "paced-control: a gap of $(PACED_CONTROL_GAP) fails as expected: $$finding"; fi
+
+bench-controls: overrun-control paced-control observe-assert-control
