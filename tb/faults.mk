@@ -240,7 +240,7 @@ netsim_prepare = mkdir -p $(1) && \
 	  -o $(1)/cells.v $(2)
 
 NETSIM_STRIPE_RUNS = stripe_mbist:0:+test=mbist
-NETSIM_TOP_RUNS = top_mbist:0:+test=mbist top_mbist_status:0:+test=mbist_status
+NETSIM_TOP_RUNS = top_mbist:0:+test=mbist top_mbist_status:0:+test=mbist_status top_overrun:0:+test=overrun
 
 .PHONY: lrc_stripe-mbist-sim criffel_lrc-mbist-sim mbist-faults-netlist
 
