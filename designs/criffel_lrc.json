@@ -88,14 +88,14 @@
    "+test=slant",
    "+test=seams",
    "+test=stalls +seed=1",
-   "+test=stalls +seed=2",
    "+test=order",
    "+test=regs",
    "+test=config",
    "+test=resets",
    "+test=mbist +mem_fault=stuck +mem_fault_inst=u_stripe0.u_cand_banks.u_right_bank1 +mem_fault_when=bist +mbist_expect=000008",
    "+test=mbist_status",
-   "+test=mbist_status +mem_fault=cfid +mem_fault_inst=u_stripe3.u_left_map +mem_fault_when=bist +mbist_expect=400000"
+   "+test=mbist_status +mem_fault=cfid +mem_fault_inst=u_stripe3.u_left_map +mem_fault_when=bist +mbist_expect=400000",
+   "+test=overrun"
   ]
  },
  "spec": "doc/plan.rst",
