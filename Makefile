@@ -15,7 +15,7 @@ help:
 	@echo "lrc_stripe: lrc_stripe-synth -floorplan -place -cts -grt -route -finish -views -gds -equiv -rtl-equiv -ir-modes"
 	@echo "criffel_lrc: criffel_lrc-take-views -synth -floorplan -place -cts -grt -route -finish -gds -flat-timing"
 	@echo "             criffel_lrc-rtl-equiv -ir-modes"
-	@echo "function: bench bench-sim unit mbist-faults mbist-faults-controls cases xcheck"
+	@echo "function: bench bench-controls bench-starts bench-sim unit mbist-faults mbist-faults-controls cases xcheck"
 	@echo "checks: ci signoff hold-share handoff"
 	@echo "test patterns: atpg atpg-control patterns-sim patterns-xcheck patterns-controls patterns-power stil stil-syntax"
 

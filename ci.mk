@@ -23,7 +23,7 @@ ci-function:
 	@mkdir -p $(CI)
 	signoff run signoff/lrc_stripe.toml --only lock,design,bench,coverage,mutants --out $(CI)/lrc_stripe_function
 	signoff run signoff/criffel_lrc.toml --only lock,design,bench,coverage,mutants --out $(CI)/criffel_lrc_function
-	$(MAKE) --no-print-directory bench-sim unit mbist-faults mbist-faults-controls
+	$(MAKE) --no-print-directory bench overrun-control paced-control bench-sim unit mbist-faults mbist-faults-controls
 
 ci-stripe:
 	@mkdir -p $(CI)
