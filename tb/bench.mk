@@ -5,8 +5,11 @@ BENCH_PERIOD ?= 8
 BENCH_JOBS ?= 4
 
 # one entry per run, plusargs joined by commas
+# paced and idle stand here and not in the design file's sign-off runs, whose
+# twelve places are all taken by runs that catch faults of their own
 BENCH_RUNS ?= test=workload test=slant test=seams test=stalls,seed=1 test=stalls,seed=2 \
-              test=order test=regs test=config test=resets test=mbist test=mbist_status
+              test=order test=regs test=config test=resets test=mbist test=mbist_status \
+              test=overrun test=paced test=idle
 
 # runs that arm a memory fault, which only the fault models can do, one in
 # each stripe (flag 6k + m for macro m of stripe k), and the design file's
@@ -34,9 +37,11 @@ BENCH_FAULT_MODELS = tb/models/sram_1p512x32_fault.v tb/models/sram_2p512x16_fau
                      $(SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_BUILD_FILES ?= $(filter-out $(BENCH_MACRO_FILES),$(BENCH_DUT_FILES)) $(BENCH_FAULT_MODELS)
 
+# RTL_PROBES lets the overrun run look inside the RTL for the cycle in which
+# a set of LINE_OVERRUN meets a clear; netlists and sign-off go without it
 BENCH_VERILATOR_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module criffel_lrc_tb \
                         --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                        +define+FUNCTIONAL
+                        +define+FUNCTIONAL +define+RTL_PROBES
 
 .PHONY: cases bench bench-build bench-starts xcheck
 
@@ -68,6 +73,9 @@ bench: $(BENCH_BIN)
 	  fi; \
 	done; \
 	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	probe=$$(grep -m1 '^PROBE set and clear in cycle' "$(BENCH_DIR)/test=overrun.log" 2>/dev/null); \
+	if [ -n "$$probe" ]; then echo "overrun probe: $$probe"; \
+	else echo "overrun probe FAIL: the overrun run did not put a clear in the cycle of a set"; failed=1; fi; \
 	exit $$failed
 
 # every run again from ten random start states and from all ones
@@ -127,3 +135,56 @@ observe-assert-control:
 	  echo "observe-assert-control FAIL: $(OBSERVE_CONTROL_DEFINE) ran without the hold assertion firing"; \
 	  tail -5 $(OBSERVE_CONTROL_DIR)/run.log; exit 1; \
 	fi
+
+# controls of the bench's own checks
+# The overrun run on a copy of the RTL whose LINE_OVERRUN is never set must
+# fail on a LINE_OVERRUN finding. The copy's register file loses the flag's set
+# term by an edit that must match.
+OVERRUN_CONTROL_DIR ?= $(BENCH_DIR)/overrun_control
+OVERRUN_CONTROL_RTL = $(OVERRUN_CONTROL_DIR)/rtl
+OVERRUN_SET_LINE = overrun_flag <= row_overrun | (overrun_flag & ~clear_overrun);
+OVERRUN_UNSET_LINE = overrun_flag <= overrun_flag & ~clear_overrun;
+
+.PHONY: overrun-control paced-control bench-controls
+
+overrun-control:
+	@rm -rf $(OVERRUN_CONTROL_RTL); mkdir -p $(OVERRUN_CONTROL_RTL)
+	@cp rtl/*.v $(OVERRUN_CONTROL_RTL)/
+	@grep -qF '$(OVERRUN_SET_LINE)' rtl/lrc_reg_file.v || \
+	  { echo "overrun-control FAIL: the register file has no set term to remove"; exit 1; }
+	@python3 -c 'import sys; f, old, new = sys.argv[1:]; text = open(f).read(); \
+	  assert text.count(old) == 1, "set term not found once"; open(f, "w").write(text.replace(old, new))' \
+	  $(OVERRUN_CONTROL_RTL)/lrc_reg_file.v '$(OVERRUN_SET_LINE)' '$(OVERRUN_UNSET_LINE)'
+	@grep -qF '$(OVERRUN_UNSET_LINE)' $(OVERRUN_CONTROL_RTL)/lrc_reg_file.v && \
+	  ! grep -q 'row_overrun |' $(OVERRUN_CONTROL_RTL)/lrc_reg_file.v || \
+	  { echo "overrun-control FAIL: the copy still sets the flag"; exit 1; }
+	@$(MAKE) --no-print-directory bench-build BENCH_DIR=$(OVERRUN_CONTROL_DIR) \
+	  BENCH_DUT_FILES="$(patsubst rtl/%,$(OVERRUN_CONTROL_RTL)/%,$(wildcard rtl/*.v)) $(BENCH_MACRO_FILES) $(BENCH_CELL_FILES)"
+	@log=$(OVERRUN_CONTROL_DIR)/test=overrun.log; \
+	$(OVERRUN_CONTROL_DIR)/obj/Vcriffel_lrc_tb +test=overrun +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	last=$$(grep -v -E '^- |^FIGURE |^$$' $$log | tail -n 1); \
+	finding=$$(grep -m1 -E '^ERROR .*LINE_OVERRUN' $$log | cut -c1-140); \
+	if [ ! -s $$log ]; then echo "overrun-control FAIL: no log"; exit 1; \
+	elif [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "overrun-control FAIL: the overrun run passed without the flag's set term"; exit 1; \
+	elif [ -z "$$finding" ]; then \
+	  echo "overrun-control FAIL: the run failed without a LINE_OVERRUN finding: $$(grep -m1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; exit 1; \
+	else echo "overrun-control: fails without the set term as expected: $$finding"; fi
+
+# The paced run with its rows one cycle early must fail on its pacing check.
+PACED_CONTROL_GAP ?= 3706
+
+paced-control: $(BENCH_BIN)
+	@mkdir -p $(BENCH_DIR)/paced_control
+	@log=$(BENCH_DIR)/paced_control/run.log; \
+	$(BENCH_BIN) +test=paced +paced_gap=$(PACED_CONTROL_GAP) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	last=$$(grep -v -E '^- |^FIGURE |^$$' $$log | tail -n 1); \
+	finding=$$(grep -m1 -E "^ERROR .*first census word came $(PACED_CONTROL_GAP) cycles" $$log | cut -c1-140); \
+	if [ ! -s $$log ]; then echo "paced-control FAIL: no log"; exit 1; \
+	elif [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "paced-control FAIL: the paced run passed with a gap of $(PACED_CONTROL_GAP)"; exit 1; \
+	elif [ -z "$$finding" ]; then \
+	  echo "paced-control FAIL: the run failed without a pacing finding: $$(grep -m1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; exit 1; \
+	else echo "paced-control: a gap of $(PACED_CONTROL_GAP) fails as expected: $$finding"; fi
+
+bench-controls: overrun-control paced-control observe-assert-control
