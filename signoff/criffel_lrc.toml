@@ -1,6 +1,11 @@
 include = "signoff/criffel_lrc.limits.toml"
 design = "designs/criffel_lrc.json"
 
+# the run whose activity gives power: one of the bench's runs, or plusargs
+# such as -D power_run=+test=paced
+[vars]
+power_run = "test=workload"
+
 [files]
 synth = "build/criffel_lrc/synth/criffel_lrc.v"
 def = "build/criffel_lrc/6_final.def"
@@ -70,7 +75,7 @@ input_ns = [0.0, 8.0]
 output_ns = [0.0, 11.0]
 
 [power]
-workload = "test=workload"
+workload = "$power_run"
 
 # test modes: test_mode takes every reset pin straight to the flops, and all
 # clocks come from the tester at one period, so reset and scan paths cross
