@@ -161,3 +161,4 @@ include ci.mk
 include dft/atpg.mk
 include dft/patterns.mk
 include dft/stil.mk
+include power.mk

@@ -45,6 +45,7 @@ module lrc_power_monitor (
   longint writes [MACROS];
   longint unused [MACROS];
   longint bist [MACROS];
+  longint idle_wen [MACROS];
   longint port_reads [4];
 
   initial begin
@@ -60,6 +61,7 @@ module lrc_power_monitor (
       writes[m] = 0;
       unused[m] = 0;
       bist[m] = 0;
+      idle_wen[m] = 0;
     end
     for (int p = 0; p < 4; p++)
       port_reads[p] = 0;
@@ -90,6 +92,8 @@ module lrc_power_monitor (
         enable[b] <= enable[b] + 1;
         if (bank_wen[b]) writes[b] <= writes[b] + 1;
         if (bank_ren[b]) reads[b] <= reads[b] + 1;
+      end else if (bank_wen[b]) begin
+        idle_wen[b] <= idle_wen[b] + 1;
       end
       if (bank_bist_men[b]) bist[b] <= bist[b] + 1;
     end
@@ -125,9 +129,9 @@ module lrc_power_monitor (
 
   final begin
     for (int m = 0; m < MACROS; m++)
-      $display("POWER_MONITOR instance=%m macro=%s cycles=%0d enable=%0d write_enable=%0d reads=%0d writes=%0d used=%0d bist=%0d",
+      $display("POWER_MONITOR instance=%m macro=%s cycles=%0d enable=%0d write_enable=%0d reads=%0d writes=%0d used=%0d bist=%0d idle_wen=%0d",
                names[m], cycles, enable[m], write_enable[m], reads[m], writes[m],
-               reads[m] - unused[m], bist[m]);
+               reads[m] - unused[m], bist[m], idle_wen[m]);
     $display("POWER_MONITOR instance=%m ports cl=%0d cr=%0d ml=%0d mr=%0d pins cl=%0d cr=%0d ml=%0d mr=%0d",
              port_reads[0], port_reads[1], port_reads[2], port_reads[3],
              reads[0] + reads[1], reads[2] + reads[3], reads[4], reads[5]);
