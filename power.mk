@@ -46,8 +46,18 @@ power-runs: power-designs
 	    $(MAKE) --no-print-directory power-run-partition POWER_TEST=$$test POWER_INSTANCE=$$instance || exit 1; \
 	  done; \
 	done
+	@echo "power: the partition's own run"; $(MAKE) --no-print-directory power-run-own
 
-.PHONY: power-run-top power-run-partition
+# the partition's own sign-off power, from its own testbench, which the
+# sign-off adds four times to the top's own cells
+power-run-own:
+	@mkdir -p $(POWER_RUNS)/own
+	@signoff run signoff/lrc_stripe.toml --only power --out $(POWER_RUNS)/own/lrc_stripe \
+	  > $(POWER_RUNS)/own/lrc_stripe.log 2>&1; \
+	grep -E '^(PASS|FAIL|ERROR) +power|power_mw' $(POWER_RUNS)/own/lrc_stripe.log; \
+	grep -q '^PASS  power' $(POWER_RUNS)/own/lrc_stripe.log
+
+.PHONY: power-run-top power-run-partition power-run-own
 power-run-top:
 	@$(call power_signoff,criffel_lrc,$(POWER_RUNS)/$(POWER_TEST)/criffel_lrc,$(POWER_TEST)) \
 	  > $(POWER_RUNS)/$(POWER_TEST)/criffel_lrc.log 2>&1; \
@@ -84,7 +94,8 @@ power-monitor: $(POWER_MONITOR_BIN)
 
 power-tables:
 	@$(PYTHON) scripts/power_breakdown.py --runs $(POWER_RUNS) --tests $(POWER_TESTS) \
-	  --instances $(POWER_INSTANCES) --monitor $(POWER_MONITOR_DIR) --out $(POWER_DIR)/tables
+	  --instances $(POWER_INSTANCES) --monitor $(POWER_MONITOR_DIR) --own $(POWER_RUNS)/own/lrc_stripe \
+	  --out $(POWER_DIR)/tables
 
 # the layouts measured, copied from another build so that a rebuild there
 # cannot change them between runs

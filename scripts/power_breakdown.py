@@ -263,6 +263,7 @@ def main():
     parser.add_argument("--tests", nargs="+", required=True)
     parser.add_argument("--instances", nargs="+", required=True)
     parser.add_argument("--monitor", required=True, help="folder with the monitor's TEST.log")
+    parser.add_argument("--own", help="the partition's own sign-off power run, for the sign-off's chip figure")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -295,10 +296,16 @@ def main():
         window = (float(top.window["from"]), float(top.window["to"])) if "from" in top.window else None
         monitor[test] = read_monitor(pathlib.Path(args.monitor) / f"{test}.log", window)
 
-    write_tables(args, levels, results, records, monitor, out)
+    own = None
+    if args.own:
+        own = Run(args.own, "workload", "own")
+        if own.layout_key() != levels["partition"].key:
+            raise NetlistError(f"{args.own}: another partition layout than the breakdown's")
+
+    write_tables(args, levels, results, records, monitor, out, own)
 
 
-def write_tables(args, levels, results, records, monitor, out):
+def write_tables(args, levels, results, records, monitor, out, own):
     tests = args.tests
     instances = args.instances
     top = levels["top"]
@@ -310,7 +317,19 @@ def write_tables(args, levels, results, records, monitor, out):
     for run in records:
         window = f"{run.window.get('from', '0')} to {run.window.get('to', 'end')}"
         rows.append([run.name, f"{run.power_mw:.3f}", f"{run.workload_ns:.1f}", window])
+    if own is not None:
+        rows.append(["workload, partition bench", f"{own.power_mw:.3f}", f"{own.workload_ns:.1f}", "0 to end"])
     text.append(("runs", rst_table(["run", "mW", "run ns", "window ns"], rows)))
+
+    # the chip: the sign-off's sum against the one measured here
+    rows = []
+    for test in tests:
+        top_own = results[(test, "top", None)]["total"]
+        stripes = sum(results[(test, "partition", i)]["total"] for i in instances)
+        row = [test, f"{top_own:.3f}", f"{stripes:.3f}", f"{top_own + stripes:.3f}"]
+        row.append(f"{top_own + 4 * own.power_mw:.3f}" if own is not None and test == "workload" else "-")
+        rows.append(row)
+    text.append(("chip", rst_table(["run", "top mW", "partitions mW", "chip mW", "sign-off's sum mW"], rows)))
 
     # groups, the chip and each level
     def level_groups(test, level_name):
