@@ -176,6 +176,13 @@ def analyse(level, run):
                 raise NetlistError(f"{run.folder}: no activity on {macro}.{port}")
             duties[port] = value[1]
         duties["internal_mw"] = mw(run.instances[macro].internal)
+        held = {}
+        for pin in ("A_WEN", "A_REN", "B_WEN", "B_REN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN",
+                    "B_BIST_MEN", "B_BIST_WEN", "B_BIST_REN"):
+            value = run.activity.get(f"{macro}.{pin}")
+            if value is not None and value[0] == 0.0:
+                held[pin] = round(value[1])
+        duties["held"] = held
         macros[macro] = duties
 
     return {"groups": dict(groups), "units": dict(units), "total": total, "partitions": partitions,
@@ -216,12 +223,21 @@ def read_monitor(path, window):
     return counts
 
 
-def sram_energy(energy, cell, counts):
-    """Clock-pin energy in pJ over the window, from the cycles in each pin state."""
+def sram_energy(energy, cell, counts, held):
+    """Clock-pin energy in pJ over the window, from the cycles in each pin state.
+
+    Pins that the run holds still take their level from the activity; the
+    enables come from the monitor's counts.
+    """
     cycles = counts["cycles"]
     total = 0.0
-    quiet = {"A_BIST_MEN": 0, "A_BIST_WEN": 0, "A_BIST_REN": 0, "B_BIST_MEN": 0, "B_BIST_WEN": 0, "B_BIST_REN": 0}
+    bist = {pin: value for pin, value in held.items() if "BIST" in pin}
+    if len(bist) != (6 if "2P" in cell else 3):
+        raise NetlistError(f"{cell}: BIST pins not held still in the run ({sorted(bist)})")
     if "2P" in cell:
+        for pin, level in (("A_WEN", 0), ("A_REN", 1), ("B_WEN", 1), ("B_REN", 0)):
+            if held.get(pin) != level:
+                raise NetlistError(f"{cell}: {pin} is not held at {level}")
         states = [({"A_MEN": 1, "A_WEN": 0, "A_REN": 1}, counts["enable"]),
                   ({"A_MEN": 0, "A_WEN": 0, "A_REN": 1}, cycles - counts["enable"]),
                   ({"B_MEN": 1, "B_WEN": 1, "B_REN": 0}, counts["write_enable"]),
@@ -237,7 +253,7 @@ def sram_energy(energy, cell, counts):
         total += number * power_netlist.energy(table, state)
     for pin, table in energy.items():
         if "BIST" in pin:
-            total += cycles * power_netlist.energy(table, quiet)
+            total += cycles * power_netlist.energy(table, bist)
     return total
 
 
@@ -452,7 +468,8 @@ def write_tables(args, levels, results, records, monitor, out, own):
                         continue
                     checked += result["macros"][macro]["internal_mw"]
                     counts = monitor[test][(instance, macro.rsplit(".u_macro", 1)[0])]
-                    counted += sram_energy(partition.energy[cell], cell, counts) / result["window_ns"]
+                    counted += sram_energy(partition.energy[cell], cell, counts,
+                                           result["macros"][macro]["held"]) / result["window_ns"]
             row += [f"{checked:.3f}", f"{counted:.3f}"]
         rows.append(row)
     text.append(("SRAM energy", rst_table(["macro"] + sum(([f"{test} check mW", "counted mW"] for test in tests), []),
