@@ -454,6 +454,38 @@ def write_tables(args, levels, results, records, monitor, out, own):
     header = ["macro"] + sum(([f"{test} duty", "monitor", "used/reads", "used/enable"] for test in tests), [])
     text.append(("macros", rst_table(header, rows)))
 
+    # the same by role, over the four stripes
+    roles = [("left banks", "u_cand_banks.u_left_bank", "A_MEN", "enable"),
+             ("right banks", "u_cand_banks.u_right_bank", "A_MEN", "enable"),
+             ("left map, read port", "u_left_map", "A_MEN", "enable"),
+             ("left map, write port", "u_left_map", "B_MEN", "write_enable"),
+             ("right map, read port", "u_right_map", "A_MEN", "enable"),
+             ("right map, write port", "u_right_map", "B_MEN", "write_enable")]
+    rows = []
+    for role, prefix, port, count in roles:
+        row = [role]
+        for test in tests:
+            duties = []
+            used = reads = enabled = 0
+            for instance in instances:
+                for macro in partition.macros:
+                    stripe_macro = macro.rsplit(".u_macro", 1)[0]
+                    if not stripe_macro.startswith(prefix):
+                        continue
+                    duties.append(results[(test, "partition", instance)]["macros"][macro][port])
+                    counts = monitor[test][(instance, stripe_macro)]
+                    if count == "enable":
+                        used += counts["used"]
+                        reads += counts["reads"]
+                        enabled += counts["enable"]
+            row.append(f"{min(duties):.3f} to {max(duties):.3f}" if max(duties) - min(duties) >= 0.0005
+                       else f"{duties[0]:.3f}")
+            row.append(f"{used / reads:.3f}" if reads else "-")
+            row.append(f"{used / enabled:.3f}" if enabled else "-")
+        rows.append(row)
+    header = ["macro port"] + sum(([f"{test} duty", "of reads", "of accesses"] for test in tests), [])
+    text.append(("macros by role", rst_table(header, rows)))
+
     # SRAM clock energy: the power check's figure against the monitor's access counts
     rows = []
     for cell, label in SRAM_NAMES.items():
