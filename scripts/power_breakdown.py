@@ -432,6 +432,8 @@ def write_tables(args, levels, results, records, monitor, out, own):
     text.append(("stripes", rst_table(["instance"] + [f"{test} mW" for test in tests], rows)))
 
     # macros
+    # The monitor counts enabled cycles in the same window as the activity's
+    # duty, so the two must agree; a difference means another run or window.
     rows = []
     for instance in instances:
         for macro in partition.macros:
@@ -441,17 +443,16 @@ def write_tables(args, levels, results, records, monitor, out, own):
                 duty = results[(test, "partition", instance)]["macros"][macro]
                 counts = monitor[test][(instance, stripe_macro)]
                 cycles = counts["cycles"]
-                if "2P" in partition.design.components[macro]:
-                    cells.append(f"{duty['A_MEN']:.3f} / {duty['B_MEN']:.3f}")
-                    cells.append(f"{counts['enable'] / cycles:.3f} / {counts['write_enable'] / cycles:.3f}")
-                else:
-                    cells.append(f"{duty['A_MEN']:.3f}")
-                    cells.append(f"{counts['enable'] / cycles:.3f}")
+                pairs = [("A_MEN", "enable")] + ([("B_MEN", "write_enable")] if "B_MEN" in duty else [])
+                for port, count in pairs:
+                    if abs(duty[port] - counts[count] / cycles) > 0.002:
+                        raise NetlistError(f"{test}, {instance}.{stripe_macro}.{port}: duty {duty[port]:.4f} "
+                                           f"in the activity, {counts[count] / cycles:.4f} counted")
+                cells.append(" / ".join(f"{duty[port]:.3f}" for port, _ in pairs))
                 reads = counts["reads"]
                 cells.append(f"{counts['used'] / reads:.3f}" if reads else "-")
-                cells.append(f"{counts['used'] / counts['enable']:.3f}" if counts["enable"] else "-")
             rows.append(cells)
-    header = ["macro"] + sum(([f"{test} duty", "monitor", "used/reads", "used/enable"] for test in tests), [])
+    header = ["macro"] + sum(([f"{test} duty", "used"] for test in tests), [])
     text.append(("macros", rst_table(header, rows)))
 
     # the same by role, over the four stripes

@@ -66,6 +66,9 @@ def main():
         ("monitor reads that the pins do not show", lambda root: replace(root / "monitor" / f"{args.test}.log",
                                                                           " pins cl=", " pins cl=1"),
          "solver reads and macro reads differ"),
+        ("monitor enables that the activity does not show",
+         lambda root: replace(root / "monitor" / f"{args.test}.log", " enable=", " enable=1"),
+         "counted"),
     ]
 
     failed = 0
