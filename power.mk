@@ -1,9 +1,4 @@
 # power breakdown
-# Three runs of the top-level testbench, each measured by the sign-off's own
-# power check: the top's final netlist once, and the partition's final
-# netlist at each of its four instances. The partition's sign-off takes its
-# power from its own testbench, so here the partition is measured where it
-# stands, in the top-level testbench (signoff/lrc_stripe_in_top.toml).
 POWER_DIR ?= build/power
 POWER_TESTS ?= workload paced idle
 POWER_INSTANCES ?= u_stripe0 u_stripe1 u_stripe2 u_stripe3
@@ -36,6 +31,8 @@ power-designs:
 	@$(PYTHON) scripts/power_designs.py --instances $(POWER_INSTANCES) --out $(POWER_DIR)/designs
 
 # one sign-off run at a time
+# The partition's own sign-off takes its power from the partition testbench,
+# so each instance is measured where it stands in the top-level testbench.
 power-runs: power-designs
 	@for test in $(POWER_TESTS); do \
 	  mkdir -p $(POWER_RUNS)/$$test; \
