@@ -19,13 +19,15 @@ zero-delay run of the final netlist in Verilator. The check does not
 flatten the levels. At the top it simulates the top's final netlist with
 the partitions as RTL and adds each partition at the power of the
 partition's own sign-off run, which comes from the partition testbench and
-not from the top's run. So each run here is five sign-off runs: the top
+not from the top's run (the 2.0 sign-off's excerpt,
+``runs/signoff_criffel_lrc.txt``, notes ``each lrc_stripe counts with the
+41.38 mW of its own run``). So each run here is five sign-off runs: the top
 (``signoff/criffel_lrc.toml``, the top's cells alone, since no partition run
 stands in ``build/signoff``) and the partition's final netlist at each of
 ``u_stripe0`` to ``u_stripe3`` of the top testbench
 (``signoff/lrc_stripe_in_top.toml``, a design file whose bench is the top's
-with ``"instance": "dut.u_stripeN"``). The chip is their sum. The check's
-notes read::
+with ``"instance": "dut.u_stripeN"``). The chip is their sum. From the
+reports of the top's workload run and of a partition's paced run::
 
     38.53 mW on the run test=workload, mode func, corner typ_1p20V_25C
     the power of lrc_stripe is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
