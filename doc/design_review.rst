@@ -12,7 +12,8 @@ review of the signed-off design at commit ``948dc16``, its layouts and its
 hand-off, and record the changes that followed. The last three come from a
 reading of the plan's next base (release 2.0) before its RTL was changed,
 and the last four from a reading of the metal-only change of release 2.1
-before its ECO was written.
+before its ECO was written. The last column of those four says what covers
+them in the 3.0 base, where the change is RTL.
 
 .. list-table::
    :header-rows: 1
@@ -287,10 +288,11 @@ before its ECO was written.
        it, so used spares join the top's logic and only unused ones stay
        apart; a name in the list that is not a spare, or not in the design,
        fails the check that reads it.
-     - ``make eco2-rtl-equiv`` (the ECO's netlist against the patched RTL,
-       16 used cells kept) and sign-off's ``equiv`` and ``rtl``; the pattern
-       report's row of unused spares and its section on the 16 used cells
-       (``runs/criffel_lrc_eco2.rst``); ``make used-spares-control``
+     - In 2.1, the ECO's proof against the patched RTL with its 16 used
+       cells kept, and the pattern report's rows (``runs/criffel_lrc_eco2.rst``,
+       tag ``v2.1``). From the 3.0 base the flag is ordinary logic and no
+       spare is used; ``USED_SPARES`` and ``make used-spares-control``
+       keep the list's handling for a later ECO, in CI
    * - The cycle counter saturates at 65,535. A flop set when the count
        reaches 3,701 is one cycle late for a row of exactly 3,701 cycles,
        needs a second spare flop and clock sink, and is set in the idle gap
@@ -300,9 +302,11 @@ before its ECO was written.
      - One flop, loaded with (row completes and count of at least 3,701) or
        (flag and not cleared); the interface states the saturation and the
        rule.
-     - The bench's ``overrun`` run: rows of exactly 3,700 and 3,701 cycles,
+     - The bench's ``overrun`` run (rows of exactly 3,700 and 3,701 cycles,
        a row over 65,535 cycles, source-paced rows about 2,800 cycles long
-       every 3,707 cycles, on the patched RTL and on the ECO's netlist
+       every 3,707 cycles), one of the top's sign-off runs from the 3.0
+       base, on the RTL and on the final netlists; the same rule is now in
+       ``rtl/lrc_seam_resolver.v`` and ``rtl/lrc_reg_file.v``
    * - The router moves neighbours and clock trunks in an incremental
        route, as it did in release 1.1 (39 nets rerouted against 36
        planned), and sign-off's reader cannot take the router's database as
@@ -314,10 +318,10 @@ before its ECO was written.
        spliced into the patched DEF, and [frozen] starts from the 2.0 final
        DEF. The flop's clock is a core_clk leaf that clocks no boundary
        register.
-     - Sign-off's ``frozen`` check and goals (cells added, removed and
-       moved 0, 54 nets rerouted against 55 planned, Via4 to TopMetal2
-       unchanged), and flat timing with the boundary spread on the ECO
-       (``runs/criffel_lrc_eco2.rst``)
+     - In 2.1, sign-off's ``frozen`` check and goals (cells added, removed
+       and moved 0, 54 nets rerouted against 55 planned, Via4 to TopMetal2
+       unchanged) and flat timing on the ECO (``runs/criffel_lrc_eco2.rst``,
+       tag ``v2.1``). The 3.0 base is built from the RTL and has no ECO
    * - The flag's flop is a non-scan spare flop, which the test model takes
        as an X source. A stuck-at 0 on the compare gate's output leaves the
        flag never set, and no single-capture pattern sees it. The top's
@@ -327,5 +331,7 @@ before its ECO was written.
      - The new logic's faults count in the top's own cells and the pattern
        report lists them by class with this reason; the flag's function
        rests on the functional testbench.
-     - The pattern report on the 2.1 netlists: 124 faults of the used
-       cells, 4 detected, 3 tied, 115 blocked, 2 redundant
+     - In 2.1 the pattern report on its netlists (124 faults of the used
+       cells, 4 detected, 3 tied, 115 blocked, 2 redundant). From the 3.0
+       base the flag is a scan flop of the register file, and its logic's
+       faults are in the top's own coverage (``runs/atpg_04.rst``)

@@ -5,7 +5,7 @@ Criffel-LRC is the stereo left-right consistency and occlusion solver of the
 broadcast stereo chip, built in IHP SG13G2 with ``core_clk`` at 125 MHz. It
 is delivered as one hardened block, ``criffel_lrc``, that contains four
 placed and routed copies of the partition ``lrc_stripe`` (1,296.00 x
-952.56 um, six SRAMs each) in a 2 x 2 grid. The top's own logic is placed in
+979.02 um, six SRAMs each) in a 2 x 2 grid. The top's own logic is placed in
 the north-south spine between the two partition columns and in bands north
 and south of the partition rows. The chip sees only the top's ports, which
 are defined in the interface document, Top-level ports.
@@ -27,7 +27,22 @@ release      change
 2.1 (v2.1)   ``STATUS.LINE_OVERRUN`` (bit 11) and ID 0x21, made by a
              metal-only ECO on the routed 2.0 top through its spare
              modules
+3.0 base     not released: the 2.1 function in the RTL, the top built
+             again from it, ID 0x30 and IDCODE version 3; the base of
+             the 3.0 power work
 ===========  ===========================================================
+
+The 3.0 base is not a release and carries no tag. Against 2.1 it changes
+no port, register, pin, outline, clock, mode or macro, and the partition's
+views and GDS are those of 2.0. ``STATUS.LINE_OVERRUN`` keeps its 2.1
+rule, but it is now a scan flop of the register file and two gates of the
+seam resolver, so production test covers it. ID reads 0x4C524330 and
+IDCODE 0x34C52001. The top was built again from the RTL, so its GDS,
+netlist, SPEF, Liberty views, scan definitions, spare table and pattern
+set are new, and the top's grid joins the Metal1 rails to the TopMetal1
+straps through two-cut stacks (``runs/criffel_lrc_11.rst``). No spare cell
+is used.
+
 
 Release 2.1 changes the top's metal and nothing else. An integrator of 2.0
 sees two changes at the ports: STATUS bit 11, ``LINE_OVERRUN``, and ID
@@ -179,21 +194,21 @@ after it, and that logic rests on the functional testbench.
 
 ``scripts/spare_report.py`` gives the count, the area and the largest
 distance from a logic cell to the nearest module; the flow runs it on each
-level's final DEF and fails above 100 um. In release 2.0, before the 2.1 ECO
-used 16 of the top's cells:
+level's final DEF and fails above 100 um. In the 3.0 base, where no spare
+cell is used:
 
 ===========  =======  =====  ==========  =========================
 level        modules  cells  area (um2)  largest distance to a module
 ===========  =======  =====  ==========  =========================
 lrc_stripe   54       1,134  12,541      90.5 um
-criffel_lrc  110      2,310  25,547      85.7 um
+criffel_lrc  110      2,310  25,547      85.4 um
 ===========  =======  =====  ==========  =========================
 
 The partition's modules are inside each instance, as
 ``u_stripeK/spareN_TYPE`` in a flat view. The tables below list every module
-by instance name with the place of its first cell, and the top's table
-marks the cells that the 2.1 ECO used; ``make spare-tables`` writes them
-from the partition's final DEF and the 2.1 top's.
+by instance name with the place of its first cell; ``make spare-tables``
+writes them from the final DEFs of both levels. The 2.1 table, which marks
+the 16 cells that its ECO used, is kept with tag ``v2.1``.
 
 .. include:: lrc_stripe_spares.rst
 
@@ -206,9 +221,9 @@ spine, and only one of the two drives the bit (``rtl/lrc_revision.v``). A
 later revision moves that connection in metal and vias alone; no cell
 moves. The finish stage of the top checks that every pair
 is there, side by side, with one driving cell, and that the wiring reads
-0x20 and 0x2, and the 2.1 ECO checks its own layout for 0x21 and 0x2
-(``scripts/revision_report.py``, which also writes the table below from the
-2.1 top).
+the values that ``flow/criffel_lrc/top.mk`` gives, 0x30 and 0x3 in the 3.0
+base (``scripts/revision_report.py``, which also writes the table below from
+the top's final DEF).
 
 .. include:: criffel_lrc_revision.rst
 

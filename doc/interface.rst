@@ -133,8 +133,8 @@ listed reads as zero, and a write to it is acknowledged and has no effect.
 address  name        type   content
 =======  ==========  =====  =====================================================
 0x0000   ID          RO     [31:8] 0x4C5243
-                            [7:0] RELEASE, 0x21 in release 2.1, 0x20 in 2.0,
-                            0x01 in 1.x
+                            [7:0] RELEASE, 0x30 in the 3.0 base, 0x21 in
+                            2.1, 0x20 in 2.0, 0x01 in 1.x
 0x0004   CONFIG      RW     [1:0] PASSES, reset 3; 2 or 3 passes, 0 and 1 act as 2
                             [14:8] MARGIN, reset 8; fallback cost margin
                             [16] TOLERANCE, reset 1; consistency tolerance of 1
@@ -145,7 +145,8 @@ address  name        type   content
                             [9] MBIST_DONE, RO
                             [10] MBIST_FAIL, RO; any macro failed the last run
                             [11] LINE_OVERRUN, sticky, write 1 to clear; a
-                            row completed with ROW_CYCLES over 3,700 (2.1)
+                            row completed with ROW_CYCLES over 3,700 (from
+                            2.1)
 0x000C   ROW_COUNT   RO     [15:0] rows completed since reset, wrapping
 0x0010   ROW_CYCLES  RO     [15:0] cycles from the start of the last completed
                             row's first pass to its last map word entering the
@@ -163,6 +164,7 @@ release                 ID [7:0]        IDCODE [31:28]
 1.0, 1.1, 1.2           0x01            0x1
 2.0                     0x20            0x2
 2.1                     0x21            0x2
+3.0 base, not released  0x30            0x3
 ======================  ==============  =================
 
 CONFIG is sampled once a row, in the cycle in which the seam resolver
@@ -172,7 +174,7 @@ ORDER_ERROR in the cycle in which a new order error sets it, the flag is
 set. ERROR_STRIPE is written only when ORDER_ERROR goes from 0 to 1.
 
 ROW_CYCLES holds the time of the last completed row only. LINE_OVERRUN
-(release 2.1) records that some row since it was last cleared took longer
+(from release 2.1) records that some row since it was last cleared took longer
 than the 1080i line period of 3,700 cycles. It is set in the cycle in which
 a row completes whose count, the value that ROW_CYCLES takes in that cycle,
 is 3,701 or more. The cycle counter stops at 65,535 rather than wrapping, so
@@ -200,7 +202,8 @@ and SAMPLE/PRELOAD are not implemented and their codes select BYPASS.
 =============  ======  =====  ==============================================
 instruction    code    DR     function
 =============  ======  =====  ==============================================
-IDCODE         0001    32     0x24C52001 in release 2.0, 0x14C52001 in 1.x;
+IDCODE         0001    32     0x34C52001 in the 3.0 base, 0x24C52001 in
+                              2.0 and 2.1, 0x14C52001 in 1.x;
                               [31:28] version; selected after TAP reset
 MBIST_START    1000    1      Update-DR with 1 requests an MBIST start
 MBIST_STATUS   1001    28     capture: [0] done, [1] pass, [2] refused,

@@ -510,7 +510,10 @@ Partitions route signals on Metal1 to Metal4 and carry their grid on Metal5
 carries its grid on TopMetal1 (north-south, in the spine and margins) and
 TopMetal2 (east-west, over the whole die, joined to each partition's
 TopMetal1). Each rail enters at six TopMetal2 taps, three on the north edge
-and three on the south.
+and three on the south. The top's Metal1 rails reach its TopMetal1 straps
+through stacks of two cuts a layer. A stack as wide as the 5 um strap
+would cover half of the spine's Metal2 and Metal4 tracks, since the straps
+of the two nets repeat every 10 um and every row has a stack under each.
 
 The static IR-drop limit of 2% applies at 1.25 times the heavier of
 full-rate operation and MBIST on all macros, and in shift. The top carries
@@ -520,6 +523,10 @@ these are 1.28% and 0.32%.
 
 Metal-only change (release 2.1)
 -------------------------------
+
+From the 3.0 base the flag is ordinary RTL of the seam resolver and the
+register file, by the rule below, and the ECO's patches and scripts named in
+this section are kept with tag ``v2.1``, which builds release 2.1.
 
 Release 2.1 adds ``STATUS.LINE_OVERRUN`` (interface, Registers) and reads
 ID 0x21. It is made on the routed 2.0 top through the top's spare modules,
