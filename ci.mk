@@ -13,11 +13,27 @@ flow_gate = CHECK_MACROS="$(STRIPE_MACRO_LIST)" CHECK_EXTRA_LIBS="$(4)" CHECK_DB
 	$(call pnr_script,flow/lib/flow_checks.tcl,$(CI)/$(1)_flow.log) && \
 	$(PYTHON) scripts/check_flow.py $(1) $(CI)/$(1)_flow.txt $(CI)/$(1)_flow.log $(5) $(CI_PENDING)
 
-.PHONY: ci ci-function ci-stripe ci-top
+.PHONY: ci ci-function ci-layout ci-stripe ci-top
 
-ci: ci-function ci-stripe ci-top
+# The function checks read no layout, so they run beside the two levels'
+# layouts, which run one after the other since the top takes the
+# partition's views. Each side runs its own targets in order; the function
+# side's log follows the layout side's.
+ci:
+	@mkdir -p $(CI)
+	@$(MAKE) --no-print-directory ci-function > $(CI)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$function; status=$$?; \
+	echo "ci: the function side's log"; cat $(CI)/function.log; \
+	if [ $$status -ne 0 ]; then echo "ci: function FAILED"; fi; \
+	if [ $$layout -ne 0 ]; then echo "ci: layout FAILED"; fi; \
+	test $$status -eq 0 -a $$layout -eq 0 || { passed=$$(( (status == 0) + 2 * (layout == 0) )); echo "$$passed passed, $$(( 3 - passed )) failed"; exit 1; }
 	@echo "ci: function, lrc_stripe and criffel_lrc passed"
 	@echo "3 passed, 0 failed"
+
+ci-layout:
+	@$(MAKE) --no-print-directory ci-stripe
+	@$(MAKE) --no-print-directory ci-top
 
 ci-function:
 	@mkdir -p $(CI)
