@@ -19,7 +19,7 @@ zero-delay run of the final netlist in Verilator. The check does not
 flatten the levels. At the top it simulates the top's final netlist with
 the partitions as RTL and adds each partition at the power of the
 partition's own sign-off run, which comes from the partition testbench and
-not from the top's run (the 2.0 sign-off's excerpt,
+not from the top's run (the sign-off's excerpt of Sign-off 09,
 ``runs/signoff_criffel_lrc.txt``, notes ``each lrc_stripe counts with the
 41.38 mW of its own run``). So each run here is five sign-off runs: the top
 (``signoff/criffel_lrc.toml``, the top's cells alone, since no partition run

@@ -34,3 +34,9 @@ lrc_stripe_07b,finish,0.353,0.000,0.048,0,0,,taps moved onto the pins' nets thro
 lrc_stripe_07,finish,0.351,0.000,0.010,0,0,572527,2.0 base: taps fed by a buffer beside the pin where the tree gate stands over 40 um away; sign-off setup 0.295 hold 0.105; 164 hold buffers
 criffel_lrc_10,finish,0.285,0.000,0.061,9230,0,618745,2.0 top, flat figures; sign-off setup 0.591 hold 0.060; no hold buffer; boundary 0.185 ns slow; skew 0.626 ns slow; overflow at the partitions' pin edges cleared by detailed routing
 criffel_lrc_eco2,finish,0.285,0.000,0.061,0,0,618745,2.1 metal-only ECO on the 2.0 top: 16 spare cells, 55 nets changed, 54 rerouted; sign-off setup 0.591 hold 0.060; masks Metal1-4 and Via1-3 only
+criffel_lrc_11a,grt,,,,1,,,3.0 base top: Metal1-TopMetal1 stacks of two cuts; one Metal2 edge over its derated capacity
+criffel_lrc_11b,cts,,,,,,,and Metal2 derating 0.20 in the floorplan's routing settings; new placement; stopped at the lockup placement (no leaf with room in a cfg_clk branch)
+criffel_lrc_11c,finish,0.285,0.000,0.062,0,0,,derating 0.20 at global route only; flat figures; boundary spread 0.234 ns at u_stripe1 and 0.205 ns at u_stripe2 (limit 0.2); rejected
+criffel_lrc_11d,finish,,,,0,0,,every delay buffer resized after routing; gaps moved under 5 ps; rejected
+criffel_lrc_11e,finish,0.285,0.000,0.062,0,0,,partitions balanced 0.06 ns early at the tree; boundary 0.199 ns u_stripe2 and 0.195 ns u_stripe3
+criffel_lrc_11,finish,0.285,0.000,0.042,0,0,617689,3.0 base top: balanced 0.07 ns early at the tree; flat figures; sign-off setup 1.119 hold 0.024; no hold buffer; boundary 0.198 ns slow (u_stripe2); skew 0.587 ns slow; detailed route from 490 violations

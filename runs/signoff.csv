@@ -1,18 +1,18 @@
 name,figure,value
 criffel_lrc,bench_row_cycles,2786
-criffel_lrc,cell_area_um2,618745
+criffel_lrc,cell_area_um2,617689
 criffel_lrc,core_area_um2,3.59889e+06
 criffel_lrc,die_area_um2,6.99699e+06
-criffel_lrc,excepted_endpoints,3156
+criffel_lrc,excepted_endpoints,3160
 criffel_lrc,exceptions,16
-criffel_lrc,hold_slack_ns,0.060236
+criffel_lrc,hold_slack_ns,0.024356
 criffel_lrc,max_delays_ns,68
 criffel_lrc,period_ns,8
-criffel_lrc,power_mw,204.724
-criffel_lrc,setup_slack_ns,0.591032
-criffel_lrc,synth_cells,26386
-criffel_lrc,timed_endpoints,51372
-criffel_lrc,wire_length_um,2.73379e+06
+criffel_lrc,power_mw,204.053
+criffel_lrc,setup_slack_ns,1.11903
+criffel_lrc,synth_cells,26274
+criffel_lrc,timed_endpoints,51368
+criffel_lrc,wire_length_um,2.57501e+06
 criffel_lrc_eco2,bench_row_cycles,2786
 criffel_lrc_eco2,cell_area_um2,618745
 criffel_lrc_eco2,core_area_um2,3.59889e+06

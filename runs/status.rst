@@ -1,16 +1,74 @@
-Status of release 2.1
-=====================
+Status
+======
 
 This page holds the detail behind the README's status: what is closed, what
-was left as it is and why, and the changes made after the RTL freeze. The
-figures of release 2.1 come from its clean-checkout run
-(``runs/signoff_08.rst``) and ``runs/criffel_lrc_eco2.rst``; those of
-release 2.0 from its clean-checkout run
-(``runs/signoff_07.rst``), with the layouts of ``runs/lrc_stripe_07.rst`` and
+was left as it is and why, and the changes made after each RTL freeze. Main
+holds the 3.0 base, the start of the next release, which is not released.
+Its figures come from its clean-checkout run (``runs/signoff_09.rst``) with
+the layouts of ``runs/criffel_lrc_11.rst`` and ``runs/lrc_stripe_07.rst``,
+the patterns of ``runs/atpg_04.rst`` and the power breakdown of
+``runs/power_01.rst``. The figures of release 2.1 come from its
+clean-checkout run (``runs/signoff_08.rst``) and
+``runs/criffel_lrc_eco2.rst``; those of release 2.0 from
+``runs/signoff_07.rst``, with the layouts of ``runs/lrc_stripe_07.rst`` and
 ``runs/criffel_lrc_10.rst`` and the patterns of ``runs/atpg_03.rst``. Those
 of release 1.0 come from ``runs/signoff_04.rst``, of 1.1 from
 ``runs/signoff_05.rst`` and ``runs/criffel_lrc_eco1.rst``, and of 1.2 from
 ``runs/signoff_06.rst``, unless a run is named.
+
+The 3.0 base
+------------
+
+* ``STATUS.LINE_OVERRUN`` is RTL of the seam resolver and the register file
+  (``ec072f7``), by the rule of release 2.1, with a scan flop of its own.
+  ID reads 0x4C524330 and IDCODE 0x34C52001 from the revision pairs. The
+  partition's RTL is unchanged, and its final DEF equals that of 2.0.
+* The 2.1 ECO's targets, patches and configuration left main
+  (``9eba05c``); tag ``v2.1`` builds release 2.1 in a checkout of its own.
+* The top's global-route overflow, 9,230 since 1.x, is 0: the stacks from
+  the Metal1 rails to the TopMetal1 straps took half of the spine's
+  vertical tracks, and now have two cuts (``runs/criffel_lrc_11.rst``).
+* The testbench carries the 2.1 tests with the base's ID and IDCODE, the
+  paced run (rows 3,707 cycles apart) and the idle run, which are in
+  ``make bench`` since the sign-off list has no free place, and controls
+  that fail the overrun run without the flag's set term and the paced run
+  with a wrong gap.
+* The power of the base is broken down by group, unit, SRAM port and clock
+  gate for the workload, paced and idle runs (``runs/power_01.rst``).
+* CI runs the function checks beside the two levels' layouts.
+
+Weaknesses of the 3.0 base
+--------------------------
+
+* ``u_stripe2``'s boundary spread is 0.198 ns at the slow corner against
+  0.2 ns. Routed wires made the partitions 0.05 to 0.08 ns later than the
+  tree's estimate, and the balance after routing can delay a partition but
+  cannot take delay away, so the tree aims 0.07 ns early; ``u_stripe2``
+  still needs two delay buffers there.
+* The lockup placement after the tree stops when every leaf of a small
+  branch already drives eight loads. A derating change read by the placer
+  met it once (``runs/criffel_lrc_11.rst``, attempt 2), on a ``cfg_clk``
+  branch.
+* The top's DRC reads the partition as a checked black box only when the
+  partition's own sign-off run on the same GDS stands in ``build/signoff``;
+  without it the whole die is checked flat, and the kit's extra rules ran
+  for over an hour without an end in the working build, where they were
+  stopped.
+* A STATUS clear that meets a set in the same cycle is confirmed by a probe
+  in RTL runs alone (``make bench``); the sign-off runs and netlist runs go
+  without the probe, and a netlist in which the clear won would pass them.
+* Top mutants 15, 21 and 106 and partition mutants 4 and 96 survive, as in
+  2.0 and 2.1 (below). No sign-off mutant fell on the new flag's logic.
+  Thirteen hand-made faulty copies of it (not committed) each fail ``make
+  bench``: ten fail the overrun run, a 12-bit compare fails the stalls run
+  of seed 1, a clear that ignores the address fails since the overrun run
+  also writes bit 11 to CONFIG and other addresses, and a clear that wins
+  over a set fails only by the probe.
+* The power figures rest on the sign-off's power check, which prices a
+  holding register's clock pin as if D and Q were independent and takes
+  the 1P SRAMs' write and read enables as independent; the record gives
+  both sizes. Glitch power and the slow and fast corners are not measured.
+* Density rules and metal fill were not run at either level.
 
 Release 2.1
 -----------
