@@ -350,22 +350,23 @@ sources, so the drop in the chip's grid up to the taps lies outside these
 =====================  ==============  ===============  ===========  ===========
 figure                 lrc_stripe      criffel_lrc      limits       run
 =====================  ==============  ===============  ===========  ===========
-power, workload        41.4 mW         204.7 mW                      Sign-off 07
-drop, workload         0.104%          0.908%           0.32% and    Sign-off 07
+power, workload        41.4 mW         204.1 mW                      Sign-off 09
+drop, workload         0.104%          0.921%           0.32% and    Sign-off 09
                                                         1.28%
-power, shift           25.33 mW        117.03 mW                     Sign-off 07
-power, MBIST           42.38 mW        196.68 mW                     Sign-off 07
-drop, shift at 1.25x,  0.183 and       0.721 and        0.4% and     Sign-off 07
-VDD and VSS            0.166%          0.818%           1.6%
-drop, MBIST at 1.25x,  0.214 and       1.117 and        0.4% and     Sign-off 07
-VDD and VSS            0.139%          1.267%           1.6%
+power, shift           25.33 mW        116.42 mW                     Sign-off 09
+power, MBIST           42.38 mW        196.27 mW                     Sign-off 09
+drop, shift at 1.25x,  0.183 and       0.755 and        0.4% and     Sign-off 09
+VDD and VSS            0.166%          0.858%           1.6%
+drop, MBIST at 1.25x,  0.214 and       1.142 and        0.4% and     Sign-off 09
+VDD and VSS            0.139%          1.292%           1.6%
 =====================  ==============  ===============  ===========  ===========
 
 The top's figures include its four partitions. The shift and MBIST figures
-are those of ``make criffel_lrc-ir-modes`` on the 2.0 layouts, shift at an
-activity of 0.5; the drop at the patterns' own busiest load is in Stuck-at
-patterns run 03. All drops are
-static, at the typical corner.
+are those of ``make criffel_lrc-ir-modes`` on the base's layouts, shift at
+an activity of 0.5; the drop at the patterns' own busiest load is in
+Stuck-at patterns run 04. All drops are static, at the typical corner. The
+power of the base by group, unit and SRAM port, in the workload, paced and
+idle runs, is in Power run 01.
 
 Views and corners
 -----------------
@@ -515,8 +516,8 @@ falls in a settle cycle of one shift period, with the clocks stopped, ahead
 of each capture cycle, and rises at the start of the first shift cycle
 after it, whose clock edge comes 32 ns after the capture edge. Both edges
 are timed from the tester's edges in the flat timing of the two netlists:
-at the slow corner the rise into shift has 22.435 ns of slack and the fall
-through the settle cycle into capture 52.949 ns (Sign-off 07).
+at the slow corner the rise into shift has 22.574 ns of slack and the fall
+through the settle cycle into capture 52.930 ns (Sign-off 09).
 
 ``core_rst_n``, ``cfg_rst_n`` and ``trst_n`` must be held high through shift
 and capture, since ``test_mode`` passes them to the registers with no
@@ -558,11 +559,11 @@ as padding.
 ========================  ===========================================
 item                      value
 ========================  ===========================================
-patterns                  2,760
-compared bits             77,500,800 unloaded, 339,480 at the outputs
-test time at 25 MHz,      78.27 ms
+patterns                  2,752
+compared bits             77,278,912 unloaded, 338,496 at the outputs
+test time at 25 MHz,      78.05 ms
 patterns x (708 + 1)
-with the setup, settle    78.36 ms
+with the setup, settle    78.13 ms
 cycles, 20 ns captures
 and the last unload
 stuck-at test coverage    98.59% partition, 100.00% top, 98.92% both,
@@ -570,7 +571,7 @@ stuck-at test coverage    98.59% partition, 100.00% top, 98.92% both,
 ========================  ===========================================
 
 The coverage meets the 98% goal in all and in each level's own cells
-(Stuck-at patterns run 03, which gives the faults by class and level). The
+(Stuck-at patterns run 04, which gives the faults by class and level). The
 remaining faults are on the SRAMs' own pins, on tie cells and on logic that
 reaches only SRAM pins or needs a known SRAM output. A 1.x pattern set does
 not fit the 2.0 chains.
@@ -613,9 +614,9 @@ make target                run
                            pattern generator's verdict
 =========================  ===================================================
 
-All seven targets passed on the 2.0 netlists in ``make signoff`` of the
-clean checkout of commit ``068a085`` (Sign-off 07; the pattern runs in
-Stuck-at patterns run 03). ``make signoff`` runs all seven,
+All seven targets passed on the base's netlists in ``make signoff`` of the
+clean checkout of commit ``f8b334f`` (Sign-off 09; the pattern runs in
+Stuck-at patterns run 04). ``make signoff`` runs all seven,
 and ``make ci`` runs the two MBIST simulations, 8 patterns and 8 of the
 sampled faults.
 
@@ -630,7 +631,7 @@ density rules and fill         Not run at either level. The rows are closed     
                                metal, poly or active fill. The chip's fill
                                step must fill it, and density is judged on
                                the chip.
-the kit's extra DRC rules      Run and passed at both levels in ``make           Sign-off 07
+the kit's extra DRC rules      Run and passed at both levels in ``make           Sign-off 09
                                signoff``. ``--release`` leaves them out above
                                10,000 cells, as the sign-off command does.
 antenna deck without the       Run by hand on the GDS of run criffel_lrc_08,     Sign-off 03
@@ -641,9 +642,11 @@ IR drop                        Static only, at the typical corner, with ideal   
                                taps. Dynamic drop, electromigration, the         run 01
                                capture pulse, package resistance and the slow
                                and fast corners were not run.
-power                          Activity from a run without cell delays, so       Sign-off 07
-                               glitch power is left out.
-equivalence                    Proved with ``scan_en`` low only, without the     Sign-off 07
+power                          Activity from a run without cell delays, so       Sign-off 09,
+                               glitch power is left out. Only the typical        Power run 01
+                               corner; holding registers and the single-port
+                               SRAMs are priced low (Power run 01).
+equivalence                    Proved with ``scan_en`` low only, without the     Sign-off 09
                                scan outputs. Glitches on clocks and resets are
                                not judged. In the partition 79 of 17,971
                                compare points rest on 20,000 random cycles.
@@ -655,11 +658,11 @@ hand-off constraints           Not read by another vendor's timer. One file     
                                OpenSTA, and its setup difference (0.2395
                                against 0.231 ns) was not judged.
 stuck-at patterns              Single stuck-at faults only, proved at zero       Stuck-at patterns
-                               delay. No transition, path-delay or               run 03
+                               delay. No transition, path-delay or               run 04
                                RAM-sequential patterns and no compression. The
                                STIL file was read back and parsed, but neither
                                simulated itself nor read by a tester's tools.
-netlist simulations            Zero delay. The TAP is not in the scan runs,      Sign-off 07
+netlist simulations            Zero delay. The TAP is not in the scan runs,      Sign-off 09
                                and faults in the top's own logic and in two
                                macros at once are not modelled. A broken BIST
                                path is seen only in a stripe with a fault run
