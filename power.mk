@@ -89,10 +89,14 @@ power_monitor_run = command=$(POWER_RUNS)/$(1)/criffel_lrc/activity/run.log.cmd;
 power-monitor: $(POWER_MONITOR_BIN)
 	@$(foreach test,$(POWER_TESTS),$(call power_monitor_run,$(test));)
 
+# release 3.0 goals for the chip, and the base's figures to set beside it
+POWER_GOALS ?= workload=170 paced=150 idle=50
+POWER_BASE ?= runs/power_01_figures.json
+
 power-tables:
 	@$(PYTHON) scripts/power_breakdown.py --runs $(POWER_RUNS) --tests $(POWER_TESTS) \
 	  --instances $(POWER_INSTANCES) --monitor $(POWER_MONITOR_DIR) --own $(POWER_RUNS)/own/lrc_stripe \
-	  --out $(POWER_DIR)/tables
+	  --out $(POWER_DIR)/tables $(if $(POWER_BASE),--base $(POWER_BASE)) $(addprefix --goal ,$(POWER_GOALS))
 
 # the layouts measured, copied from another build so that a rebuild there
 # cannot change them between runs

@@ -281,7 +281,22 @@ def main():
     parser.add_argument("--monitor", required=True, help="folder with the monitor's TEST.log")
     parser.add_argument("--own", help="the partition's own sign-off power run, for the sign-off's chip figure")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--base", help="figures.json of an earlier breakdown, to set beside this one")
+    parser.add_argument("--goal", action="append", default=[], metavar="TEST=MW",
+                        help="the chip's power goal for a test; the run fails when a figure is over it")
     args = parser.parse_args()
+    goals = {}
+    for entry in args.goal:
+        test, _, value = entry.partition("=")
+        if test not in args.tests or not re.fullmatch(r"[0-9]+(\.[0-9]+)?", value):
+            parser.error(f"--goal {entry}: give TEST=MW for one of {', '.join(args.tests)}")
+        goals[test] = float(value)
+    base = None
+    if args.base:
+        base = json.loads(pathlib.Path(args.base).read_text())
+        missing = [test for test in args.tests if test not in base.get("chip", {})]
+        if missing:
+            raise NetlistError(f"{args.base}: no chip figure for {', '.join(missing)}")
 
     runs = pathlib.Path(args.runs)
     out = pathlib.Path(args.out)
@@ -318,15 +333,26 @@ def main():
         if own.layout_key() != levels["partition"].key:
             raise NetlistError(f"{args.own}: another partition layout than the breakdown's")
 
-    write_tables(args, levels, results, records, monitor, out, own)
+    figures = write_tables(args, levels, results, records, monitor, out, own, base)
+    missed = []
+    for test, goal in goals.items():
+        value = figures["chip"][test]["chip"]
+        verdict = "met" if value <= goal else "MISSED"
+        print(f"power_breakdown: goal {test}: chip {value:.3f} mW, at most {goal:.1f} mW: {verdict}")
+        if value > goal:
+            missed.append(test)
+    if missed:
+        sys.exit(f"power_breakdown: chip power over its goal in {', '.join(missed)}")
 
 
-def write_tables(args, levels, results, records, monitor, out, own):
+def write_tables(args, levels, results, records, monitor, out, own, base=None):
     tests = args.tests
     instances = args.instances
     top = levels["top"]
     partition = levels["partition"]
     text = []
+    figures = {"generator": "scripts/power_breakdown.py, run by make power-breakdown",
+               "chip": {}, "groups": {}, "units": {}, "roles": {}, "gates": {}, "register_power": {}}
 
     # runs
     rows = []
@@ -343,6 +369,7 @@ def write_tables(args, levels, results, records, monitor, out, own):
         top_own = results[(test, "top", None)]["total"]
         stripes = sum(results[(test, "partition", i)]["total"] for i in instances)
         row = [test, f"{top_own:.3f}", f"{stripes:.3f}", f"{top_own + stripes:.3f}"]
+        figures["chip"][test] = {"top": top_own, "partitions": stripes, "chip": top_own + stripes}
         row.append(f"{top_own + 4 * own.power_mw:.3f}" if own is not None and test == "workload" else "-")
         rows.append(row)
     text.append(("chip", rst_table(["run", "top mW", "partitions mW", "chip mW", "sign-off's sum mW"], rows)))
@@ -388,6 +415,11 @@ def write_tables(args, levels, results, records, monitor, out, own):
                     sums[group][i] += values[i]
         return sums
 
+    for level_name, getter in (("chip", chip), ("top", lambda test: level_groups(test, "top")),
+                               ("partition", lambda test: level_groups(test, "partition"))):
+        figures["groups"][level_name] = {
+            test: {**{group: values[0] + values[1] for group, values in getter(test).items()},
+                   "leakage": sum(values[2] for values in getter(test).values())} for test in tests}
     text.append(("groups, chip", rst_table(header, group_rows(chip))))
     text.append(("groups, top", rst_table(header, group_rows(lambda test: level_groups(test, "top")))))
     text.append(("groups, partitions", rst_table(header, group_rows(lambda test: level_groups(test, "partition")))))
@@ -412,6 +444,9 @@ def write_tables(args, levels, results, records, monitor, out, own):
             if abs(listed - totals[test]) > TOLERANCE_MW:
                 raise NetlistError(f"{level_name} units of {test} add up to {listed:.6f} mW of {totals[test]:.6f}")
         rows.append(["total"] + sum(([f"{totals[test]:.3f}", "100.0"] for test in tests), []))
+        figures["units"][level_name] = {
+            test: {name: sum(sum(results[key]["units"].get(name, [0.0, 0.0])) for key in parts[test]) for name in names}
+            for test in tests}
         return rows
 
     unit_header = ["unit"] + sum(([f"{test} mW", "%"] for test in tests), [])
@@ -479,6 +514,10 @@ def write_tables(args, levels, results, records, monitor, out, own):
                         used += counts["used"]
                         reads += counts["reads"]
                         enabled += counts["enable"]
+            figures["roles"].setdefault(role, {})[test] = {
+                "duty_min": min(duties), "duty_max": max(duties),
+                "used_of_reads": used / reads if reads else None,
+                "used_of_accesses": used / enabled if enabled else None}
             row.append(f"{min(duties):.3f} to {max(duties):.3f}" if max(duties) - min(duties) >= 0.0005
                        else f"{duties[0]:.3f}")
             row.append(f"{used / reads:.3f}" if reads else "-")
@@ -524,32 +563,105 @@ def write_tables(args, levels, results, records, monitor, out, own):
     ]
     text.append(("registers behind gates", rst_table(["registers", "all", "behind a gate", "%", "no clock"], rows)))
 
-    behind = collections.Counter(partition.register_gate.values())
+    # The mean enable is the share of the clock's pulses that pass a gate, over
+    # the partition instances' runs at the partition.
     rows = []
-    for gate in partition.gates:
-        name = re.sub(r"\.u_icg$", "", gate)
-        row = [name, str(behind.get(gate, 0))]
-        for test in tests:
-            pulses = [results[(test, "partition", i)]["gates"][gate]["pulses"] for i in instances]
-            row.append(f"{sum(pulses) / len(pulses):.3f}")
-        rows.append(row)
-    text.append(("clock gates", rst_table(["gate", "registers"] + [f"{test} enable" for test in tests], rows)))
+    for level_name, level in (("top", top), ("partition", partition)):
+        keys = [None] if level_name == "top" else instances
+        behind = collections.Counter(level.register_gate.values())
+        for gate in level.gates:
+            name = re.sub(r"\.u_icg$", "", gate)
+            row = [level_name, name, str(behind.get(gate, 0))]
+            entry = figures["gates"].setdefault(level_name, {}).setdefault(name, {"registers": behind.get(gate, 0)})
+            for test in tests:
+                pulses = [results[(test, level_name, key)]["gates"][gate]["pulses"] for key in keys]
+                entry[test] = sum(pulses) / len(pulses)
+                row.append(f"{entry[test]:.3f}")
+            rows.append(row)
+    text.append(("clock gates", rst_table(["level", "gate", "registers"] + [f"{test} enable" for test in tests], rows)))
 
     rows = []
-    for test in tests:
-        gated = sum(results[(test, "partition", i)]["registers"]["gated"] for i in instances)
-        free = sum(results[(test, "partition", i)]["registers"]["free"] for i in instances)
-        rows.append([test, f"{gated:.3f}", f"{free:.3f}", share(gated, gated + free)])
-    text.append(("register power behind gates", rst_table(["run", "behind a gate mW", "ungated mW", "%"], rows)))
+    for level_name in ("top", "partition"):
+        keys = [None] if level_name == "top" else instances
+        for test in tests:
+            gated = sum(results[(test, level_name, key)]["registers"]["gated"] for key in keys)
+            free = sum(results[(test, level_name, key)]["registers"]["free"] for key in keys)
+            figures["register_power"].setdefault(level_name, {})[test] = {"gated": gated, "free": free}
+            rows.append([level_name, test, f"{gated:.3f}", f"{free:.3f}", share(gated, gated + free)])
+    text.append(("register power behind gates",
+                 rst_table(["level", "run", "behind a gate mW", "ungated mW", "%"], rows)))
 
     rows = [[level_name, str(len(level.clock_as_data))] for level_name, level in (("top", top), ("partition", partition))]
     text.append(("clock pins as data", rst_table(["level", "pins"], rows)))
+
+    if base is not None:
+        text += comparison(base, figures, tests)
 
     body = "".join(f"{title}\n\n{table}\n" for title, table in text)
     (out / "tables.rst").write_text(body)
     summary = {f"{test}|{level}|{instance or ''}": value for (test, level, instance), value in results.items()}
     (out / "results.json").write_text(json.dumps(summary, indent=1, sort_keys=True) + "\n")
+    (out / "figures.json").write_text(json.dumps(figures, indent=1, sort_keys=True) + "\n")
     print(f"power_breakdown: tables in {out / 'tables.rst'}")
+    return figures
+
+
+def comparison(base, figures, tests):
+    """Tables of an earlier breakdown's figures beside this one's."""
+    def pair(old, new, digits=3):
+        text = lambda value: "-" if value is None else f"{value:.{digits}f}"
+        return [text(old), text(new)]
+
+    text = []
+    rows = []
+    for test in tests:
+        old = base["chip"][test]
+        new = figures["chip"][test]
+        for part in ("top", "partitions", "chip"):
+            rows.append([test, part] + pair(old[part], new[part]) + [f"{new[part] - old[part]:+.3f}"])
+    text.append(("against the base, chip", rst_table(["run", "part", "base mW", "mW", "change mW"], rows)))
+
+    for level_name in ("chip", "top", "partition"):
+        old_level = base["groups"][level_name]
+        new_level = figures["groups"][level_name]
+        names = sorted(set().union(*(old_level[test] for test in tests), *(new_level[test] for test in tests)),
+                       key=lambda name: (GROUPS + ["leakage"]).index(name) if name in GROUPS + ["leakage"] else 99)
+        rows = [[SRAM_NAMES.get(name, name)] + sum((pair(old_level[test].get(name), new_level[test].get(name))
+                                                   for test in tests), []) for name in names]
+        header = ["group"] + sum(([f"{test} base", "mW"] for test in tests), [])
+        text.append((f"against the base, groups, {level_name}", rst_table(header, rows)))
+
+    for level_name in ("top", "partition"):
+        old_level = base["units"][level_name]
+        new_level = figures["units"][level_name]
+        names = list(new_level[tests[0]]) + [name for name in old_level[tests[0]] if name not in new_level[tests[0]]]
+        rows = [[name] + sum((pair(old_level[test].get(name), new_level[test].get(name)) for test in tests), [])
+                for name in names]
+        header = ["unit"] + sum(([f"{test} base", "mW"] for test in tests), [])
+        text.append((f"against the base, units, {level_name}", rst_table(header, rows)))
+
+    rows = []
+    for role, by_test in figures["roles"].items():
+        for test in tests:
+            old = base["roles"].get(role, {}).get(test, {})
+            new = by_test[test]
+            rows.append([role, test, f"{old.get('duty_min', 0):.3f} to {old.get('duty_max', 0):.3f}",
+                         f"{new['duty_min']:.3f} to {new['duty_max']:.3f}"]
+                        + pair(old.get("used_of_reads"), new["used_of_reads"])
+                        + pair(old.get("used_of_accesses"), new["used_of_accesses"]))
+    text.append(("against the base, macro ports",
+                 rst_table(["macro port", "run", "base duty", "duty", "base used of reads", "used of reads",
+                            "base used of accesses", "used of accesses"], rows)))
+
+    rows = []
+    for level_name in ("top", "partition"):
+        for test in tests:
+            old = base["register_power"].get(level_name, {}).get(test, {})
+            new = figures["register_power"][level_name][test]
+            rows.append([level_name, test] + pair(old.get("gated"), new["gated"]) + pair(old.get("free"), new["free"]))
+    text.append(("against the base, register power",
+                 rst_table(["level", "run", "base gated mW", "gated mW", "base ungated mW", "ungated mW"], rows)))
+    return text
 
 
 if __name__ == "__main__":

@@ -70,6 +70,9 @@ def main():
          lambda root: replace(root / "monitor" / f"{args.test}.log", " enable=", " enable=1"),
          "counted"),
     ]
+    # the goal check on good runs: a goal just under the chip's figure
+    goal_control = ("a chip figure over its goal", lambda root: None, "over its goal")
+    controls.append(goal_control)
 
     failed = 0
     for title, spoil, expected in controls:
@@ -83,7 +86,8 @@ def main():
         result = subprocess.run(
             [sys.executable, str(pathlib.Path(__file__).with_name("power_breakdown.py")), "--runs", str(root),
              "--tests", args.test, "--instances", *args.instances, "--monitor", str(root / "monitor"),
-             "--out", str(root / "tables")],
+             "--out", str(root / "tables")]
+            + (["--goal", f"{args.test}=0.001"] if (title, spoil, expected) == goal_control else []),
             capture_output=True, text=True)
         if result.returncode != 0 and expected in result.stderr:
             print(f"power_controls: {title}: stops, {result.stderr.strip().splitlines()[-1]}")

@@ -135,3 +135,13 @@ reason = "read data held by the core side from before the acknowledge rises unti
 what = "unread_input"
 names = ["cin_data", "reg_wdata"]
 reason = "cin_data[63:50] are zero by the interface and ignored; write-data bits that no register field holds are dropped"
+
+# release 3.0 power recovery: the sign-off's sum at the top, and the row time
+# that the gates and suppressed accesses may cost
+[[goal]]
+figure = "power_mw"
+max = 170
+
+[[goal]]
+figure = "bench_row_cycles"
+max = 2840

@@ -83,3 +83,8 @@ files = ["rtl/criffel_lrc.v", "rtl/lrc_census_demux.v", "rtl/lrc_fifo.v", "rtl/l
 plusargs = ["+test=workload", "+test=slant", "+test=seams", "+test=stalls +seed=1", "+test=stalls +seed=2",
             "+test=order", "+test=regs", "+test=config", "+test=resets", "+test=mbist",
             "+test=mbist_status"]
+
+# release 3.0 power recovery: the partition's own sign-off power
+[[goal]]
+figure = "power_mw"
+max = 35
