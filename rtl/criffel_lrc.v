@@ -140,6 +140,7 @@ module criffel_lrc (
   lrc_census_demux u_census (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .run                (~mbist_stop),
     .cin_valid          (cin_valid),
     .cin_ready          (cin_ready),
@@ -164,6 +165,7 @@ module criffel_lrc (
   lrc_output_arbiter u_output (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .ms_valid  (ms_valid),
     .ms_ready  (ms_ready),
     .ms_data   (ms_data),
@@ -191,6 +193,7 @@ module criffel_lrc (
   lrc_seam_resolver u_seam (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .run              (~mbist_stop),
     .config_passes    (config_passes),
     .config_margin    (config_margin),

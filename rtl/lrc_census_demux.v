@@ -3,6 +3,7 @@ module lrc_census_demux #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              run,
 
   input              cin_valid,
@@ -74,7 +75,19 @@ module lrc_census_demux #(
     end
   end
 
-  always @(posedge clk) begin
+  // the input word's gate takes cin_valid from the port, since a word is
+  // taken in the cycle in which it arrives
+  wire input_enable = accept_in | skid_valid;
+  wire input_clk;
+
+  lrc_clock_gate u_input_gate (
+    .clk     (clk),
+    .enable  (input_enable),
+    .scan_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  always @(posedge input_clk) begin
     if (skid_valid) begin
       if (take)
         main_word <= skid_word;
@@ -122,17 +135,33 @@ module lrc_census_demux #(
   integer s;
 
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      order_error <= 1'b0;
+    else
+      order_error <= drop;
+  end
+
+  // the order state changes only with a word in the input register
+  wire order_enable = main_valid;
+  wire order_clk;
+
+  lrc_clock_gate u_order_gate (
+    .clk     (clk),
+    .enable  (order_enable),
+    .scan_en (scan_en),
+    .gclk    (order_clk)
+  );
+
+  always @(posedge order_clk or negedge rst_n) begin
     if (!rst_n) begin
       started            <= 1'b0;
       row_open           <= 1'b0;
       current_row        <= 11'd0;
       stripe_done        <= 4'b0000;
-      order_error        <= 1'b0;
       order_error_stripe <= 2'd0;
       for (s = 0; s < 4; s = s + 1)
         next_column[s] <= 11'd0;
     end else begin
-      order_error <= drop;
       if (drop)
         order_error_stripe <= stripe;
       if (push) begin
@@ -154,6 +183,8 @@ module lrc_census_demux #(
   genvar k;
   wire [3:0] fifo_empty;
   reg  [3:0] boundary_valid;
+  wire [3:0] boundary_pop;
+  wire [3:0] boundary_enable;
 
   // the queues hold census and a row start flag only, because accepted words
   // of a stripe ascend by one column, and a queue of eight can never hold the
@@ -164,6 +195,8 @@ module lrc_census_demux #(
     for (k = 0; k < 4; k = k + 1) begin : g_stripe
       wire [48:0] head;
       wire        pop = ~fifo_empty[k] & (~boundary_valid[k] | cs_ready[k]);
+      wire        push_hint = main_valid & stripe_select[k];
+      wire        boundary_clk;
       reg  [10:0] next_row;
       reg  [47:0] boundary_data;
       reg  [10:0] boundary_row;
@@ -175,6 +208,8 @@ module lrc_census_demux #(
       ) u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .push_hint (push_hint),
         .push      (push & stripe_select[k]),
         .push_data ({opens_stripe_row, main_word[69:22]}),
         .full      (fifo_full[k]),
@@ -190,7 +225,17 @@ module lrc_census_demux #(
           boundary_valid[k] <= ~fifo_empty[k];
       end
 
-      always @(posedge clk) begin
+      assign boundary_pop[k]    = pop;
+      assign boundary_enable[k] = pop | push_hint;
+
+      lrc_clock_gate u_boundary_gate (
+        .clk     (clk),
+        .enable  (boundary_enable[k]),
+        .scan_en (scan_en),
+        .gclk    (boundary_clk)
+      );
+
+      always @(posedge boundary_clk) begin
         if (push & stripe_select[k] & opens_stripe_row)
           next_row <= row;
         if (pop) begin
@@ -213,5 +258,43 @@ module lrc_census_demux #(
   assign cs_valid = boundary_valid;
   assign empty    = ~main_valid & ~skid_valid & (&fifo_empty) & ~|boundary_valid;
   assign active   = |(boundary_valid & cs_ready);
+
+  // checks
+  reg checking;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+  end
+
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
+  property input_shut_without_word;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !(cin_valid && ready_q) && !skid_valid |-> !input_enable;
+  endproperty
+
+  property order_shut_without_word;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !main_valid |-> !order_enable;
+  endproperty
+
+  property boundary_shut_without_move;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    (boundary_enable & ~boundary_pop & ~({4{main_valid}} & stripe_select)) == 4'b0000;
+  endproperty
+
+  census_input_shut: assert property (input_shut_without_word);
+  census_order_shut: assert property (order_shut_without_word);
+  census_boundary_shut: assert property (boundary_shut_without_move);
 
 endmodule

@@ -1,6 +1,7 @@
 module lrc_output_arbiter (
   input              clk,
   input              rst_n,
+  input              scan_en,
 
   input      [3:0]   ms_valid,
   output     [3:0]   ms_ready,
@@ -22,10 +23,8 @@ module lrc_output_arbiter (
   // one word per stripe keeps ms_ready on a flop. A stripe can then send
   // every second cycle, which is twice the rate of its output pass.
   reg  [3:0]  buffer_valid;
-  reg  [85:0] buffer_word [0:3];
+  wire [85:0] buffer_word [0:3];
   wire [3:0]  pop;
-
-  integer b;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -34,11 +33,30 @@ module lrc_output_arbiter (
       buffer_valid <= (buffer_valid & ~pop) | (ms_valid & ~buffer_valid);
   end
 
-  always @(posedge clk) begin
-    for (b = 0; b < 4; b = b + 1)
-      if (ms_valid[b] & ~buffer_valid[b])
-        buffer_word[b] <= {ms_data[64*b +: 64], ms_row[11*b +: 11], ms_col[11*b +: 11]};
-  end
+  // one gated buffer a stripe, clocked as it takes a word
+  wire [3:0] buffer_enable = ms_valid & ~buffer_valid;
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_buffer
+      wire        buffer_clk;
+      reg  [85:0] word;
+
+      lrc_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (buffer_enable[g]),
+        .scan_en (scan_en),
+        .gclk    (buffer_clk)
+      );
+
+      always @(posedge buffer_clk) begin
+        if (ms_valid[g] & ~buffer_valid[g])
+          word <= {ms_data[64*g +: 64], ms_row[11*g +: 11], ms_col[11*g +: 11]};
+      end
+
+      assign buffer_word[g] = word;
+    end
+  endgenerate
 
   assign ms_ready = ~buffer_valid;
 
@@ -80,7 +98,19 @@ module lrc_output_arbiter (
     end
   end
 
-  always @(posedge clk) begin
+  // the output register is clocked while a buffer holds a word, so that the
+  // gate's enable does not wait for mo_ready
+  wire output_enable = |buffer_valid;
+  wire output_clk;
+
+  lrc_clock_gate u_output_gate (
+    .clk     (clk),
+    .enable  (output_enable),
+    .scan_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always @(posedge output_clk) begin
     if (load) begin
       mo_data   <= buffer_word[grant][85:22];
       mo_row    <= buffer_word[grant][21:11];
@@ -91,5 +121,37 @@ module lrc_output_arbiter (
 
   assign empty  = ~|buffer_valid & ~mo_valid;
   assign active = |(ms_valid & ms_ready) | (mo_valid & mo_ready);
+
+  // checks
+  reg checking;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+  end
+
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
+  property buffer_shut_without_word;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    (buffer_enable & ~(ms_valid & ms_ready)) == 4'b0000;
+  endproperty
+
+  property output_shut_when_empty;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    (buffer_valid == 4'b0000) |-> !output_enable;
+  endproperty
+
+  output_buffer_shut: assert property (buffer_shut_without_word);
+  output_register_shut: assert property (output_shut_when_empty);
 
 endmodule

@@ -3,6 +3,7 @@ module lrc_seam_resolver #(
 ) (
   input              clk,
   input              rst_n,
+  input              scan_en,
   input              run,
 
   input      [1:0]   config_passes,
@@ -190,19 +191,32 @@ module lrc_seam_resolver #(
   wire row_finished = (state == WAIT_DONE) & (sm_cmd == CMD_OUTPUT) & (&done_all);
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       cycle_counter <= 16'd0;
-      row_count     <= 16'd0;
-      row_cycles    <= 16'd0;
-    end else begin
-      if (state == START)
-        cycle_counter <= 16'd1;
-      else if (~&cycle_counter)
-        cycle_counter <= cycle_counter + 1'b1;
-      if (row_finished) begin
-        row_count  <= row_count + 1'b1;
-        row_cycles <= cycle_counter;
-      end
+    else if (state == START)
+      cycle_counter <= 16'd1;
+    else if (~&cycle_counter)
+      cycle_counter <= cycle_counter + 1'b1;
+  end
+
+  // open through the output pass, in which a row can finish
+  wire statistics_enable = (state == WAIT_DONE) & (sm_cmd == CMD_OUTPUT);
+  wire statistics_clk;
+
+  lrc_clock_gate u_statistics_gate (
+    .clk     (clk),
+    .enable  (statistics_enable),
+    .scan_en (scan_en),
+    .gclk    (statistics_clk)
+  );
+
+  always @(posedge statistics_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_count  <= 16'd0;
+      row_cycles <= 16'd0;
+    end else if (row_finished) begin
+      row_count  <= row_count + 1'b1;
+      row_cycles <= cycle_counter;
     end
   end
 
@@ -242,7 +256,17 @@ module lrc_seam_resolver #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire bounds_enable = (state == SUMMARY);
+  wire bounds_clk;
+
+  lrc_clock_gate u_bounds_gate (
+    .clk     (clk),
+    .enable  (bounds_enable),
+    .scan_en (scan_en),
+    .gclk    (bounds_clk)
+  );
+
+  always @(posedge bounds_clk or negedge rst_n) begin
     if (!rst_n) begin
       sm_bounds <= 112'd0;
     end else if (state == SUMMARY) begin
@@ -254,6 +278,7 @@ module lrc_seam_resolver #(
   // seam k lies between the east port of stripe k and the west port of stripe k + 1
   wire       lane_start       = (state == WAIT_DONE) & (&done_all);
   wire       read_issue       = (state == SEAM_READ);
+  wire       check            = (state == SEAM_CHECK);
   wire       left_slot_valid  = (state == SEAM_CHECK) & (count < SPAN);
   wire       right_slot_valid = (state == SEAM_CHECK) & (count >= 7'd2);
   wire [5:0] left_slot        = count[5:0];
@@ -266,9 +291,11 @@ module lrc_seam_resolver #(
       ) u_lane (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .tolerance        (cfg_tolerance),
         .start            (lane_start),
         .read_issue       (read_issue),
+        .check            (check),
         .read_index       (count[5:0]),
         .left_slot_valid  (left_slot_valid),
         .left_slot        (left_slot),
@@ -292,5 +319,37 @@ module lrc_seam_resolver #(
   endgenerate
 
   assign idle = (state == IDLE);
+
+  // checks
+  reg checking;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+  end
+
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
+  property bounds_shut_outside_summary;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    (state != SUMMARY) |-> !bounds_enable;
+  endproperty
+
+  property statistics_shut_outside_output;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !(state == WAIT_DONE && sm_cmd == CMD_OUTPUT) |-> !statistics_enable;
+  endproperty
+
+  seam_bounds_shut: assert property (bounds_shut_outside_summary);
+  seam_statistics_shut: assert property (statistics_shut_outside_output);
 
 endmodule

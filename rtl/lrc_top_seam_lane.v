@@ -3,10 +3,12 @@ module lrc_top_seam_lane #(
 ) (
   input            clk,
   input            rst_n,
+  input            scan_en,
   input            tolerance,
 
   input            start,
   input            read_issue,
+  input            check,
   input      [5:0] read_index,
   input            left_slot_valid,
   input      [5:0] left_slot,
@@ -65,11 +67,34 @@ module lrc_top_seam_lane #(
     end
   end
 
-  always @(posedge clk) begin
+  // arrays, each clocked while its replies arrive
+  wire left_array_enable  = smw_rvalid;
+  wire right_array_enable = sme_rvalid;
+  wire left_array_clk;
+  wire right_array_clk;
+
+  lrc_clock_gate u_left_array_gate (
+    .clk     (clk),
+    .enable  (left_array_enable),
+    .scan_en (scan_en),
+    .gclk    (left_array_clk)
+  );
+
+  lrc_clock_gate u_right_array_gate (
+    .clk     (clk),
+    .enable  (right_array_enable),
+    .scan_en (scan_en),
+    .gclk    (right_array_clk)
+  );
+
+  always @(posedge left_array_clk) begin
     if (smw_rvalid) begin
       left_state[left_count] <= smw_rdata[7:6];
       left_d[left_count]     <= smw_rdata[5:0];
     end
+  end
+
+  always @(posedge right_array_clk) begin
     if (sme_rvalid) begin
       right_claimed[right_count] <= sme_rdata[6];
       right_e1[right_count]      <= sme_rdata[5:0];
@@ -78,8 +103,23 @@ module lrc_top_seam_lane #(
 
   assign arrived = (left_count == SPAN_LIMIT) & (right_count == SPAN_LIMIT);
 
-  // left checks, stage 1: pixel and partner index
+  // check pipeline, clocked from the check step until its last stage has
+  // applied
   reg       l1_valid;
+  reg       l2_valid;
+  reg       r1_valid;
+  reg       r2_valid;
+  wire      check_enable = check | l1_valid | r1_valid | l2_valid;
+  wire      check_clk;
+
+  lrc_clock_gate u_check_gate (
+    .clk     (clk),
+    .enable  (check_enable),
+    .scan_en (scan_en),
+    .gclk    (check_clk)
+  );
+
+  // left checks, stage 1: pixel and partner index
   reg [5:0] l1_index;
   reg [1:0] l1_state;
   reg [5:0] l1_d;
@@ -92,7 +132,7 @@ module lrc_top_seam_lane #(
   wire [1:0] slot_state   = left_inside ? left_state[left_slot] : PENDING;
   wire [5:0] slot_d       = left_inside ? left_d[left_slot] : 6'd0;
 
-  always @(posedge clk) begin
+  always @(posedge check_clk) begin
     l1_index   <= left_slot;
     l1_state   <= slot_state;
     l1_d       <= slot_d;
@@ -101,14 +141,13 @@ module lrc_top_seam_lane #(
   end
 
   // stage 2: partner e1
-  reg       l2_valid;
   reg [5:0] l2_index;
   reg [1:0] l2_state;
   reg [5:0] l2_d;
   reg [5:0] l2_e1;
   reg       l2_need;
 
-  always @(posedge clk) begin
+  always @(posedge check_clk) begin
     l2_index <= l1_index;
     l2_state <= l1_state;
     l2_d     <= l1_d;
@@ -122,7 +161,6 @@ module lrc_top_seam_lane #(
   wire       l2_check        = l2_valid & l2_need;
 
   // right checks, stage 1: partner index in the east stripe
-  reg       r1_valid;
   reg [5:0] r1_index;
   reg [5:0] r1_e1;
   reg [5:0] r1_target;
@@ -133,7 +171,7 @@ module lrc_top_seam_lane #(
   wire [5:0] slot_e1      = right_inside ? right_e1[right_slot] : 6'd0;
   wire [6:0] slot_reach   = {1'b0, right_slot} + {1'b0, slot_e1};
 
-  always @(posedge clk) begin
+  always @(posedge check_clk) begin
     r1_index  <= right_slot;
     r1_e1     <= slot_e1;
     r1_target <= slot_reach[5:0] - SPAN_LIMIT;
@@ -141,13 +179,12 @@ module lrc_top_seam_lane #(
   end
 
   // stage 2: partner state after the left checks
-  reg       r2_valid;
   reg [5:0] r2_index;
   reg [5:0] r2_e1;
   reg [5:0] r2_d;
   reg       r2_need;
 
-  always @(posedge clk) begin
+  always @(posedge check_clk) begin
     r2_index <= r1_index;
     r2_e1    <= r1_e1;
     r2_d     <= (r1_target < SPAN_LIMIT) ? left_d[r1_target] : 6'd0;
@@ -174,7 +211,7 @@ module lrc_top_seam_lane #(
   end
 
   // a pixel counts as valid for the right checks once its own left check is applied
-  always @(posedge clk) begin
+  always @(posedge check_clk) begin
     if (l2_valid)
       left_valid_after[l2_index] <= (l2_state == VALID) | (l2_state == VALID_BY_SEAM) | (l2_need & left_consistent);
   end
@@ -190,7 +227,17 @@ module lrc_top_seam_lane #(
     end
   end
 
-  always @(posedge clk) begin
+  wire port_enable = read_issue | l2_valid | r2_valid;
+  wire port_clk;
+
+  lrc_clock_gate u_port_gate (
+    .clk     (clk),
+    .enable  (port_enable),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always @(posedge port_clk) begin
     if (read_issue) begin
       smw_op   <= 1'b0;
       smw_addr <= {3'b000, read_index};
@@ -202,7 +249,7 @@ module lrc_top_seam_lane #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge port_clk) begin
     if (read_issue) begin
       sme_op   <= 1'b0;
       sme_addr <= BASE + {3'b000, read_index};
@@ -213,5 +260,49 @@ module lrc_top_seam_lane #(
       sme_cd   <= r2_d;
     end
   end
+
+  // checks
+  reg checking;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      checking <= 1'b0;
+    else
+      checking <= 1'b1;
+  end
+
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
+  property left_array_shut_without_reply;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !smw_rvalid |-> !left_array_enable;
+  endproperty
+
+  property right_array_shut_without_reply;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !sme_rvalid |-> !right_array_enable;
+  endproperty
+
+  property check_shut_without_slot;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !(left_slot_valid || right_slot_valid || l1_valid || r1_valid || l2_valid) |-> !check_enable;
+  endproperty
+
+  property port_shut_without_access;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !(read_issue || l2_valid || r2_valid) |-> !port_enable;
+  endproperty
+
+  lane_left_array_shut: assert property (left_array_shut_without_reply);
+  lane_right_array_shut: assert property (right_array_shut_without_reply);
+  lane_check_shut: assert property (check_shut_without_slot);
+  lane_port_shut: assert property (port_shut_without_access);
 
 endmodule
