@@ -187,4 +187,54 @@ paced-control: $(BENCH_BIN)
 	  echo "paced-control FAIL: the run failed without a pacing finding: $$(grep -m1 -E 'ERROR|BENCH FAIL|%Error' $$log)"; exit 1; \
 	else echo "paced-control: a gap of $(PACED_CONTROL_GAP) fails as expected: $$finding"; fi
 
-bench-controls: overrun-control paced-control observe-assert-control
+# The top's clock gates: each edit holds one gate open (or, for the write
+# check, shut) on a copy of the RTL, and the workload run on that copy must
+# stop on the named assertion. An edit is file@line@replacement@assertion, and
+# must match its line once. The copies are built without C++ optimization,
+# which takes about a minute against seven, and only one run is made on each.
+GATE_CONTROL_DIR ?= $(BENCH_DIR)/gate_control
+GATE_CONTROL_RUN ?= +test=workload
+GATE_CONTROL_OPT = OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+
+define GATE_CONTROL_EDITS
+lrc_fifo.v@assign entry_enable[e] = push_hint & ~full_q & (write_pointer == e);@assign entry_enable[e] = 1'b1;@fifo_entry_shut
+lrc_fifo.v@assign entry_enable[e] = push_hint & ~full_q & (write_pointer == e);@assign entry_enable[e] = 1'b0;@fifo_entry_open
+lrc_census_demux.v@wire input_enable = accept_in | skid_valid;@wire input_enable = 1'b1;@census_input_shut
+lrc_census_demux.v@wire order_enable = main_valid;@wire order_enable = 1'b1;@census_order_shut
+lrc_census_demux.v@assign boundary_enable[k] = pop | push_hint;@assign boundary_enable[k] = 1'b1;@census_boundary_shut
+lrc_top_seam_lane.v@wire left_array_enable  = smw_rvalid;@wire left_array_enable  = 1'b1;@lane_left_array_shut
+lrc_top_seam_lane.v@wire right_array_enable = sme_rvalid;@wire right_array_enable = 1'b1;@lane_right_array_shut
+lrc_top_seam_lane.v@wire      check_enable = check | l1_valid | r1_valid | l2_valid;@wire      check_enable = 1'b1;@lane_check_shut
+lrc_top_seam_lane.v@wire port_enable = read_issue | l2_valid | r2_valid;@wire port_enable = 1'b1;@lane_port_shut
+lrc_seam_resolver.v@wire bounds_enable = (state == SUMMARY);@wire bounds_enable = 1'b1;@seam_bounds_shut
+lrc_seam_resolver.v@wire statistics_enable = (state == WAIT_DONE) & (sm_cmd == CMD_OUTPUT);@wire statistics_enable = 1'b1;@seam_statistics_shut
+lrc_output_arbiter.v@wire [3:0] buffer_enable = ms_valid & ~buffer_valid;@wire [3:0] buffer_enable = 4'b1111;@output_buffer_shut
+lrc_output_arbiter.v@wire output_enable = |buffer_valid;@wire output_enable = 1'b1;@output_register_shut
+endef
+export GATE_CONTROL_EDITS
+
+.PHONY: gate-controls
+
+gate-controls:
+	@rm -rf $(GATE_CONTROL_DIR); mkdir -p $(GATE_CONTROL_DIR)
+	@failed=0; \
+	printf '%s\n' "$$GATE_CONTROL_EDITS" > $(GATE_CONTROL_DIR)/edits.txt; \
+	while IFS='@' read -r file old new assertion; do \
+	  dir=$(GATE_CONTROL_DIR)/$$assertion; mkdir -p $$dir/rtl; cp rtl/*.v $$dir/rtl/; \
+	  if ! python3 -c 'import sys; f, old, new = sys.argv[1:]; text = open(f).read(); \
+	    assert text.count(old) == 1, "line not found once"; open(f, "w").write(text.replace(old, new))' \
+	    $$dir/rtl/$$file "$$old" "$$new" 2> $$dir/edit.log; then \
+	    echo "gate-controls FAIL: $$assertion: the edit does not match $$file once"; failed=1; continue; \
+	  fi; \
+	  if ! verilator $(BENCH_VERILATOR_FLAGS) --MAKEFLAGS '$(GATE_CONTROL_OPT)' --Mdir $$dir/obj \
+	    $(BENCH_TB_FILES) $(patsubst rtl/%,$$dir/rtl/%,$(BENCH_BUILD_FILES)) > $$dir/build.log 2>&1 < /dev/null; then \
+	    echo "gate-controls FAIL: $$assertion: the copy does not build"; tail -5 $$dir/build.log; failed=1; continue; \
+	  fi; \
+	  $$dir/obj/Vcriffel_lrc_tb $(GATE_CONTROL_RUN) +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1 < /dev/null; \
+	  fired=$$(grep -m1 "Assertion failed in .*\.$$assertion" $$dir/run.log | cut -c1-160); \
+	  if [ -n "$$fired" ]; then echo "gate-controls: $$assertion fires: $$fired"; \
+	  else echo "gate-controls FAIL: $$assertion did not fire: $$(grep -m1 -E 'Assertion|ERROR|BENCH' $$dir/run.log)"; failed=1; fi; \
+	done < $(GATE_CONTROL_DIR)/edits.txt; \
+	exit $$failed
+
+bench-controls: overrun-control paced-control observe-assert-control gate-controls
