@@ -74,13 +74,37 @@ module lrc_sram_1p512x32 (
     .pins      ({bist_tree, data_high_tree, data_low_tree, address_tree})
   );
 
+  // output register clock
+  // The macro's output changes only after a read, so the register is clocked
+  // on the edge after each read at the macro. The read is taken as the macro
+  // selects it, from its BIST pins in mbist mode, so that BIST reads reach
+  // the register whatever the functional enables do.
+  wire macro_read = macro_bist_en ? macro_bist_men & macro_bist_ren : macro_men & macro_ren;
+  wire read_clk;
+  reg  read_out;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_out <= 1'b0;
+    end else begin
+      read_out <= macro_read;
+    end
+  end
+
+  lrc_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_out),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   // output register, placed at the macro pins
   // In test mode the register loads the write data at the pins instead of
   // the macro's output, which is unknown in capture, so that its own pins can
   // be tested. The multiplexer sits on the read path, which has the slack.
   wire [31:0] read_data = test_mode ? macro_din : macro_dout;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       dout_reg <= 32'd0;
     end else begin
@@ -89,5 +113,43 @@ module lrc_sram_1p512x32 (
   end
 
   assign dout = dout_reg;
+
+  // checks start after reset
+  reg checking;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // reset_seen has an initial value instead of a reset, so that a random start
+  // state cannot enable the checks before a reset has acted
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
+  wire bist_read       = macro_bist_en && macro_bist_men && macro_bist_ren;
+  wire functional_read = !macro_bist_en && macro_men && macro_ren;
+
+  property shut_without_read;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !$past(bist_read || functional_read) |-> !read_out;
+  endproperty
+
+  property bist_read_taken;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    $past(bist_read, 2) |-> dout_reg === $past(read_data);
+  endproperty
+
+  read_gate_idle: assert property (shut_without_read);
+  read_gate_bist: assert property (bist_read_taken);
 
 endmodule

@@ -100,8 +100,33 @@ module lrc_sram_2p512x16 (
     .pins      ({bist_tree, data_tree, write_tree, read_tree})
   );
 
-  // output registers, placed at the macro pins
+  // output register clock
+  // Each port's output changes only after a read on that port, so both
+  // registers are clocked on the edge after a read on either. The reads are
+  // taken as the macro selects them, from the BIST pins in mbist mode, so
+  // that BIST reads reach the registers whatever the functional enables do.
+  wire macro_a_read = macro_bist_en ? macro_a_bist_men : macro_a_men & a_ren;
+  wire macro_b_read = ~macro_bist_en & macro_b_men & b_ren;
+  wire read_clk;
+  reg  read_out;
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_out <= 1'b0;
+    end else begin
+      read_out <= macro_a_read | macro_b_read;
+    end
+  end
+
+  lrc_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_out),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  // output registers, placed at the macro pins
+  always @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_dout_reg <= 16'd0;
       b_dout_reg <= 16'd0;
@@ -113,5 +138,43 @@ module lrc_sram_2p512x16 (
 
   assign a_dout = a_dout_reg;
   assign b_dout = b_dout_reg;
+
+  // checks start after reset
+  reg checking;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // reset_seen has an initial value instead of a reset, so that a random start
+  // state cannot enable the checks before a reset has acted
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
+  wire bist_read       = macro_bist_en && macro_a_bist_men;
+  wire functional_read = !macro_bist_en && ((macro_a_men && a_ren) || (macro_b_men && b_ren));
+
+  property shut_without_read;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !$past(bist_read || functional_read) |-> !read_out;
+  endproperty
+
+  property bist_read_taken;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    $past(bist_read, 2) |-> a_dout_reg === $past(macro_a_dout);
+  endproperty
+
+  read_gate_idle: assert property (shut_without_read);
+  read_gate_bist: assert property (bist_read_taken);
 
 endmodule
