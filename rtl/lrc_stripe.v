@@ -78,35 +78,52 @@ module lrc_stripe #(
     if (!rst_n) begin
       stripe_reg    <= 2'd0;
       cmd_valid_reg <= 1'b0;
-      cmd_reg       <= 3'd0;
-      bounds_reg    <= 28'd0;
       smw_valid_reg <= 1'b0;
-      smw_op_reg    <= 1'b0;
-      smw_addr_reg  <= 9'd0;
-      smw_e1_reg    <= 6'd0;
       sme_valid_reg <= 1'b0;
-      sme_op_reg    <= 1'b0;
-      sme_addr_reg  <= 9'd0;
-      sme_cd_reg    <= 6'd0;
       passes_reg    <= 2'd3;
       margin_reg    <= 7'd8;
       tolerance_reg <= 1'b1;
     end else begin
       stripe_reg    <= stripe_id;
       cmd_valid_reg <= sm_cmd_valid;
-      cmd_reg       <= sm_cmd;
-      bounds_reg    <= sm_bounds;
       smw_valid_reg <= smw_valid;
-      smw_op_reg    <= smw_op;
-      smw_addr_reg  <= smw_addr;
-      smw_e1_reg    <= smw_e1;
       sme_valid_reg <= sme_valid;
-      sme_op_reg    <= sme_op;
-      sme_addr_reg  <= sme_addr;
-      sme_cd_reg    <= sme_cd;
       passes_reg    <= cfg_passes;
       margin_reg    <= cfg_margin;
       tolerance_reg <= cfg_tolerance;
+    end
+  end
+
+  // command and seam words, clocked with any of their valids
+  wire request_load = sm_cmd_valid | smw_valid | sme_valid;
+  wire request_clk;
+
+  lrc_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (request_load),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_reg      <= 3'd0;
+      bounds_reg   <= 28'd0;
+      smw_op_reg   <= 1'b0;
+      smw_addr_reg <= 9'd0;
+      smw_e1_reg   <= 6'd0;
+      sme_op_reg   <= 1'b0;
+      sme_addr_reg <= 9'd0;
+      sme_cd_reg   <= 6'd0;
+    end else begin
+      cmd_reg      <= sm_cmd;
+      bounds_reg   <= sm_bounds;
+      smw_op_reg   <= smw_op;
+      smw_addr_reg <= smw_addr;
+      smw_e1_reg   <= smw_e1;
+      sme_op_reg   <= sme_op;
+      sme_addr_reg <= sme_addr;
+      sme_cd_reg   <= sme_cd;
     end
   end
 
@@ -127,7 +144,8 @@ module lrc_stripe #(
     .in_data   ({cs_col, cs_row, cs_data}),
     .out_valid (census_valid),
     .out_ready (census_ready),
-    .out_data  ({census_col, census_row, census_data})
+    .out_data  ({census_col, census_row, census_data}),
+    .scan_en   (scan_en)
   );
 
   // front end
@@ -413,7 +431,8 @@ module lrc_stripe #(
     .in_data   ({map_col, map_row, map_data}),
     .out_valid (ms_valid),
     .out_ready (ms_ready),
-    .out_data  ({ms_col, ms_row, ms_data})
+    .out_data  ({ms_col, ms_row, ms_data}),
+    .scan_en   (scan_en)
   );
 
   // output port registers
@@ -432,21 +451,38 @@ module lrc_stripe #(
     if (!rst_n) begin
       row_ready_reg  <= 1'b0;
       done_reg       <= 1'b0;
-      summary_reg    <= 26'd0;
       smw_rvalid_reg <= 1'b0;
-      smw_rdata_reg  <= 8'd0;
       sme_rvalid_reg <= 1'b0;
-      sme_rdata_reg  <= 7'd0;
       idle_reg       <= 1'b1;
     end else begin
       row_ready_reg  <= row_ready;
       done_reg       <= solver_done;
-      summary_reg    <= solver_summary;
       smw_rvalid_reg <= solver_smw_rvalid;
-      smw_rdata_reg  <= solver_smw_rdata;
       sme_rvalid_reg <= solver_sme_rvalid;
-      sme_rdata_reg  <= solver_sme_rdata;
       idle_reg       <= stripe_idle;
+    end
+  end
+
+  // summary and seam replies, clocked with any of their valids
+  wire reply_load = solver_done | solver_smw_rvalid | solver_sme_rvalid;
+  wire reply_clk;
+
+  lrc_clock_gate u_reply_gate (
+    .clk     (clk),
+    .enable  (reply_load),
+    .scan_en (scan_en),
+    .gclk    (reply_clk)
+  );
+
+  always @(posedge reply_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summary_reg   <= 26'd0;
+      smw_rdata_reg <= 8'd0;
+      sme_rdata_reg <= 7'd0;
+    end else begin
+      summary_reg   <= solver_summary;
+      smw_rdata_reg <= solver_smw_rdata;
+      sme_rdata_reg <= solver_sme_rdata;
     end
   end
 
@@ -458,5 +494,40 @@ module lrc_stripe #(
   assign sme_rvalid   = sme_rvalid_reg;
   assign sme_rdata    = sme_rdata_reg;
   assign idle         = idle_reg;
+
+  // checks start after reset
+  reg checking;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // reset_seen has an initial value instead of a reset, so that a random start
+  // state cannot enable the checks before a reset has acted
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
+  property request_shut_without_request;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !(sm_cmd_valid || smw_valid || sme_valid) |-> !request_load;
+  endproperty
+
+  property reply_shut_without_reply;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !(solver_done || solver_smw_rvalid || solver_sme_rvalid) |-> !reply_load;
+  endproperty
+
+  request_gate_idle: assert property (request_shut_without_request);
+  reply_gate_idle: assert property (reply_shut_without_reply);
 
 endmodule
