@@ -73,9 +73,35 @@ module lrc_front_end #(
   reg done_q;
   reg finish;
 
+  // row state
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase   <= IDLE;
+      phase <= IDLE;
+    end else begin
+      case (phase)
+        IDLE:    if (begin_row) phase <= FILL;
+        FILL:    if (shift & (column == LAST_FILL)) phase <= RUN;
+        RUN:     if (end_row) phase <= DRAIN;
+        default: if (done_q) phase <= IDLE;
+      endcase
+    end
+  end
+
+  // sequencing clock
+  // Counters, tags and bank addresses change only in a row or at its start,
+  // so their gate opens outside IDLE and when a held word finds its bank free.
+  wire sequence_load = (phase != IDLE) | (held & ~bank_busy[bank]);
+  wire sequence_clk;
+
+  lrc_clock_gate u_sequence_gate (
+    .clk     (clk),
+    .enable  (sequence_load),
+    .scan_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  always @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
       column  <= 10'd0;
       group   <= 2'd0;
       waiting <= 1'b0;
@@ -85,7 +111,6 @@ module lrc_front_end #(
       case (phase)
         IDLE: begin
           if (begin_row) begin
-            phase  <= FILL;
             column <= 10'd0;
             tag    <= held_row;
           end
@@ -94,7 +119,6 @@ module lrc_front_end #(
         FILL: begin
           if (shift) begin
             if (column == LAST_FILL) begin
-              phase   <= RUN;
               column  <= 10'd0;
               group   <= LAST_GROUP;
               waiting <= 1'b0;
@@ -105,25 +129,24 @@ module lrc_front_end #(
         end
 
         RUN: begin
-          if (end_row) begin
-            phase <= DRAIN;
-          end else if (column_done) begin
-            if (source_ready) begin
-              column  <= column + 10'd1;
-              group   <= LAST_GROUP;
-              waiting <= 1'b0;
+          if (!end_row) begin
+            if (column_done) begin
+              if (source_ready) begin
+                column  <= column + 10'd1;
+                group   <= LAST_GROUP;
+                waiting <= 1'b0;
+              end else begin
+                waiting <= 1'b1;
+              end
             end else begin
-              waiting <= 1'b1;
+              group <= group - 2'd1;
             end
-          end else begin
-            group <= group - 2'd1;
           end
         end
 
         default: begin
           if (done_q) begin
-            phase <= IDLE;
-            bank  <= ~bank;
+            bank <= ~bank;
           end
         end
       endcase
@@ -169,32 +192,38 @@ module lrc_front_end #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
-      s1_group <= 2'd0;
-      s1_limit <= 5'd0;
       s1_left  <= 1'b0;
       s1_right <= 1'b0;
       s1_last  <= 1'b0;
       s2_valid <= 1'b0;
-      s2_group <= 2'd0;
       s2_left  <= 1'b0;
       s2_right <= 1'b0;
       s2_last  <= 1'b0;
-      s3_group <= 2'd0;
       s3_left  <= 1'b0;
     end else begin
       s1_valid <= issue;
-      s1_group <= group;
-      s1_limit <= limit;
       s1_left  <= issue & left_column;
       s1_right <= issue & right_column;
       s1_last  <= end_row;
       s2_valid <= s1_valid;
-      s2_group <= s1_group;
       s2_left  <= s1_left;
       s2_right <= s1_right;
       s2_last  <= s1_last;
-      s3_group <= s2_group;
       s3_left  <= s2_left;
+    end
+  end
+
+  always @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_group <= 2'd0;
+      s1_limit <= 5'd0;
+      s2_group <= 2'd0;
+      s3_group <= 2'd0;
+    end else begin
+      s1_group <= group;
+      s1_limit <= limit;
+      s2_group <= s1_group;
+      s3_group <= s2_group;
     end
   end
 
@@ -286,9 +315,19 @@ module lrc_front_end #(
     .done_word (right_word)
   );
 
+  // right word register, clocked for the bank writes alone
   reg [25:0] right_q;
+  wire       right_load = s2_right;
+  wire       right_clk;
 
-  always @(posedge clk)
+  lrc_clock_gate u_right_gate (
+    .clk     (clk),
+    .enable  (right_load),
+    .scan_en (scan_en),
+    .gclk    (right_clk)
+  );
+
+  always @(posedge right_clk)
     right_q <= right_word[25:0];
 
   // bank writes, then the row end one cycle after the last
@@ -299,17 +338,23 @@ module lrc_front_end #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      left_we    <= 1'b0;
-      left_addr  <= 9'd0;
-      right_we   <= 1'b0;
-      right_addr <= 9'd0;
-      finish     <= 1'b0;
-      done_q     <= 1'b0;
+      left_we  <= 1'b0;
+      right_we <= 1'b0;
+      finish   <= 1'b0;
+      done_q   <= 1'b0;
     end else begin
       left_we  <= s3_left;
       right_we <= s2_right;
       finish   <= s2_last;
       done_q   <= finish;
+    end
+  end
+
+  always @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_addr  <= 9'd0;
+      right_addr <= 9'd0;
+    end else begin
       if (done_q)
         left_addr <= 9'd0;
       else if (left_we)
@@ -332,5 +377,41 @@ module lrc_front_end #(
   assign row_done = done_q;
   assign row_tag  = tag;
   assign fe_idle  = (phase == IDLE) & ~held;
+
+  // checks start after reset
+  reg checking;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b0;
+    end else begin
+      checking <= 1'b1;
+    end
+  end
+
+  // reset_seen has an initial value instead of a reset, so that a random start
+  // state cannot enable the checks before a reset has acted
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
+  end
+
+  // between rows the front end has no work until a held word finds its bank free
+  property sequence_shut_between_rows;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    (phase == IDLE && (!held || bank_busy[bank])) |-> !sequence_load;
+  endproperty
+
+  property right_shut_without_write;
+    @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+    !s2_right |-> !right_load;
+  endproperty
+
+  sequence_gate_idle: assert property (sequence_shut_between_rows);
+  right_gate_idle: assert property (right_shut_without_write);
 
 endmodule
