@@ -317,8 +317,8 @@ module lrc_front_end #(
 
   // right word register, clocked for the bank writes alone
   reg [25:0] right_q;
-  wire       right_load = s2_right;
-  wire       right_clk;
+  wire right_load = s2_right;
+  wire right_clk;
 
   lrc_clock_gate u_right_gate (
     .clk     (clk),

@@ -188,3 +188,88 @@ paced-control: $(BENCH_BIN)
 	else echo "paced-control: a gap of $(PACED_CONTROL_GAP) fails as expected: $$finding"; fi
 
 bench-controls: overrun-control paced-control observe-assert-control
+
+# clock gate controls
+# Each control copies the RTL, plants one fault in a gate's enable or in a
+# wrapper's read term, builds the partition bench from the copy, runs one run
+# and requires the named assertion to fire. The idle controls open a gate
+# where its unit has no work; the bist controls drop the BIST reads from the
+# wrappers' read terms, so that their read-data registers hold in mbist mode.
+GATE_CONTROL_DIR ?= $(BENCH_DIR)/gate_controls
+GATE_CONTROL_FILES = $(filter-out rtl/%,$(BENCH_BUILD_FILES))
+GATE_CONTROL_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module lrc_stripe_tb \
+                     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL
+
+# $(call gate_control,name,file,line,planted line,run,assertion pattern)
+gate_control = \
+	dir=$(GATE_CONTROL_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.v $$dir/rtl/; \
+	python3 -c 'import sys; f, old, new = sys.argv[1:]; text = open(f).read(); \
+	  assert text.count(old) == 1, "line not found once"; open(f, "w").write(text.replace(old, new))' \
+	  $$dir/rtl/$(2) '$(strip $(3))' '$(strip $(4))' || \
+	  { echo "gate-control $(1) FAIL: the line to plant the fault in is not in $(2) once"; exit 1; }; \
+	grep -qF '$(strip $(4))' $$dir/rtl/$(2) || { echo "gate-control $(1) FAIL: the copy has no planted fault"; exit 1; }; \
+	verilator $(GATE_CONTROL_FLAGS) --Mdir $$dir/obj tb/lrc_stripe_tb.sv $$dir/rtl/*.v $(GATE_CONTROL_FILES) \
+	  > $$dir/build.log 2>&1 || { echo "gate-control $(1) FAIL: the bench did not build"; tail -5 $$dir/build.log; exit 1; }; \
+	$$dir/obj/Vlrc_stripe_tb $(5) +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1; \
+	fired=$$(grep -m1 -E 'Assertion failed in .*$(6)' $$dir/run.log | cut -c1-150); \
+	if [ -n "$$fired" ]; then echo "gate-control $(1): $$fired"; \
+	else echo "gate-control $(1) FAIL: $(5) ran without $(6) firing"; tail -3 $$dir/run.log; exit 1; fi
+
+GATE_CONTROLS = sequence right skid-main skid-skid request reply bank-idle bank-bist map-idle map-bist
+
+.PHONY: gate-controls $(addprefix gate-control-,$(GATE_CONTROLS))
+
+gate-control-sequence:
+	@$(call gate_control,sequence,lrc_front_end.v, \
+	  wire sequence_load = (phase != IDLE) | (held & ~bank_busy[bank]);, \
+	  wire sequence_load = (phase != IDLE) | held;,+test=workload,u_front_end\.sequence_gate_idle)
+
+gate-control-right:
+	@$(call gate_control,right,lrc_front_end.v, \
+	  wire right_load = s2_right;, \
+	  wire right_load = s2_valid;,+test=workload,u_front_end\.right_gate_idle)
+
+gate-control-skid-main:
+	@$(call gate_control,skid-main,lrc_port_skid.v, \
+	  wire main_load = advance & (skid_valid | take);, \
+	  wire main_load = advance;,+test=workload,_port\.main_gate_idle)
+
+gate-control-skid-skid:
+	@$(call gate_control,skid-skid,lrc_port_skid.v, \
+	  wire skid_load = take;, \
+	  wire skid_load = ready;,+test=workload,_port\.skid_gate_idle)
+
+gate-control-request:
+	@$(call gate_control,request,lrc_stripe.v, \
+	  wire request_load = sm_cmd_valid | smw_valid | sme_valid;, \
+	  wire request_load = sm_cmd_valid | smw_valid | sme_valid | cmd_valid_reg;,+test=workload,dut\.request_gate_idle)
+
+gate-control-reply:
+	@$(call gate_control,reply,lrc_stripe.v, \
+	  wire reply_load = solver_done | solver_smw_rvalid | solver_sme_rvalid;, \
+	  wire reply_load = solver_done | solver_smw_rvalid | solver_sme_rvalid | done_reg;,+test=workload,dut\.reply_gate_idle)
+
+gate-control-bank-idle:
+	@$(call gate_control,bank-idle,lrc_sram_1p512x32.v, \
+	  wire macro_read = macro_bist_en ? macro_bist_men & macro_bist_ren : macro_men & macro_ren;, \
+	  wire macro_read = macro_bist_en ? macro_bist_men & macro_bist_ren : macro_men;, \
+	  +test=workload,u_cand_banks\.u_[a-z]+_bank[01]\.read_gate_idle)
+
+gate-control-bank-bist:
+	@$(call gate_control,bank-bist,lrc_sram_1p512x32.v, \
+	  wire macro_read = macro_bist_en ? macro_bist_men & macro_bist_ren : macro_men & macro_ren;, \
+	  wire macro_read = macro_men & macro_ren;,+test=mbist,u_cand_banks\.u_[a-z]+_bank[01]\.read_gate_bist)
+
+gate-control-map-idle:
+	@$(call gate_control,map-idle,lrc_sram_2p512x16.v, \
+	  read_out <= macro_a_read | macro_b_read;, \
+	  read_out <= macro_a_read | macro_b_read | macro_b_men;,+test=workload,u_(left|right)_map\.read_gate_idle)
+
+gate-control-map-bist:
+	@$(call gate_control,map-bist,lrc_sram_2p512x16.v, \
+	  wire macro_a_read = macro_bist_en ? macro_a_bist_men : macro_a_men & a_ren;, \
+	  wire macro_a_read = macro_a_men & a_ren;,+test=mbist,u_(left|right)_map\.read_gate_bist)
+
+gate-controls: $(addprefix gate-control-,$(GATE_CONTROLS))
+
+bench-controls: gate-controls
