@@ -192,11 +192,11 @@ paced-control: $(BENCH_BIN)
 # stop on the named assertion. An edit is file@line@replacement@assertion, and
 # must match its line once. The copies are built without C++ optimization,
 # which takes about a minute against seven, and only one run is made on each.
-GATE_CONTROL_DIR ?= $(BENCH_DIR)/gate_control
-GATE_CONTROL_RUN ?= +test=workload
-GATE_CONTROL_OPT = OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
+TOP_GATE_CONTROL_DIR ?= $(BENCH_DIR)/top_gate_controls
+TOP_GATE_CONTROL_RUN ?= +test=workload
+TOP_GATE_CONTROL_OPT = OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 
-define GATE_CONTROL_EDITS
+define TOP_GATE_CONTROL_EDITS
 lrc_fifo.v@assign entry_enable[e] = push_hint & ~full_q & (write_pointer == e);@assign entry_enable[e] = 1'b1;@fifo_entry_shut
 lrc_fifo.v@assign entry_enable[e] = push_hint & ~full_q & (write_pointer == e);@assign entry_enable[e] = 1'b0;@fifo_entry_open
 lrc_census_demux.v@wire input_enable = accept_in | skid_valid;@wire input_enable = 1'b1;@census_input_shut
@@ -211,30 +211,116 @@ lrc_seam_resolver.v@wire statistics_enable = (state == WAIT_DONE) & (sm_cmd == C
 lrc_output_arbiter.v@wire [3:0] buffer_enable = ms_valid & ~buffer_valid;@wire [3:0] buffer_enable = 4'b1111;@output_buffer_shut
 lrc_output_arbiter.v@wire output_enable = |buffer_valid;@wire output_enable = 1'b1;@output_register_shut
 endef
-export GATE_CONTROL_EDITS
+export TOP_GATE_CONTROL_EDITS
 
-.PHONY: gate-controls
+.PHONY: top-gate-controls
 
-gate-controls:
-	@rm -rf $(GATE_CONTROL_DIR); mkdir -p $(GATE_CONTROL_DIR)
+top-gate-controls:
+	@rm -rf $(TOP_GATE_CONTROL_DIR); mkdir -p $(TOP_GATE_CONTROL_DIR)
 	@failed=0; \
-	printf '%s\n' "$$GATE_CONTROL_EDITS" > $(GATE_CONTROL_DIR)/edits.txt; \
+	printf '%s\n' "$$TOP_GATE_CONTROL_EDITS" > $(TOP_GATE_CONTROL_DIR)/edits.txt; \
 	while IFS='@' read -r file old new assertion; do \
-	  dir=$(GATE_CONTROL_DIR)/$$assertion; mkdir -p $$dir/rtl; cp rtl/*.v $$dir/rtl/; \
+	  dir=$(TOP_GATE_CONTROL_DIR)/$$assertion; mkdir -p $$dir/rtl; cp rtl/*.v $$dir/rtl/; \
 	  if ! python3 -c 'import sys; f, old, new = sys.argv[1:]; text = open(f).read(); \
 	    assert text.count(old) == 1, "line not found once"; open(f, "w").write(text.replace(old, new))' \
 	    $$dir/rtl/$$file "$$old" "$$new" 2> $$dir/edit.log; then \
-	    echo "gate-controls FAIL: $$assertion: the edit does not match $$file once"; failed=1; continue; \
+	    echo "top-gate-controls FAIL: $$assertion: the edit does not match $$file once"; failed=1; continue; \
 	  fi; \
-	  if ! verilator $(BENCH_VERILATOR_FLAGS) --MAKEFLAGS '$(GATE_CONTROL_OPT)' --Mdir $$dir/obj \
+	  if ! verilator $(BENCH_VERILATOR_FLAGS) --MAKEFLAGS '$(TOP_GATE_CONTROL_OPT)' --Mdir $$dir/obj \
 	    $(BENCH_TB_FILES) $(patsubst rtl/%,$$dir/rtl/%,$(BENCH_BUILD_FILES)) > $$dir/build.log 2>&1 < /dev/null; then \
-	    echo "gate-controls FAIL: $$assertion: the copy does not build"; tail -5 $$dir/build.log; failed=1; continue; \
+	    echo "top-gate-controls FAIL: $$assertion: the copy does not build"; tail -5 $$dir/build.log; failed=1; continue; \
 	  fi; \
-	  $$dir/obj/Vcriffel_lrc_tb $(GATE_CONTROL_RUN) +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1 < /dev/null; \
+	  $$dir/obj/Vcriffel_lrc_tb $(TOP_GATE_CONTROL_RUN) +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1 < /dev/null; \
 	  fired=$$(grep -m1 "Assertion failed in .*\.$$assertion" $$dir/run.log | cut -c1-160); \
-	  if [ -n "$$fired" ]; then echo "gate-controls: $$assertion fires: $$fired"; \
-	  else echo "gate-controls FAIL: $$assertion did not fire: $$(grep -m1 -E 'Assertion|ERROR|BENCH' $$dir/run.log)"; failed=1; fi; \
-	done < $(GATE_CONTROL_DIR)/edits.txt; \
+	  if [ -n "$$fired" ]; then echo "top-gate-controls: $$assertion fires: $$fired"; \
+	  else echo "top-gate-controls FAIL: $$assertion did not fire: $$(grep -m1 -E 'Assertion|ERROR|BENCH' $$dir/run.log)"; failed=1; fi; \
+	done < $(TOP_GATE_CONTROL_DIR)/edits.txt; \
 	exit $$failed
 
-bench-controls: overrun-control paced-control observe-assert-control gate-controls
+bench-controls: overrun-control paced-control observe-assert-control
+bench-controls: top-gate-controls
+
+# clock gate controls
+# Each control copies the RTL, plants one fault in a gate's enable or in a
+# wrapper's read term, builds the partition bench from the copy, runs one run
+# and requires the named assertion to fire. The idle controls open a gate
+# where its unit has no work; the bist controls drop the BIST reads from the
+# wrappers' read terms, so that their read-data registers hold in mbist mode.
+STRIPE_GATE_CONTROL_DIR ?= $(BENCH_DIR)/stripe_gate_controls
+STRIPE_GATE_CONTROL_FILES = $(filter-out rtl/%,$(BENCH_BUILD_FILES))
+STRIPE_GATE_CONTROL_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module lrc_stripe_tb \
+                     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL
+
+# $(call gate_control,name,file,line,planted line,run,assertion pattern)
+gate_control = \
+	dir=$(STRIPE_GATE_CONTROL_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.v $$dir/rtl/; \
+	python3 -c 'import sys; f, old, new = sys.argv[1:]; text = open(f).read(); \
+	  assert text.count(old) == 1, "line not found once"; open(f, "w").write(text.replace(old, new))' \
+	  $$dir/rtl/$(2) '$(strip $(3))' '$(strip $(4))' || \
+	  { echo "stripe-gate-control $(1) FAIL: the line to plant the fault in is not in $(2) once"; exit 1; }; \
+	grep -qF '$(strip $(4))' $$dir/rtl/$(2) || { echo "stripe-gate-control $(1) FAIL: the copy has no planted fault"; exit 1; }; \
+	verilator $(STRIPE_GATE_CONTROL_FLAGS) --Mdir $$dir/obj tb/lrc_stripe_tb.sv $$dir/rtl/*.v $(STRIPE_GATE_CONTROL_FILES) \
+	  > $$dir/build.log 2>&1 || { echo "stripe-gate-control $(1) FAIL: the bench did not build"; tail -5 $$dir/build.log; exit 1; }; \
+	$$dir/obj/Vlrc_stripe_tb $(5) +period_ns=$(BENCH_PERIOD) > $$dir/run.log 2>&1; \
+	fired=$$(grep -m1 -E 'Assertion failed in .*$(6)' $$dir/run.log | cut -c1-150); \
+	if [ -n "$$fired" ]; then echo "stripe-gate-control $(1): $$fired"; \
+	else echo "stripe-gate-control $(1) FAIL: $(5) ran without $(6) firing"; tail -3 $$dir/run.log; exit 1; fi
+
+STRIPE_GATE_CONTROLS = sequence right skid-main skid-skid request reply bank-idle bank-bist map-idle map-bist
+
+.PHONY: stripe-gate-controls $(addprefix stripe-gate-control-,$(STRIPE_GATE_CONTROLS))
+
+stripe-gate-control-sequence:
+	@$(call gate_control,sequence,lrc_front_end.v, \
+	  wire sequence_load = (phase != IDLE) | (held & ~bank_busy[bank]);, \
+	  wire sequence_load = (phase != IDLE) | held;,+test=workload,u_front_end\.sequence_gate_idle)
+
+stripe-gate-control-right:
+	@$(call gate_control,right,lrc_front_end.v, \
+	  wire right_load = s2_right;, \
+	  wire right_load = s2_valid;,+test=workload,u_front_end\.right_gate_idle)
+
+stripe-gate-control-skid-main:
+	@$(call gate_control,skid-main,lrc_port_skid.v, \
+	  wire main_load = advance & (skid_valid | take);, \
+	  wire main_load = advance;,+test=workload,_port\.main_gate_idle)
+
+stripe-gate-control-skid-skid:
+	@$(call gate_control,skid-skid,lrc_port_skid.v, \
+	  wire skid_load = take;, \
+	  wire skid_load = ready;,+test=workload,_port\.skid_gate_idle)
+
+stripe-gate-control-request:
+	@$(call gate_control,request,lrc_stripe.v, \
+	  wire request_load = sm_cmd_valid | smw_valid | sme_valid;, \
+	  wire request_load = sm_cmd_valid | smw_valid | sme_valid | cmd_valid_reg;,+test=workload,dut\.request_gate_idle)
+
+stripe-gate-control-reply:
+	@$(call gate_control,reply,lrc_stripe.v, \
+	  wire reply_load = solver_done | solver_smw_rvalid | solver_sme_rvalid;, \
+	  wire reply_load = solver_done | solver_smw_rvalid | solver_sme_rvalid | done_reg;,+test=workload,dut\.reply_gate_idle)
+
+stripe-gate-control-bank-idle:
+	@$(call gate_control,bank-idle,lrc_sram_1p512x32.v, \
+	  wire macro_read = macro_bist_en ? macro_bist_men & macro_bist_ren : macro_men & macro_ren;, \
+	  wire macro_read = macro_bist_en ? macro_bist_men & macro_bist_ren : macro_men;, \
+	  +test=workload,u_cand_banks\.u_[a-z]+_bank[01]\.read_gate_idle)
+
+stripe-gate-control-bank-bist:
+	@$(call gate_control,bank-bist,lrc_sram_1p512x32.v, \
+	  wire macro_read = macro_bist_en ? macro_bist_men & macro_bist_ren : macro_men & macro_ren;, \
+	  wire macro_read = macro_men & macro_ren;,+test=mbist,u_cand_banks\.u_[a-z]+_bank[01]\.read_gate_bist)
+
+stripe-gate-control-map-idle:
+	@$(call gate_control,map-idle,lrc_sram_2p512x16.v, \
+	  read_out <= macro_a_read | macro_b_read;, \
+	  read_out <= macro_a_read | macro_b_read | macro_b_men;,+test=workload,u_(left|right)_map\.read_gate_idle)
+
+stripe-gate-control-map-bist:
+	@$(call gate_control,map-bist,lrc_sram_2p512x16.v, \
+	  wire macro_a_read = macro_bist_en ? macro_a_bist_men : macro_a_men & a_ren;, \
+	  wire macro_a_read = macro_a_men & a_ren;,+test=mbist,u_(left|right)_map\.read_gate_bist)
+
+stripe-gate-controls: $(addprefix stripe-gate-control-,$(STRIPE_GATE_CONTROLS))
+
+bench-controls: stripe-gate-controls
