@@ -3,7 +3,9 @@ module lrc_map_fifo #(
     parameter ADDR_BITS = 3
 ) (
     input clk,
+    input branch_clk,
     input rst_n,
+    input scan_en,
     input push,
     input [WIDTH-1:0] push_data,
     output out_valid,
@@ -15,18 +17,38 @@ module lrc_map_fifo #(
 
     localparam [ADDR_BITS:0] DEPTH = 1 << ADDR_BITS;
 
-    reg [WIDTH-1:0] slot [0:DEPTH-1];
     reg [ADDR_BITS:0] write_ptr;
     reg [ADDR_BITS:0] read_ptr;
 
     wire [ADDR_BITS:0] count = write_ptr - read_ptr;
     wire pop = out_valid && out_ready;
 
-    always @(posedge clk) begin
-        if (push) begin
-            slot[write_ptr[ADDR_BITS-1:0]] <= push_data;
+    // one gate a slot, open for its write
+    wire [DEPTH-1:0] slot_open;
+    wire [WIDTH*DEPTH-1:0] slots;
+
+    genvar k;
+    generate
+        for (k = 0; k < DEPTH; k = k + 1) begin : entry
+            reg [WIDTH-1:0] slot;
+            wire slot_clk;
+
+            assign slot_open[k] = push && write_ptr[ADDR_BITS-1:0] == k;
+
+            lrc_clock_gate u_slot_gate (
+                .clk(branch_clk),
+                .enable(slot_open[k]),
+                .scan_en(scan_en),
+                .gclk(slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                slot <= push_data;
+            end
+
+            assign slots[k*WIDTH +: WIDTH] = slot;
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -48,7 +70,7 @@ module lrc_map_fifo #(
 
     assign empty = write_ptr == read_ptr;
     assign out_valid = !empty;
-    assign out_data = slot[read_ptr[ADDR_BITS-1:0]];
+    assign out_data = slots[read_ptr[ADDR_BITS-1:0]*WIDTH +: WIDTH];
     assign free = DEPTH - count;
 
 endmodule

@@ -3,6 +3,7 @@ module lrc_solver #(
 ) (
     input clk,
     input rst_n,
+    input scan_en,
     input [1:0] stripe_id,
     input cmd_valid,
     input [2:0] cmd,
@@ -106,30 +107,34 @@ module lrc_solver #(
 
     wire finishing = mode != 3'd0 && !waiting && !scan_more && !scan_issue && stage_valid == 4'b1000;
 
+    // solver branch, shut while there is no row and no command
+    wire branch_open = cmd_valid || row_active || mode != 3'd0;
+    wire solver_clk;
+
+    lrc_clock_gate u_branch_gate (
+        .clk(clk),
+        .enable(branch_open),
+        .scan_en(scan_en),
+        .gclk(solver_clk)
+    );
+
+    // command
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mode <= 3'd0;
             waiting <= 1'b0;
-            first_pass <= 1'b0;
             row_active <= 1'b0;
-            claim_count <= 2'd0;
             done_pulse <= 1'b0;
             scan_more <= 1'b0;
-            scan_next <= 9'd0;
         end else begin
             done_pulse <= finishing;
             if (accept) begin
                 mode <= cmd;
-                first_pass <= new_row;
-                scan_next <= cmd == LABEL ? LAST : 9'd0;
             end else if (finishing) begin
                 mode <= 3'd0;
             end
             if (new_row) begin
                 row_active <= 1'b1;
-                claim_count <= 2'd1;
-            end else if (accept && cmd == CLAIM) begin
-                claim_count <= claim_count + 1'b1;
             end else if (finishing && output_mode) begin
                 row_active <= 1'b0;
             end
@@ -139,17 +144,45 @@ module lrc_solver #(
             end else if (accept) begin
                 waiting <= 1'b1;
             end
+            if (issue && scan_next == scan_end) begin
+                scan_more <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge solver_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_pass <= 1'b0;
+            claim_count <= 2'd0;
+            scan_next <= 9'd0;
+        end else begin
+            if (accept) begin
+                first_pass <= new_row;
+                scan_next <= cmd == LABEL ? LAST : 9'd0;
+            end
             if (issue) begin
                 scan_next <= scan_step;
-                if (scan_next == scan_end) begin
-                    scan_more <= 1'b0;
-                end
+            end
+            if (new_row) begin
+                claim_count <= 2'd1;
+            end else if (accept && cmd == CLAIM) begin
+                claim_count <= claim_count + 1'b1;
             end
         end
     end
 
     // row settings
-    always @(posedge clk) begin
+    wire row_open = cmd_valid && !row_active;
+    wire row_clk;
+
+    lrc_clock_gate u_row_gate (
+        .clk(solver_clk),
+        .enable(row_open),
+        .scan_en(scan_en),
+        .gclk(row_clk)
+    );
+
+    always @(posedge row_clk) begin
         if (new_row) begin
             row_number <= row_tag;
             margin <= cfg_margin;
@@ -161,15 +194,28 @@ module lrc_solver #(
     // right map clear after reset
     // the labelling pass leaves every claim of a row empty for the next row, but the first row
     // after reset would see whatever power-up or the memory test left in the map
+    wire clear_clk;
+
+    lrc_clock_gate u_clear_gate (
+        .clk(clk),
+        .enable(init_on),
+        .scan_en(scan_en),
+        .gclk(clear_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             init_on <= 1'b1;
+        end else if (init_on && init_addr == LAST) begin
+            init_on <= 1'b0;
+        end
+    end
+
+    always @(posedge clear_clk or negedge rst_n) begin
+        if (!rst_n) begin
             init_addr <= 9'd0;
         end else if (init_on) begin
             init_addr <= init_addr + 1'b1;
-            if (init_addr == LAST) begin
-                init_on <= 1'b0;
-            end
         end
     end
 
@@ -200,7 +246,17 @@ module lrc_solver #(
         end
     end
 
-    always @(posedge clk) begin
+    wire address_open = scan_more || smw_valid || sme_valid;
+    wire address_clk;
+
+    lrc_clock_gate u_address_gate (
+        .clk(solver_clk),
+        .enable(address_open),
+        .scan_en(scan_en),
+        .gclk(address_clk)
+    );
+
+    always @(posedge address_clk) begin
         if (issue) begin
             left_addr <= scan_next;
         end else if (smw_valid) begin
@@ -222,7 +278,17 @@ module lrc_solver #(
         end
     end
 
-    always @(posedge clk) begin
+    wire stage_open = scan_issue || stage_valid[1] || stage_valid[2] || stage_valid[3];
+    wire stage_clk;
+
+    lrc_clock_gate u_stage_gate (
+        .clk(solver_clk),
+        .enable(stage_open),
+        .scan_en(scan_en),
+        .gclk(stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
         stage_pixel1 <= left_addr;
         stage_pixel2 <= stage_pixel1;
         stage_pixel3 <= stage_pixel2;
@@ -240,7 +306,9 @@ module lrc_solver #(
 
     lrc_solver_update update (
         .clk(clk),
+        .branch_clk(solver_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .confirm(mode == CONFIRM),
         .first_pass(first_pass),
         .margin(margin),
@@ -249,6 +317,7 @@ module lrc_solver #(
         .left_entry(ml_a_rdata[9:0]),
         .left_cand(cl_rdata[25:0]),
         .partner(partner),
+        .read_valid(loop_read),
         .check_valid(loop_mode && stage_valid[3]),
         .decide_valid(loop_write),
         .right_entry(mr_a_rdata),
@@ -269,7 +338,9 @@ module lrc_solver #(
 
     lrc_solver_seam seam (
         .clk(clk),
+        .branch_clk(solver_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .margin(margin),
         .tolerance(tolerance),
         .west_valid(smw_valid),
@@ -303,11 +374,17 @@ module lrc_solver #(
     wire [8:0] label_left_wdata;
     wire [15:0] label_right_wdata;
 
+    wire label_entry = label_mode && stage_valid[2];
+    wire label_open = (cmd_valid && cmd == LABEL) || label_entry;
+
     lrc_solver_label label (
         .clk(clk),
+        .branch_clk(solver_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
+        .gate_open(label_open),
         .start(accept && cmd == LABEL),
-        .entry_valid(label_mode && stage_valid[2]),
+        .entry_valid(label_entry),
         .pixel(stage_pixel2),
         .left_entry(ml_a_rdata[9:0]),
         .right_entry(mr_a_rdata),
@@ -325,12 +402,16 @@ module lrc_solver #(
     wire [FIFO_BITS:0] free;
     wire [85:0] out_data;
     wire output_entry = output_mode && stage_valid[2];
+    wire fill_open = (cmd_valid && cmd == OUTPUT) || output_entry;
 
     lrc_solver_output #(
         .ADDR_BITS(FIFO_BITS)
     ) out (
         .clk(clk),
+        .branch_clk(solver_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
+        .gate_open(fill_open),
         .start(accept && cmd == OUTPUT),
         .bounds(bounds),
         .stripe_id(stripe_id),
@@ -351,7 +432,9 @@ module lrc_solver #(
         .ADDR_BITS(FIFO_BITS)
     ) fifo (
         .clk(clk),
+        .branch_clk(solver_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .push(push),
         .push_data(push_data),
         .out_valid(ms_valid),
@@ -467,6 +550,52 @@ module lrc_solver #(
         @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
         (loop_read && first_pass) |-> (cl_rdata[5:0] < D && cl_rdata[18:13] < D);
     endproperty
+
+    // clock gates shut only without work
+    property branch_without_work;
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+        !u_branch_gate.enable |-> !(cmd_valid || scan_more || scan_issue || stage_valid != 4'd0 || smw_valid || sme_valid
+                                    || seam_busy || update.hold1_we || fifo.push);
+    endproperty
+
+    property scan_gates_without_work;
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+        !((!u_row_gate.enable && new_row)
+          || (!u_address_gate.enable && (issue || smw_valid || sme_valid))
+          || (!u_stage_gate.enable && (scan_issue || stage_valid[3:1] != 3'd0))
+          || (!u_clear_gate.enable && init_on));
+    endproperty
+
+    property loop_gates_without_work;
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+        !((!update.u_check_gate.enable && loop_mode && stage_valid[2])
+          || (!update.u_decide_gate.enable && loop_mode && stage_valid[3])
+          || (!update.u_hold_gate.enable && (loop_write || update.hold1_we)));
+    endproperty
+
+    property pass_gates_without_work;
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+        !((!label.u_label_gate.enable && ((accept && cmd == LABEL) || (label_mode && stage_valid[2])))
+          || (!out.u_fill_gate.enable && ((accept && cmd == OUTPUT) || (output_mode && stage_valid[2]))));
+    endproperty
+
+    property seam_gate_without_work;
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+        !seam.u_seam_gate.enable |-> !(smw_valid || seam.west_stage[2:1] != 2'd0 || seam.west_check[3] || seam.write_we
+                                       || seam.old1_we || (sme_valid && sme_op));
+    endproperty
+
+    property slot_gates_without_work;
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+        fifo.push |-> (fifo.slot_open[fifo.write_ptr[FIFO_BITS-1:0]] && $onehot(fifo.slot_open));
+    endproperty
+
+    branch_shut_idle: assert property (branch_without_work);
+    scan_gates_idle: assert property (scan_gates_without_work);
+    loop_gates_idle: assert property (loop_gates_without_work);
+    pass_gates_idle: assert property (pass_gates_without_work);
+    seam_gate_idle: assert property (seam_gate_without_work);
+    slot_gates_idle: assert property (slot_gates_without_work);
 
     command_free: assert property (commands_when_free);
     row_start: assert property (row_starts_ready);

@@ -1,6 +1,9 @@
 module lrc_solver_label (
     input clk,
+    input branch_clk,
     input rst_n,
+    input scan_en,
+    input gate_open,
     input start,
     input entry_valid,
     input [8:0] pixel,
@@ -35,7 +38,16 @@ module lrc_solver_label (
     reg [5:0] right_first;
     reg [5:0] right_last;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire label_clk;
+
+    lrc_clock_gate u_label_gate (
+        .clk(branch_clk),
+        .enable(gate_open),
+        .scan_en(scan_en),
+        .gclk(label_clk)
+    );
+
+    always @(posedge label_clk or negedge rst_n) begin
         if (!rst_n) begin
             left_any <= 1'b0;
             left_first <= 6'd0;
@@ -83,7 +95,7 @@ module lrc_solver_label (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge label_clk) begin
         write_pixel <= pixel;
         if (left_valid) begin
             left_label <= {1'b0, 2'd0, left_entry[5:0]};

@@ -2,7 +2,10 @@ module lrc_solver_output #(
     parameter ADDR_BITS = 3
 ) (
     input clk,
+    input branch_clk,
     input rst_n,
+    input scan_en,
+    input gate_open,
     input start,
     input [27:0] bounds,
     input [1:0] stripe_id,
@@ -60,7 +63,16 @@ module lrc_solver_output #(
         .valid(right_valid)
     );
 
-    always @(posedge clk) begin
+    wire fill_clk;
+
+    lrc_clock_gate u_fill_gate (
+        .clk(branch_clk),
+        .enable(gate_open),
+        .scan_en(scan_en),
+        .gclk(fill_clk)
+    );
+
+    always @(posedge fill_clk) begin
         if (start) begin
             left_west <= bounds[6:0];
             left_east_bound <= bounds[13:7];
@@ -79,7 +91,7 @@ module lrc_solver_output #(
     // four columns a word
     reg [47:0] packed_entries;
 
-    always @(posedge clk) begin
+    always @(posedge fill_clk) begin
         if (entry_valid) begin
             case (pixel[1:0])
                 2'd0: packed_entries[15:0] <= {right_result, left_result};

@@ -1,6 +1,8 @@
 module lrc_solver_seam (
     input clk,
+    input branch_clk,
     input rst_n,
+    input scan_en,
     input [6:0] margin,
     input tolerance,
     input west_valid,
@@ -52,7 +54,20 @@ module lrc_solver_seam (
         end
     end
 
-    always @(posedge clk) begin
+    // accesses in flight and checks not yet written
+    reg write_we;
+    reg old1_we;
+    wire seam_open = west_valid || east_valid || (|west_stage) || write_we || old1_we;
+    wire seam_clk;
+
+    lrc_clock_gate u_seam_gate (
+        .clk(branch_clk),
+        .enable(seam_open),
+        .scan_en(scan_en),
+        .gclk(seam_clk)
+    );
+
+    always @(posedge seam_clk) begin
         west_addr1 <= west_addr;
         west_addr2 <= west_addr1;
         west_addr3 <= west_addr2;
@@ -64,10 +79,8 @@ module lrc_solver_seam (
     // checks not yet in the map
     // a check is written one cycle after its data returns, so the three checks before
     // an access can still be missing from or racing its read
-    reg write_we;
     reg [8:0] write_addr;
     reg [9:0] write_entry;
-    reg old1_we;
     reg [8:0] old1_addr;
     reg [9:0] old1_entry;
     reg old2_we;
@@ -119,7 +132,7 @@ module lrc_solver_seam (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge seam_clk) begin
         write_addr <= west_addr3;
         write_entry <= checked;
         old1_addr <= write_addr;
@@ -164,7 +177,7 @@ module lrc_solver_seam (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge seam_clk) begin
         claim_addr <= east_addr;
         claim_cd <= east_cd;
     end

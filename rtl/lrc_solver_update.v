@@ -1,6 +1,8 @@
 module lrc_solver_update (
     input clk,
+    input branch_clk,
     input rst_n,
+    input scan_en,
     input confirm,
     input first_pass,
     input [6:0] margin,
@@ -9,6 +11,7 @@ module lrc_solver_update (
     input [9:0] left_entry,
     input [25:0] left_cand,
     output [8:0] partner,
+    input read_valid,
     input check_valid,
     input decide_valid,
     input [15:0] right_entry,
@@ -43,7 +46,16 @@ module lrc_solver_update (
     reg [6:0] check_c1;
     reg [6:0] check_c2;
 
-    always @(posedge clk) begin
+    wire check_clk;
+
+    lrc_clock_gate u_check_gate (
+        .clk(branch_clk),
+        .enable(read_valid),
+        .scan_en(scan_en),
+        .gclk(check_clk)
+    );
+
+    always @(posedge check_clk) begin
         check_d <= read_d;
         check_state <= read_state;
         check_second <= read_second;
@@ -75,7 +87,16 @@ module lrc_solver_update (
     wire check_pending = check_state == PENDING;
     wire check_active = check_valid && !check_west && (check_pending || check_state == VALID);
 
-    always @(posedge clk) begin
+    wire decide_clk;
+
+    lrc_clock_gate u_decide_gate (
+        .clk(branch_clk),
+        .enable(check_valid),
+        .scan_en(scan_en),
+        .gclk(decide_clk)
+    );
+
+    always @(posedge decide_clk) begin
         decide_d <= check_d;
         decide_partner <= check_partner;
         decide_pending <= check_pending;
@@ -141,7 +162,18 @@ module lrc_solver_update (
     assign right_wdata = {2'b01, 8'd0, decide_d};
 
     // claims in flight
-    always @(posedge clk) begin
+    // hold2_cd takes the claim of hold1 in the cycle after it, so the gate stays open while hold1_we is set
+    wire hold_open = decide_valid || hold1_we;
+    wire hold_clk;
+
+    lrc_clock_gate u_hold_gate (
+        .clk(branch_clk),
+        .enable(hold_open),
+        .scan_en(scan_en),
+        .gclk(hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
         hold1_addr <= decide_partner;
         hold1_cd <= decide_d;
         hold2_cd <= hold1_cd;

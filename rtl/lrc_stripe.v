@@ -350,6 +350,7 @@ module lrc_stripe #(
   ) u_solver (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .stripe_id     (stripe_reg),
     .cmd_valid     (cmd_valid_reg),
     .cmd           (cmd_reg),

@@ -188,3 +188,71 @@ paced-control: $(BENCH_BIN)
 	else echo "paced-control: a gap of $(PACED_CONTROL_GAP) fails as expected: $$finding"; fi
 
 bench-controls: overrun-control paced-control observe-assert-control
+
+# controls of the solver's assertions
+# Each control builds the solver's unit bench from a copy of the RTL in which
+# one line (CONTROL_OLD) is replaced by CONTROL_NEW, runs it once, and requires
+# the named assertion to fire. The lines are passed in the environment, since
+# they hold quotes.
+SOLVER_CONTROL_DIR ?= $(BENCH_DIR)/solver_controls
+SOLVER_CONTROL_RUN ?= +rows=16 +seed=1
+SOLVER_CONTROL_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module lrc_solver_tb \
+                       --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL
+
+# $(call solver_control,name,file,assertion)
+solver_control = dir=$(SOLVER_CONTROL_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir/rtl; cp rtl/*.v $$dir/rtl/; \
+	python3 -c 'import os, sys; f = sys.argv[1]; old = os.environ["CONTROL_OLD"]; new = os.environ["CONTROL_NEW"]; \
+	  text = open(f).read(); assert text.count(old) == 1, "line not found once"; open(f, "w").write(text.replace(old, new))' \
+	  $$dir/rtl/$(2) || { echo "$(1) FAIL: the line to change is not in $(2) once"; exit 1; }; \
+	! cmp -s rtl/$(2) $$dir/rtl/$(2) || { echo "$(1) FAIL: the copy is unchanged"; exit 1; }; \
+	verilator $(SOLVER_CONTROL_FLAGS) --Mdir $$dir/obj tb/lrc_solver_tb.sv \
+	  $(patsubst rtl/%,$$dir/rtl/%,$(BENCH_DUT_FILES)) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	$$dir/obj/Vlrc_solver_tb $(SOLVER_CONTROL_RUN) > $$dir/run.log 2>&1; \
+	fired=$$(grep -m1 'Assertion failed in .*\.$(3)' $$dir/run.log | cut -c1-160); \
+	if [ -n "$$fired" ]; then echo "$(1): $(3) fires: $$fired"; \
+	else echo "$(1) FAIL: $(3) did not fire"; tail -5 $$dir/run.log; exit 1; fi
+
+SOLVER_CONTROLS = branch-gate-control scan-gates-control loop-gates-control pass-gates-control \
+                  seam-gate-control slot-gates-control
+
+.PHONY: solver-controls $(SOLVER_CONTROLS)
+
+# the branch shut between the commands of a row
+branch-gate-control: export CONTROL_OLD = wire branch_open = cmd_valid || row_active || mode != 3'd0;
+branch-gate-control: export CONTROL_NEW = wire branch_open = cmd_valid || mode != 3'd0;
+branch-gate-control:
+	@$(call solver_control,$@,lrc_solver.v,branch_shut_idle)
+
+# the addresses shut for east seam reads
+scan-gates-control: export CONTROL_OLD = wire address_open = scan_more || smw_valid || sme_valid;
+scan-gates-control: export CONTROL_NEW = wire address_open = scan_more || smw_valid;
+scan-gates-control:
+	@$(call solver_control,$@,lrc_solver.v,scan_gates_idle)
+
+# the claims in flight shut in the cycle after the last decision of a pass
+loop-gates-control: export CONTROL_OLD = wire hold_open = decide_valid || hold1_we;
+loop-gates-control: export CONTROL_NEW = wire hold_open = decide_valid;
+loop-gates-control:
+	@$(call solver_control,$@,lrc_solver_update.v,loop_gates_idle)
+
+# the labelling summary shut at its start
+pass-gates-control: export CONTROL_OLD = wire label_open = (cmd_valid && cmd == LABEL) || label_entry;
+pass-gates-control: export CONTROL_NEW = wire label_open = label_entry;
+pass-gates-control:
+	@$(call solver_control,$@,lrc_solver.v,pass_gates_idle)
+
+# the seam checks shut before their last write moves on
+seam-gate-control: export CONTROL_OLD = wire seam_open = west_valid || east_valid || (|west_stage) || write_we || old1_we;
+seam-gate-control: export CONTROL_NEW = wire seam_open = west_valid || east_valid || (|west_stage) || write_we;
+seam-gate-control:
+	@$(call solver_control,$@,lrc_solver_seam.v,seam_gate_idle)
+
+# the upper four slots never opened
+slot-gates-control: export CONTROL_OLD = assign slot_open[k] = push && write_ptr[ADDR_BITS-1:0] == k;
+slot-gates-control: export CONTROL_NEW = assign slot_open[k] = push && write_ptr[ADDR_BITS-2:0] == k;
+slot-gates-control:
+	@$(call solver_control,$@,lrc_map_fifo.v,slot_gates_idle)
+
+solver-controls: $(SOLVER_CONTROLS)
+
+bench-controls: solver-controls

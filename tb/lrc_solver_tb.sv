@@ -121,6 +121,7 @@ module lrc_solver_tb;
     ) dut (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(1'b0),
         .stripe_id(stripe_id),
         .cmd_valid(cmd_valid),
         .cmd(cmd),
