@@ -144,8 +144,13 @@ spare-tables:
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record after
 # a change that moves the recorded figures
 SIGNOFF_ARGS ?=
+# The controls of the bench's checks and assertions read no layout, so they
+# run beside the rest, and the sign-off waits for them at its end.
 .PHONY: signoff
 signoff:
+	@mkdir -p build/controls && rm -f build/controls/bench.status
+	@$(MAKE) --no-print-directory bench-controls BENCH_DIR=build/controls/bench > build/controls/bench.log 2>&1; \
+	  echo $$? > build/controls/bench.status &
 	$(MAKE) --no-print-directory lrc_stripe-gds lrc_stripe-views lrc_stripe-equiv lrc_stripe-rtl-equiv
 	signoff run signoff/lrc_stripe.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory criffel_lrc-take-views
@@ -155,6 +160,9 @@ signoff:
 	  unit mbist-faults mbist-faults-netlist bench-sim xcheck criffel_lrc-flat-timing criffel_lrc-ir-modes hold-share
 	$(MAKE) --no-print-directory atpg atpg-control handoff
 	$(MAKE) --no-print-directory patterns-sim patterns-xcheck patterns-controls patterns-power stil stil-syntax
+	@while [ ! -f build/controls/bench.status ]; do sleep 10; done; \
+	grep -h -E '^[a-z-]+(: | FAIL)' build/controls/bench.log | cut -c1-160; \
+	test "$$(cat build/controls/bench.status)" = 0 || { echo "signoff: bench-controls FAILED"; exit 1; }
 
 # hold-repair buffers under 2% of each level's cell area
 .PHONY: hold-share

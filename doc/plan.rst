@@ -578,3 +578,68 @@ stretch for a window are routed whole, on Metal2 to Metal4 only. ID[0]
 keeps its wiring, loses the via on the tie-low cell's pin and gains a
 branch from the tie-high cell. ``scripts/def_splice.py`` puts the routed
 wiring into the patched DEF, and the flow's report and GDS steps run on it.
+
+Power recovery (release 3.0)
+----------------------------
+
+Release 3.0 lowers the power of both levels at the same clock, function,
+ports, ``D``, macros, partitions and outline as the 3.0 base. Power is the
+sign-off power check at its typical corner (``typ_1p20V_25C``) on the final
+layouts, with the activity of the top-level testbench's workload, paced and
+idle runs. The chip's figure is the top's run plus the run of each partition
+instance in the same testbench (``make power-breakdown``). The base reads
+206.9, 190.8 and 116.9 mW (Power run 01).
+
+In the base, registers take 94.1 mW of the workload figure, and 71.3 mW of
+that is in registers without a clock gate: every top register, and in each
+partition the solver, the port registers and the front end's sequencing.
+The clock network takes 39.9 mW (11.2 mW in the top's tree), the macros
+51.2 mW, and leakage 0.04 mW. The solver drops 63% of the left candidate
+reads and 49% of the right candidate reads. Leakage is too small for cell
+swaps to matter.
+
+Goals
+~~~~~
+
+====================================  ========  ===========
+figure                                base      3.0 goal
+====================================  ========  ===========
+chip, workload run                    206.9 mW  170 mW
+chip, paced run                       190.8 mW  150 mW
+chip, idle run                        116.9 mW  50 mW
+sign-off ``power_mw``, lrc_stripe     41.38 mW  35 mW
+sign-off ``power_mw``, criffel_lrc    204.05 mW 170 mW
+row time, top testbench workload      2,786     2,840 cycles
+boundary spread at a partition edge   0.198 ns  0.18 ns
+====================================  ========  ===========
+
+The goals are the project's own. The two sign-off figures are goals in the
+sign-off configurations, the chip figures are checked by the power
+breakdown, and the boundary spread by flat timing at both corners. Every
+target of the requirements, the release bars and the 98% stuck-at goal of
+each level stay as they are.
+
+Changes
+~~~~~~~
+
+The changes were made in the order of their expected gain, and each was
+measured on the routed layouts by the sign-off power check before the next
+was made (``runs/power_02.rst``).
+
+=========================================  ===========  ===========
+change                                     expected,    expected,
+                                           workload     idle
+=========================================  ===========  ===========
+top register banks behind clock gates      20-25 mW     25-28 mW
+solver and partition port registers        10-15 mW     24-28 mW
+behind gates, one gate over the solver
+no dropped macro read, no silent loop      6-10 mW      none
+write
+gates at the root of their branches, tree  3-6 mW       15-22 mW
+buffers chosen for clock power
+=========================================  ===========  ===========
+
+The idle estimates add up to 64 to 78 mW against the 66.9 mW that the idle
+goal needs, so the goal depends on the trees as much as on the registers.
+The observe trees are left as they are, because gating their inputs would
+put a cell on every tapped macro pin.
