@@ -49,10 +49,8 @@ module lrc_output_arbiter (
         .gclk    (buffer_clk)
       );
 
-      always @(posedge buffer_clk) begin
-        if (ms_valid[g] & ~buffer_valid[g])
-          word <= {ms_data[64*g +: 64], ms_row[11*g +: 11], ms_col[11*g +: 11]};
-      end
+      always @(posedge buffer_clk)
+        word <= {ms_data[64*g +: 64], ms_row[11*g +: 11], ms_col[11*g +: 11]};
 
       assign buffer_word[g] = word;
     end

@@ -256,6 +256,7 @@ module lrc_seam_resolver #(
     end
   end
 
+  // the gate is the bounds' only load enable
   wire bounds_enable = (state == SUMMARY);
   wire bounds_clk;
 
@@ -269,7 +270,7 @@ module lrc_seam_resolver #(
   always @(posedge bounds_clk or negedge rst_n) begin
     if (!rst_n) begin
       sm_bounds <= 112'd0;
-    end else if (state == SUMMARY) begin
+    end else begin
       for (s = 0; s < 4; s = s + 1)
         sm_bounds[28*s +: 28] <= {right_east[s], right_west[s], left_east[s], left_west[s]};
     end

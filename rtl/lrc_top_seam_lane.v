@@ -67,7 +67,7 @@ module lrc_top_seam_lane #(
     end
   end
 
-  // arrays, each clocked while its replies arrive
+  // arrays, each gated by its replies, which are its only write enable
   wire left_array_enable  = smw_rvalid;
   wire right_array_enable = sme_rvalid;
   wire left_array_clk;
@@ -88,17 +88,13 @@ module lrc_top_seam_lane #(
   );
 
   always @(posedge left_array_clk) begin
-    if (smw_rvalid) begin
-      left_state[left_count] <= smw_rdata[7:6];
-      left_d[left_count]     <= smw_rdata[5:0];
-    end
+    left_state[left_count] <= smw_rdata[7:6];
+    left_d[left_count]     <= smw_rdata[5:0];
   end
 
   always @(posedge right_array_clk) begin
-    if (sme_rvalid) begin
-      right_claimed[right_count] <= sme_rdata[6];
-      right_e1[right_count]      <= sme_rdata[5:0];
-    end
+    right_claimed[right_count] <= sme_rdata[6];
+    right_e1[right_count]      <= sme_rdata[5:0];
   end
 
   assign arrived = (left_count == SPAN_LIMIT) & (right_count == SPAN_LIMIT);
