@@ -297,6 +297,9 @@ module lrc_solver #(
 
     // claim and confirm passes
     wire [8:0] partner;
+    wire partner_map;
+    wire partner_cand;
+    wire loop_left_we;
     wire [9:0] loop_left_wdata;
     wire loop_right_we;
     wire [8:0] loop_right_addr;
@@ -314,14 +317,17 @@ module lrc_solver #(
         .margin(margin),
         .tolerance(tolerance),
         .pixel(stage_pixel2),
-        .left_entry(ml_a_rdata[9:0]),
+        .left_entry(ml_a_rdata),
         .left_cand(cl_rdata[25:0]),
         .partner(partner),
+        .partner_map(partner_map),
+        .partner_cand(partner_cand),
         .read_valid(loop_read),
         .check_valid(loop_mode && stage_valid[3]),
         .decide_valid(loop_write),
         .right_entry(mr_a_rdata),
         .right_e1(cr_rdata[5:0]),
+        .left_we(loop_left_we),
         .left_wdata(loop_left_wdata),
         .right_we(loop_right_we),
         .right_addr(loop_right_addr),
@@ -463,12 +469,12 @@ module lrc_solver #(
     assign cl_addr = left_addr;
     assign ml_a_men = left_map_read;
     assign ml_a_addr = left_addr;
-    assign mr_a_men = right_map_read || loop_read;
+    assign mr_a_men = right_map_read || (loop_read && partner_map);
     assign mr_a_addr = loop_read ? partner : right_addr;
-    assign cr_men = right_cand_read || loop_read;
+    assign cr_men = right_cand_read || (loop_read && partner_cand);
     assign cr_addr = mr_a_addr;
 
-    assign ml_b_men = loop_write || label_we || seam_left_we;
+    assign ml_b_men = (loop_write && loop_left_we) || label_we || seam_left_we;
     assign ml_b_addr = ({9{loop_write}} & stage_pixel4) | ({9{label_we}} & label_addr) | ({9{seam_left_we}} & seam_left_addr);
     assign ml_b_wdata = {6'd0, ({10{loop_write}} & loop_left_wdata) | ({10{label_we}} & {1'b0, label_left_wdata}) | ({10{seam_left_we}} & seam_left_wdata)};
 
@@ -480,7 +486,7 @@ module lrc_solver #(
     assign bank_release = release_pulse;
     assign solver_idle = mode == 3'd0 && !row_active;
 
-    wire unused_inputs = ^{row_bank, cl_rdata[31:26], cr_rdata[31:6], ml_a_rdata[15:10]};
+    wire unused_inputs = ^{row_bank, cl_rdata[31:26], cr_rdata[31:6]};
 
     // checks start after reset
     reg checking;
@@ -505,25 +511,74 @@ module lrc_solver #(
             reset_seen <= reset_seen;
     end
 
-    // loop timing
-    property loop_left_write;
+    // loop timing, on each update's own token from its issue to its decision
+    // The left-map read of a later pass and the left candidate read are made with the issue, so
+    // the token names the read; the partner reads and the writes may be left out.
+
+    property loop_decision_distance;
         @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
-        (loop_mode && !waiting && ml_b_men) |-> ($past(cl_men, 4) && $past(cl_addr, 4) == ml_b_addr);
+        (loop_mode && $past(loop_mode && scan_issue, 4)) |->
+            (loop_write && stage_pixel4 == $past(cl_addr, 4) && $past(cl_men, 4)
+             && (first_pass || ($past(ml_a_men, 4) && $past(ml_a_addr, 4) == stage_pixel4)));
     endproperty
 
-    property loop_read_written;
+    property loop_writes_owned;
         @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
-        (loop_mode && $past(loop_mode && cl_men, 4)) |-> (ml_b_men && ml_b_addr == $past(cl_addr, 4));
+        (loop_mode && !waiting && (ml_b_men || mr_b_men)) |->
+            (loop_write && $past(loop_mode && scan_issue, 4) && (!ml_b_men || ml_b_addr == stage_pixel4)
+             && (!mr_b_men || (update.live && $past(loop_read && mr_a_men && cr_men, 2)
+                               && $past(mr_a_addr, 2) == mr_b_addr)));
     endproperty
 
-    property loop_right_write;
+    // a decision that uses the partner's candidate or map entry had its read made, and no
+    // suppressed read reaches a written entry
+    property loop_partner_read;
         @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
-        (loop_mode && !waiting && mr_b_men) |-> ($past(cl_men, 4) && $past(mr_a_men, 2) && $past(mr_a_addr, 2) == mr_b_addr);
+        (loop_write && update.live) |->
+            ((!update.decide_pending || ($past(cr_men, 2) && $past(cr_addr, 2) == update.decide_partner))
+             && ((update.decide_pending && update.confirm)
+                 || ($past(mr_a_men, 2) && $past(mr_a_addr, 2) == update.decide_partner)));
     endproperty
 
-    loop_left_distance: assert property (loop_left_write);
-    loop_every_read: assert property (loop_read_written);
-    loop_right_distance: assert property (loop_right_write);
+    loop_left_distance: assert property (loop_decision_distance);
+    loop_every_write: assert property (loop_writes_owned);
+    loop_suppressed_unused: assert property (loop_partner_read);
+
+    // read data used only after its read
+    // Labelling, output and the seam replies take their data two cycles after the read;
+    // none may take what a suppressed read left on a macro's output.
+    property reads_before_use;
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+        !((label_entry && !$past(ml_a_men && mr_a_men && cr_men, 2))
+          || (output_entry && !$past(ml_a_men && mr_a_men, 2))
+          || (seam.west_stage[3] && !($past(ml_a_men, 2) && (!seam.west_check[3] || $past(cl_men, 2))))
+          || (seam.east_read[3] && !$past(mr_a_men && cr_men, 2))
+          || (loop_write && update.live && update.decide_pending && !$past(cr_men, 2)));
+    endproperty
+
+    suppressed_read_unused: assert property (reads_before_use);
+
+    // left writes left out
+    // The first pass writes every entry. A later pass leaves out a write exactly when its data
+    // equals the entry read for the same update, with no write to that address since the read.
+    property first_pass_writes;
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+        (loop_write && first_pass) |-> (ml_b_men && ml_b_addr == stage_pixel4);
+    endproperty
+
+    property silent_write_unchanged;
+        @(posedge clk) disable iff (!reset_seen || !rst_n || !checking)
+        loop_write |->
+            (!ml_b_men == (!first_pass && $past(ml_a_men, 4) && $past(ml_a_addr, 4) == stage_pixel4
+                           && ml_b_wdata == $past(ml_a_rdata, 2)
+                           && !($past(ml_b_men, 1) && $past(ml_b_addr, 1) == stage_pixel4)
+                           && !($past(ml_b_men, 2) && $past(ml_b_addr, 2) == stage_pixel4)
+                           && !($past(ml_b_men, 3) && $past(ml_b_addr, 3) == stage_pixel4)
+                           && !($past(ml_b_men, 4) && $past(ml_b_addr, 4) == stage_pixel4)));
+    endproperty
+
+    first_pass_write: assert property (first_pass_writes);
+    silent_write_equal: assert property (silent_write_unchanged);
 
     // command order
     property commands_when_free;

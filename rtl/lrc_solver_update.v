@@ -8,14 +8,17 @@ module lrc_solver_update (
     input [6:0] margin,
     input tolerance,
     input [8:0] pixel,
-    input [9:0] left_entry,
+    input [15:0] left_entry,
     input [25:0] left_cand,
     output [8:0] partner,
+    output partner_map,
+    output partner_cand,
     input read_valid,
     input check_valid,
     input decide_valid,
     input [15:0] right_entry,
     input [5:0] right_e1,
+    output left_we,
     output [9:0] left_wdata,
     output right_we,
     output [8:0] right_addr,
@@ -35,11 +38,22 @@ module lrc_solver_update (
 
     assign partner = difference[8:0];
 
+    // partner reads
+    // Each read is made only where the decision can use its data: the candidate for a
+    // pending pixel, the map entry also for a valid one, and neither for a partner west
+    // of the stripe. A read left out keeps the macro's last data on its output.
+    wire read_pending = read_state == PENDING;
+    wire read_owner = read_state == VALID;
+
+    assign partner_cand = !difference[9] && read_pending;
+    assign partner_map = !difference[9] && (read_owner || (read_pending && !confirm));
+
     // prepare
     reg [5:0] check_d;
     reg [1:0] check_state;
     reg check_second;
     reg check_mismatch;
+    reg check_current;
     reg check_west;
     reg [8:0] check_partner;
     reg [5:0] check_d2;
@@ -60,6 +74,7 @@ module lrc_solver_update (
         check_state <= read_state;
         check_second <= read_second;
         check_mismatch <= read_mismatch;
+        check_current <= !first_pass && left_entry[15:10] == 6'd0;
         check_west <= difference[9];
         check_partner <= difference[8:0];
         check_d2 <= left_cand[18:13];
@@ -73,6 +88,7 @@ module lrc_solver_update (
     reg decide_pending;
     reg decide_near1;
     reg decide_near2;
+    reg decide_current;
     reg [9:0] keep_entry;
     reg [9:0] taken_entry;
     reg [9:0] mismatch_entry;
@@ -102,6 +118,7 @@ module lrc_solver_update (
         decide_pending <= check_pending;
         decide_near1 <= check_partner == decide_partner;
         decide_near2 <= hold1_we && check_partner == hold1_addr;
+        decide_current <= check_current;
         keep_entry <= {check_mismatch, check_second, check_state, check_d};
         taken_entry <= {check_mismatch, check_second, VALID, check_d};
         if (fallback) begin
@@ -156,6 +173,17 @@ module lrc_solver_update (
         end
     end
 
+    // unchanged entries
+    // A write is left out only when it would rewrite the entry read in this pass, which no
+    // update in flight writes, since a pass writes each address once and in ascending order.
+    // The first pass builds its entries from the candidates while the map may still hold the
+    // last row's labels or the memory test's zeros, so each of its writes is made.
+    // Every outcome of a live pending pixel and every loss of a claim changes the state field,
+    // so the entry stays as read exactly where the update is not live or keeps its claim; this
+    // form leaves the partner's candidate off the write enable.
+    wire unchanged = !live || (!decide_pending && owner);
+
+    assign left_we = !(decide_current && unchanged);
     assign left_wdata = next_entry;
     assign right_we = take;
     assign right_addr = decide_partner;

@@ -193,9 +193,10 @@ bench-controls: overrun-control paced-control observe-assert-control
 # Each control builds the solver's unit bench from a copy of the RTL in which
 # one line (CONTROL_OLD) is replaced by CONTROL_NEW, runs it once, and requires
 # the named assertion to fire. The lines are passed in the environment, since
-# they hold quotes.
+# they hold quotes. The run goes on after a failed assertion, because another
+# assertion can fail in the same cycle.
 SOLVER_CONTROL_DIR ?= $(BENCH_DIR)/solver_controls
-SOLVER_CONTROL_RUN ?= +rows=16 +seed=1
+SOLVER_CONTROL_RUN ?= +rows=16 +seed=1 +verilator+error+limit+1000
 SOLVER_CONTROL_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module lrc_solver_tb \
                        --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL
 
@@ -213,7 +214,8 @@ solver_control = dir=$(SOLVER_CONTROL_DIR)/$(1); rm -rf $$dir; mkdir -p $$dir/rt
 	else echo "$(1) FAIL: $(3) did not fire"; tail -5 $$dir/run.log; exit 1; fi
 
 SOLVER_CONTROLS = branch-gate-control scan-gates-control loop-gates-control pass-gates-control \
-                  seam-gate-control slot-gates-control
+                  seam-gate-control slot-gates-control loop-distance-control loop-write-control \
+                  loop-suppressed-control read-use-control first-pass-control silent-write-control
 
 .PHONY: solver-controls $(SOLVER_CONTROLS)
 
@@ -252,6 +254,42 @@ slot-gates-control: export CONTROL_OLD = assign slot_open[k] = push && write_ptr
 slot-gates-control: export CONTROL_NEW = assign slot_open[k] = push && write_ptr[ADDR_BITS-2:0] == k;
 slot-gates-control:
 	@$(call solver_control,$@,lrc_map_fifo.v,slot_gates_idle)
+
+# the decision four cycles after the read, but at the next update's pixel
+loop-distance-control: export CONTROL_OLD = stage_pixel4 <= stage_pixel3;
+loop-distance-control: export CONTROL_NEW = stage_pixel4 <= stage_pixel2;
+loop-distance-control:
+	@$(call solver_control,$@,lrc_solver.v,loop_left_distance)
+
+# the left write at the address of the update behind its own
+loop-write-control: export CONTROL_OLD = ({9{loop_write}} & stage_pixel4)
+loop-write-control: export CONTROL_NEW = ({9{loop_write}} & stage_pixel3)
+loop-write-control:
+	@$(call solver_control,$@,lrc_solver.v,loop_every_write)
+
+# the partner's map entry left unread for a valid pixel, which needs its claim
+loop-suppressed-control: export CONTROL_OLD = assign partner_map = !difference[9] && (read_owner || (read_pending && !confirm));
+loop-suppressed-control: export CONTROL_NEW = assign partner_map = !difference[9] && read_pending && !confirm;
+loop-suppressed-control:
+	@$(call solver_control,$@,lrc_solver_update.v,loop_suppressed_unused)
+
+# the labelling pass without its right candidate reads
+read-use-control: export CONTROL_OLD = right_cand_read <= (issue && label_mode) || (sme_valid && !sme_op);
+read-use-control: export CONTROL_NEW = right_cand_read <= sme_valid && !sme_op;
+read-use-control:
+	@$(call solver_control,$@,lrc_solver.v,suppressed_read_unused)
+
+# first-pass writes left out against the entry built from the candidate
+first-pass-control: export CONTROL_OLD = check_current <= !first_pass && left_entry[15:10] == 6'd0;
+first-pass-control: export CONTROL_NEW = check_current <= left_entry[15:10] == 6'd0;
+first-pass-control:
+	@$(call solver_control,$@,lrc_solver_update.v,first_pass_write)
+
+# writes left out for valid pixels that lose their claim
+silent-write-control: export CONTROL_OLD = wire unchanged = !live || (!decide_pending && owner);
+silent-write-control: export CONTROL_NEW = wire unchanged = !live || !decide_pending;
+silent-write-control:
+	@$(call solver_control,$@,lrc_solver_update.v,silent_write_equal)
 
 solver-controls: $(SOLVER_CONTROLS)
 

@@ -906,6 +906,9 @@ module lrc_solver_tb;
     int loop_near1 = 0;
     int loop_near2 = 0;
     int seam_matches = 0;
+    int silent_writes = 0;
+    int partner_cand_skipped = 0;
+    int partner_map_skipped = 0;
 
     always @(posedge clk) begin
         if (dut.update.live && dut.update.hit1) begin
@@ -916,6 +919,15 @@ module lrc_solver_tb;
         end
         if (dut.seam.west_stage[3] && (dut.seam.match1 || dut.seam.match2 || dut.seam.match3)) begin
             seam_matches++;
+        end
+        if (rst_n && dut.loop_write && !ml_b_men) begin
+            silent_writes++;
+        end
+        if (rst_n && dut.loop_read && !cr_men) begin
+            partner_cand_skipped++;
+        end
+        if (rst_n && dut.loop_read && !mr_a_men) begin
+            partner_map_skipped++;
         end
     end
 
@@ -975,6 +987,8 @@ module lrc_solver_tb;
                  taken, stolen, lost, fallbacks, seam_valid, seam_failed, east_claims);
         $display("coverage unfilled %0d edge_rows %0d dead_rows %0d loop_bypass1 %0d loop_bypass2 %0d seam_bypass %0d races %0d %0d",
                  unfilled, edge_runs, dead_rows, loop_near1, loop_near2, seam_matches, left_races, right_races);
+        $display("coverage silent_writes %0d partner_reads_skipped %0d %0d",
+                 silent_writes, partner_cand_skipped, partner_map_skipped);
         $display("cycles claim %0d..%0d confirm %0d..%0d label %0d..%0d output %0d..%0d",
                  command_cycles_min[1], command_cycles_max[1], command_cycles_min[2], command_cycles_max[2],
                  command_cycles_min[3], command_cycles_max[3], command_cycles_min[4], command_cycles_max[4]);

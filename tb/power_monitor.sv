@@ -14,6 +14,7 @@ module lrc_power_monitor (
   input        cr_men,
   input        ml_a_men,
   input        mr_a_men,
+  input        loop_read,
   input        loop_write,
   input        first_pass,
   input        live,
@@ -69,19 +70,30 @@ module lrc_power_monitor (
 
   // dropped reads
   // A read counts as used unless the solver is seen to drop its data. In a
-  // claim or confirm pass the partner reads of stage 2 (right map, right
-  // candidates) are dropped when the pixel is not live at the decision, the
-  // right candidate also when the pixel is no longer pending, and the right
-  // map entry when a claim in flight overrides it or a confirm or mismatch
-  // ignores it. The left candidate of a later pass only feeds the fallback
-  // fields of a mismatch or occlusion. The labelling pass drops the right
-  // candidate of an invalid right entry. Every other read feeds a written
-  // entry, an output word or a seam reply.
+  // claim or confirm pass the solver leaves out the partner reads of stage 2
+  // (right map, right candidates) that it knows it will drop: both for a
+  // partner west of the stripe or an entry already invalid or valid by seam,
+  // the right candidate also for a pixel no longer pending, and the right map
+  // entry for a pending pixel in the confirm pass. A read left out is no read
+  // and is not judged. Of the partner reads made, the right map entry is
+  // still dropped when a claim in flight overrides it or a mismatch ignores
+  // it. The left candidate of a later pass only feeds the fallback fields of
+  // a mismatch or occlusion. The labelling pass drops the right candidate of
+  // an invalid right entry. Every other read feeds a written entry, a left
+  // entry compared for a write left out, an output word or a seam reply.
+  logic [2:1] cand_read_made = '0;
+  logic [2:1] map_read_made = '0;
+
+  always @(posedge clk) begin
+    cand_read_made <= {cand_read_made[1], loop_read && cr_men};
+    map_read_made <= {map_read_made[1], loop_read && mr_a_men};
+  end
+
   wire fallback_entry = live && ((decide_pending && (!consistent || confirm || (claimed && !better)))
                                  || (!decide_pending && !owner));
   wire left_cand_dropped = !first_pass && !fallback_entry;
-  wire right_cand_dropped = !(live && decide_pending);
-  wire right_map_dropped = !(live && !hit && (decide_pending ? (!confirm && consistent) : 1'b1));
+  wire right_cand_dropped = cand_read_made[2] && !(live && decide_pending);
+  wire right_map_dropped = map_read_made[2] && !(live && !hit && (decide_pending ? (!confirm && consistent) : 1'b1));
 
   always @(posedge clk) if ($realtime > from_ns && $realtime <= to_ns) begin
     cycles <= cycles + 1;
@@ -159,6 +171,7 @@ bind lrc_stripe lrc_power_monitor power_monitor (
   .cr_men            (u_solver.cr_men),
   .ml_a_men          (u_solver.ml_a_men),
   .mr_a_men          (u_solver.mr_a_men),
+  .loop_read         (u_solver.loop_read),
   .loop_write        (u_solver.loop_write),
   .first_pass        (u_solver.first_pass),
   .live              (u_solver.update.live),
