@@ -333,18 +333,24 @@ proc scan::scan_stitch {chain_count in_format out_format} {
     }
 
     # A stretch of placement can hold no flop that may end a chain. Such a
-    # chain swaps its flop nearest the boundary for the neighbour's nearest
-    # good one, so that lengths do not change.
+    # chain swaps its flop nearest the boundary for the nearest good one of
+    # the closest chain that has one, so that lengths do not change.
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set members [lindex $chunks $chain]
         set good [lmap inst $members { good_last $inst }]
         if {[lsearch $good 1] >= 0} continue
-        set other [expr {$chain + 1 < $chain_count ? $chain + 1 : $chain - 1}]
-        set neighbour [lindex $chunks $other]
-        set found [lmap inst $neighbour { good_last $inst }]
-        set index [expr {$other > $chain ? [lsearch $found 1] : [lsearch -all $found 1]}]
-        if {$other < $chain} { set index [lindex $index end] }
-        if {$index eq "" || $index < 0} { error "scan: chain $chain has no flop to end on" }
+        set index -1
+        for {set step 1} {$step < $chain_count && $index < 0} {incr step} {
+            foreach other [list [expr {$chain + $step}] [expr {$chain - $step}]] {
+                if {$other < 0 || $other >= $chain_count} continue
+                set neighbour [lindex $chunks $other]
+                set found [lsearch -all [lmap inst $neighbour { good_last $inst }] 1]
+                if {[llength $found] == 0} continue
+                set index [expr {$other > $chain ? [lindex $found 0] : [lindex $found end]}]
+                break
+            }
+        }
+        if {$index < 0} { error "scan: chain $chain has no flop to end on" }
         set mine [expr {$other > $chain ? [llength $members] - 1 : 0}]
         set swapped [lindex $members $mine]
         lset members $mine [lindex $neighbour $index]
