@@ -13,7 +13,9 @@ hand-off, and record the changes that followed. The last three come from a
 reading of the plan's next base (release 2.0) before its RTL was changed,
 and the last four from a reading of the metal-only change of release 2.1
 before its ECO was written. The last column of those four says what covers
-them in the 3.0 base, where the change is RTL.
+them in the 3.0 base, where the change is RTL. The last five come from a
+reading of the power recovery of release 3.0 (design specification, section
+Power recovery) before its RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +337,69 @@ them in the 3.0 base, where the change is RTL.
        cells, 4 detected, 3 tied, 115 blocked, 2 redundant). From the 3.0
        base the flag is a scan flop of the register file, and its logic's
        faults are in the top's own coverage (``runs/atpg_04.rst``)
+   * - The first pass does not read the left map and builds each entry
+       from the candidate. An update that is not live (stripe 1, pixel 10,
+       candidate 30, a partner west of the stripe) writes its entry back
+       unchanged, so a rule that compares a write with the update's own
+       entry leaves it out. The map then keeps the last row's labelled
+       entry, or zeros after reset or MBIST, and pass 2, the seam step and
+       labelling work on stale data, for up to 47 pixels a stripe in every
+       row.
+     - high
+     - A loop write is left out only when it equals an entry read in the
+       same pass, after the bypass of the updates in flight. Every
+       first-pass write is made.
+     - The assertions ``first_pass_write`` and ``silent_write_equal`` of
+       ``rtl/lrc_solver.v``, checked by every run of the locked testbench;
+       ``make first-pass-control`` plants the faulty rule and the first
+       fires. The workload and seams runs on the RTL and on the final
+       netlists
+   * - One delay buffer moves a partition by about 0.16 ns, and resizing on
+       the routed wires moved the gaps by under 5 ps, so with a gap near
+       zero the spread is still 0.129 to 0.148 ns. Gated port registers add
+       0.11 to 0.29 ns inside one edge, which moving a whole partition
+       cannot close.
+     - medium
+     - Each level holds its port registers, gated and ungated together, to
+       a latency range of about 0.08 ns, and the top's balance at each
+       partition's clock pin gets a trim finer than one buffer.
+     - The boundary spread of flat timing at both corners against its goal
+       of 0.18 ns (``make criffel_lrc-flat-timing``, whose control stretches
+       one edge to 0.19 ns)
+   * - The collars compare the wrappers' read-data registers, while BIST
+       reads reach a macro through its BIST pins. Behind a gate of the
+       functional reads, or on the solver's branch, which stays shut through
+       MBIST, those registers hold their last value, and the r1 elements of
+       March C- fail a good macro.
+     - medium
+     - In mbist mode the read-data registers are clocked on every read at
+       the macro.
+     - The wrappers' read gate opens on the read that the macro takes, BIST
+       or functional, with the assertion ``read_gate_bist`` and its two
+       controls. MBIST through the TAP on both final netlists (``make
+       lrc_stripe-mbist-sim criffel_lrc-mbist-sim``) and the fault runs with
+       one fault of each kind in each macro type (``make mbist-faults
+       mbist-faults-netlist``)
+   * - Leaf clusters are 7 because the kit's fanout limit is 8 and a lockup
+       latch must join a leaf of its source's branch. A cluster of 8 leaves
+       no leaf with room, gated banks make many branches of a few leaves,
+       and a branch that two chain hops leave stops the lockup stage.
+     - medium
+     - Clusters stay at 7, and the lockup stage adds a leaf buffer where a
+       branch has no room.
+     - The lockup stage in ``flow/lib/scan.tcl``, run with the limit lowered
+       to 7 loads on the base partition, where it had stopped. The shift
+       simulation of all 40 chains on the final netlists (``make
+       lrc_stripe-scan-sim criffel_lrc-scan-sim``) and the flow's chain
+       check with lockups between branches
+   * - The idle goal needs 66.9 mW of savings. The seam resolver, FIFOs and
+       arbiter draw 30.1 mW at idle and the solver and the partitions' rest
+       37.5 mW, less than the plan claimed, while valid and state registers
+       stay ungated. The balance must come from the trees, which the plan
+       did not estimate.
+     - low
+     - Each change's idle gain is given by unit, with 5 to 8 mW from the
+       top's tree and 10 to 14 mW from the partitions' trees. The gains add
+       up to 64 to 78 mW.
+     - The idle run of the power breakdown on the 3.0 layouts against the
+       50 mW goal (``runs/power_02.rst``)

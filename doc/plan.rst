@@ -601,17 +601,17 @@ swaps to matter.
 Goals
 ~~~~~
 
-====================================  ========  ===========
-figure                                base      3.0 goal
-====================================  ========  ===========
-chip, workload run                    206.9 mW  170 mW
-chip, paced run                       190.8 mW  150 mW
-chip, idle run                        116.9 mW  50 mW
-sign-off ``power_mw``, lrc_stripe     41.38 mW  35 mW
-sign-off ``power_mw``, criffel_lrc    204.05 mW 170 mW
-row time, top testbench workload      2,786     2,840 cycles
-boundary spread at a partition edge   0.198 ns  0.18 ns
-====================================  ========  ===========
+====================================  =========  ============
+figure                                base       3.0 goal
+====================================  =========  ============
+chip, workload run                    206.9 mW   170 mW
+chip, paced run                       190.8 mW   150 mW
+chip, idle run                        116.9 mW   50 mW
+sign-off ``power_mw``, lrc_stripe     41.38 mW   35 mW
+sign-off ``power_mw``, criffel_lrc    204.05 mW  170 mW
+row time, top testbench workload      2,786      2,840 cycles
+boundary spread at a partition edge   0.198 ns   0.18 ns
+====================================  =========  ============
 
 The goals are the project's own. The two sign-off figures are goals in the
 sign-off configurations, the chip figures are checked by the power
@@ -643,3 +643,110 @@ The idle estimates add up to 64 to 78 mW against the 66.9 mW that the idle
 goal needs, so the goal depends on the trees as much as on the registers.
 The observe trees are left as they are, because gating their inputs would
 put a cell on every tapped macro pin.
+
+Clock gates
+~~~~~~~~~~~
+
+Every new gate is an ``lrc_clock_gate`` (``sg13g2_slgcp_1``) whose test
+enable is ``scan_en``. Its enable is formed from registers, mostly one cycle
+ahead of the load, so the first cycle of new work is clocked. The registers
+that decide whether a unit has work (valid bits, state, pointers, counters
+and the port handshakes) stay ungated or sit behind a gate that they open
+themselves. Where a gate's enable equals the load condition, the gate is the
+registers' only load enable.
+
+At the top, 57 gates hold 5,267 of the 5,766 core-clock flops:
+
+==============================================  ===============================================
+gate                                            enable
+==============================================  ===============================================
+``u_census.u_input_gate``                       input word accepted, or skid word held
+``u_census.u_order_gate``                       a word in the input register
+``u_census`` FIFO entries (32)                  the entry's write
+``u_census`` boundary registers (4)             a pop, or a word for the stripe
+``u_seam`` lanes' left and right arrays (6)     a seam reply from the west or east stripe
+``u_seam`` lanes' check pipelines (3)           the check step, or a check in flight
+``u_seam`` lanes' port registers (3)            the read step, or a check result
+``u_seam.u_bounds_gate``                        the summary state
+``u_seam.u_statistics_gate``                    the output pass
+``u_output`` buffers (4)                        a word offered to an empty buffer
+``u_output.u_output_gate``                      a full buffer
+==============================================  ===============================================
+
+The register file, the synchronizers, the TAP, the register port and the
+MBIST controller stay ungated.
+
+In each partition, 33 new gates join the 16 of the front end, the cost
+lanes, the diagonal minima and the observe registers:
+
+==============================================  ===============================================
+gate                                            enable
+==============================================  ===============================================
+``u_solver.u_branch_gate``                      a command, a row in progress or a pass
+``u_solver.u_row_gate``                         the first command of a row
+``u_solver.u_address_gate``                     a scan or a seam request
+``u_solver.u_stage_gate``                       an issue, or a pixel in stages 1 to 3
+``u_solver.update`` check, decide, hold gates   the loop's stage valid bits
+``u_solver.seam.u_seam_gate``                   a seam request or a seam access in flight
+``u_solver.label.u_label_gate``                 the label command, or a labelled pixel
+``u_solver.out.u_fill_gate``                    the output command, or an output pixel
+``u_solver.fifo`` slots (8)                     the slot's write
+``u_solver.u_clear_gate``                       the right map's clear after reset
+``u_census_port``, ``u_map_port`` (2 each)      the word taken, into the main or skid register
+``u_request_gate``                              a command or seam request at the port
+``u_reply_gate``                                a done pulse or a seam reply
+``u_front_end.u_sequence_gate``                 a row in progress, or a held row whose bank
+                                                is free
+``u_front_end.u_right_gate``                    a right-map word at stage 2
+read-data registers of the six wrappers         a read at the macro in the last cycle
+==============================================  ===============================================
+
+All gates below ``u_branch_gate`` except the clear gate hang from it, so the
+solver's whole branch is shut while there is no row and no command, which
+includes every MBIST run and every idle gap between rows. No register that
+MBIST uses is on that branch.
+
+In mbist mode a wrapper's read-data register is clocked on the edge after
+every read that the macro takes, from its BIST pins or its functional pins,
+because the collars compare those registers in the r1 elements of March C-.
+The collars, the BIST port registers and the MBIST controller stay
+ungated. The right map's clear after reset is clocked by its own gate while
+it runs. In shift every gate is open. In capture the functional enables
+decide, and since they are formed from scan flops, their faults count in
+each level's coverage.
+
+Each gate family has an assertion that its gate is shut while its unit has
+no work, and the wrappers one that every BIST read reaches the read-data
+register. Each assertion is seen to fire on a copy of the RTL with one
+enable changed (``make bench-controls``).
+
+Macro accesses
+~~~~~~~~~~~~~~
+
+A suppressed read leaves the macro's output at the data of its last read,
+so only a read whose data is certain to be dropped is left out. At stage 2
+of a claim or confirm pass, the left-map entry and the partner's column are
+known. The partner's candidate is read only for a pending pixel, and the
+partner's right-map entry only for a valid pixel or for a pending pixel in
+a claim pass. Neither is read for a partner west of the stripe. The left
+candidate is always read, since nothing about its use is known at issue.
+The seam, labelling and output reads are unchanged.
+
+A later-pass left-map write is left out when its data equals the entry read
+for the same update: a pixel that is not live, or a valid pixel that keeps
+its claim. No bypass is needed for that entry, because a pass writes each
+address once and in ascending order, and an assertion checks that no write
+reaches the address between the read and the decision. The first pass does
+not read the left map and builds each entry from the candidate, so every
+first-pass write is made. Right-map writes are never silent, because a
+claim is taken only where the entry is not already claimed at that
+disparity.
+
+The loop's assertions are stated on each update's own token: the decision
+comes exactly four cycles after the token's left-map read, every enabled
+write belongs to such a decision, and a decision that uses partner data had
+that read made. Further assertions check that every first-pass update
+writes the left map, that a write is left out exactly when its data equals
+the entry read with no write since, and that labelling, output and the seam
+replies never take the data of a suppressed read. The used-read monitor of
+the power breakdown counts only the partner reads that are made.
