@@ -10,6 +10,8 @@ namespace eval scan {
     variable port_buffer sg13g2_buf_2
     variable gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
     variable clock_fanout 8
+    variable leaf_buffer sg13g2_buf_2
+    variable leaves_added 0
     variable exclude {}
     variable last_exclude {*sync_stage1*}
     variable end_clock core_clk
@@ -458,30 +460,116 @@ proc scan::trace {in_name} {
     return $chain
 }
 
-# the clock net of the branch with room for one more load, nearest to a place
-proc scan::clock_net_with_room {site branch_name} {
-    variable clock_fanout
+# clock nets of a branch, nearest to a place first, as {net distance}
+proc scan::branch_clock_nets {site branch_name} {
+    variable lockup_master
     lassign [center $site] x y
-    set best NULL
-    set best_distance 1e18
+    set found {}
     foreach candidate [[block] getNets] {
-        if {[$candidate isSpecial] || [load_count $candidate] >= $clock_fanout} continue
+        if {[$candidate isSpecial]} continue
         set driver [$candidate getFirstOutput]
         if {$driver eq "NULL"} continue
         set sink NULL
         foreach iterm [$candidate getITerms] {
-            if {[[$iterm getMTerm] getName] eq "CLK"} { set sink [$iterm getInst]; break }
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "CLK" || ($pin eq "GATE_N" && [[[$iterm getInst] getMaster] getName] eq $lockup_master)} {
+                set sink $iterm
+                break
+            }
         }
-        if {$sink eq "NULL" || [branch $sink CLK] ne $branch_name} continue
+        if {$sink eq "NULL"} continue
+        if {[branch [$sink getInst] [[$sink getMTerm] getName]] ne $branch_name} continue
         lassign [center [$driver getInst]] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best_distance} {
-            set best $candidate
-            set best_distance $distance
+        lappend found [list $candidate [expr {abs($dx - $x) + abs($dy - $y)}]]
+    }
+    lsort -real -index 1 $found
+}
+
+# the clock net of the branch with room for one more load, nearest to a place
+proc scan::clock_net_with_room {site branch_name} {
+    variable clock_fanout
+    set nets [branch_clock_nets $site $branch_name]
+    foreach entry $nets {
+        set candidate [lindex $entry 0]
+        if {[load_count $candidate] < $clock_fanout} { return $candidate }
+    }
+    if {![llength $nets]} { error "scan: no clock net in branch $branch_name" }
+    return [leaf_with_room $site $branch_name [lmap entry $nets { lindex $entry 0 }]]
+}
+
+# room on a full branch
+
+# Every leaf of the branch drives the fanout limit. A new leaf buffer goes
+# on the nearest net above a leaf that has room and still lies inside the
+# branch. Where none has, the leaf nearest the source is split: its lockup
+# latches, and flops up to two loads, move behind a new leaf buffer on it.
+# Either way the new leaf has room for the latch that asked.
+proc scan::leaf_with_room {site branch_name leaves} {
+    variable clock_fanout
+    variable gate_masters
+    set branch_cell [lindex [split $branch_name :] end]
+    foreach leaf $leaves {
+        set net $leaf
+        while {1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set cell [$driver getInst]
+            if {![regexp {^sg13g2_buf_} [[$cell getMaster] getName]] || [$cell getName] eq $branch_cell} break
+            set above [input_net $cell]
+            if {$above eq "NULL" || [llength [$above getBTerms]] || [branch $cell A] ne $branch_name} break
+            if {[load_count $above] < $clock_fanout} {
+                return [new_leaf $above $site [leaf_master $leaf] {}]
+            }
+            set net $above
         }
     }
-    if {$best eq "NULL"} { error "scan: no clock net with room in branch $branch_name" }
-    return $best
+
+    set leaf [lindex $leaves 0]
+    set moved {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "GATE_N"} { lappend moved $iterm }
+    }
+    set flops {}
+    lassign [center $site] x y
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && \
+                [[[$iterm getInst] getMaster] getName] ni $gate_masters} {
+            lassign [center [$iterm getInst]] fx fy
+            lappend flops [list $iterm [expr {abs($fx - $x) + abs($fy - $y)}]]
+        }
+    }
+    foreach entry [lsort -real -index 1 $flops] {
+        if {[llength $moved] >= 2} break
+        lappend moved [lindex $entry 0]
+    }
+    if {[llength $moved] < 2} { error "scan: leaf [$leaf getName] of branch $branch_name cannot be split" }
+    return [new_leaf $leaf $site [leaf_master $leaf] $moved]
+}
+
+proc scan::leaf_master {leaf} {
+    variable leaf_buffer
+    set master [[[$leaf getFirstOutput] getInst] getMaster]
+    expr {[regexp {^sg13g2_buf_} [$master getName]] ? [$master getName] : $leaf_buffer}
+}
+
+# a buffer on net beside site that drives the given loads, and its output net
+proc scan::new_leaf {net site master loads} {
+    variable leaves_added
+    set name "scan_leaf_$leaves_added"
+    set buffer [odb::dbInst_create [block] [master $master] $name]
+    place_near $buffer $site
+    set leaf [new_net "${name}_clock"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    $buffer setDoNotTouch 1
+    incr leaves_added
+    puts "scan: leaf buffer $name on [$net getName] with [llength $loads] loads moved"
+    return $leaf
 }
 
 proc scan::scan_mend {chain_count in_format} {
@@ -512,6 +600,7 @@ proc scan::scan_mend {chain_count in_format} {
             }
         }
     }
-    puts "scan: after the tree, $added lockup latches added and $moved moved to their source's branch"
+    variable leaves_added
+    puts "scan: after the tree, $added lockup latches added and $moved moved to their source's branch, $leaves_added leaf buffers added"
     return [expr {$added + $moved}]
 }
