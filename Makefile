@@ -95,7 +95,7 @@ $(STRIPE_STAMPS)/place: $(STRIPE_STAMPS)/floorplan $(STRIPE_FLOW_COMMON) flow/li
 
 # clock tree, lockups and timing repair
 $(STRIPE_STAMPS)/cts: $(STRIPE_STAMPS)/place $(STRIPE_FLOW_COMMON) flow/lib/scan.tcl \
-		flow/lrc_stripe/clock.tcl flow/lib/report.tcl flow/lib/ports.tcl flow/lib/observe_taps.tcl constraints/lrc_stripe.sdc \
+		flow/lrc_stripe/clock.tcl flow/lib/port_clock.tcl flow/lib/report.tcl flow/lib/ports.tcl flow/lib/observe_taps.tcl constraints/lrc_stripe.sdc \
 		scripts/check_scan.py FORCE
 	@$(stamp_same) || { \
 	  $(call STRIPE_PNR,do-cts,cts) && \
