@@ -1,9 +1,8 @@
 # core_clk into each partition trimmed on the routed wires
-# The balance at the tree works on estimates, so the gap between each
-# partition's port registers and the top's boundary registers is measured
-# again on extracted wires. The delay buffer at each partition's clock pin
-# is resized for it, a buffer is added where a partition is still early, and
-# the changes are routed as an ECO.
+# The balance at the tree works on estimates, so the boundary spread at each
+# partition's edges is measured again on extracted wires. The delay stages
+# at each partition's clock pin are resized for it, a buffer is added where
+# a partition is still early, and the changes are routed as an ECO.
 set ::clock_tree_built 1
 set ::sdc_mode flow
 source $::env(TOP_FLOW_SDC)
@@ -21,37 +20,50 @@ foreach inst $partitions {
   dict set boundary [get_full_name $inst] [boundary_registers $inst]
 }
 
-# the delay buffer of the balance at the tree resized for the routed gap
-# Its wires stay as they are, so each size is judged on the extracted
-# parasitics at hand, and only a changed buffer is placed and routed again.
-set gap_target 0.0
-set delay_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set resized {}
+# the delay stages at each clock pin resized for the routed spread
+# Their wires stay as they are, so each size of each stage is judged on the
+# extracted parasitics at hand, and only a changed stage is placed and
+# routed again. Buffers and the kit's delay cells together give steps of
+# 0.02 to 0.1 ns, both ways.
+set delay_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 foreach inst $partitions {
   set name [get_full_name $inst]
-  set delay [get_cells -quiet ${name}_clock_delay*]
-  if {[llength $delay] != 1} continue
-  set size [get_property $delay ref_name]
-  set best [list $size [boundary_gap $inst slow [dict get $boundary $name]]]
-  unset_dont_touch $delay
-  foreach trial $delay_sizes {
-    replace_cell $delay $trial
-    set gap [boundary_gap $inst slow [dict get $boundary $name]]
-    if {abs($gap - $gap_target) < abs([lindex $best 1] - $gap_target)} { set best [list $trial $gap] }
-  }
-  replace_cell $delay [lindex $best 0]
-  set_dont_touch $delay
-  puts [format "clock balance: %s delay buffer %s to %s, gap %.3f ns slow" $name $size {*}$best]
-  if {[lindex $best 0] ne $size} { lappend resized [get_full_name $delay] }
+  dict set top $name [boundary_top [boundary_sides $inst] {slow fast}]
 }
-if {[llength $resized]} {
+proc worst_spread {inst top} {
+  tcl::mathfunc::max {*}[lmap corner {slow fast} { boundary_spread $inst $corner $top }]
+}
+
+proc trim_stages {inst top sizes} {
+  set name [get_full_name $inst]
+  set changed {}
+  foreach stage [get_cells -quiet [list ${name}_clock_delay* ${name}_clock_balance*]] {
+    set size [get_property $stage ref_name]
+    set best [list $size [worst_spread $inst $top]]
+    unset_dont_touch $stage
+    foreach trial $sizes {
+      replace_cell $stage $trial
+      set spread [worst_spread $inst $top]
+      if {$spread < [lindex $best 1] - 0.002} { set best [list $trial $spread] }
+    }
+    replace_cell $stage [lindex $best 0]
+    set_dont_touch $stage
+    puts [format "clock balance: %s stage %s %s to %s, spread %.3f ns" $name [get_full_name $stage] $size {*}$best]
+    if {[lindex $best 0] ne $size} { lappend changed [get_full_name $stage] }
+  }
+  return $changed
+}
+
+proc route_changed {names rules folder} {
+  set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} { $inst setPlacementStatus LOCKED }
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} { $inst setPlacementStatus LOCKED }
   }
   global_route -start_incremental
   detailed_placement
   foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
-  foreach name $resized {
+  foreach name $names {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -59,11 +71,18 @@ if {[llength $resized]} {
   }
   global_route -end_incremental
   detailed_route {*}$::all_args
-  corner_spef::extract $extraction_rules $spef_folder
+  corner_spef::extract $rules $folder
 }
+
+set resized {}
+foreach inst $partitions {
+  lappend resized {*}[trim_stages $inst [dict get $top [get_full_name $inst]] $delay_sizes]
+}
+if {[llength $resized]} { route_changed $resized $extraction_rules $spef_folder }
 
 # then one buffer a partition and round where a partition is still early by
 # over half a buffer's step
+set gap_target 0.0
 set step 0.15
 set added 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -104,10 +123,20 @@ for {set round 1} {$round <= 3} {incr round} {
   puts [format "clock balance: one buffer moves a partition %.3f ns" $step]
 }
 
+# stages added here take their size from the routed spread too
+if {$added} {
+  set trimmed {}
+  foreach inst $partitions {
+    lappend trimmed {*}[trim_stages $inst [dict get $top [get_full_name $inst]] $delay_sizes]
+  }
+  if {[llength $trimmed]} { route_changed $trimmed $extraction_rules $spef_folder }
+}
+
 foreach inst $partitions {
   set name [get_full_name $inst]
-  puts [format "clock balance: %s gap %.3f ns slow, %.3f ns fast" $name \
-    [boundary_gap $inst slow [dict get $boundary $name]] [boundary_gap $inst fast [dict get $boundary $name]]]
+  puts [format "clock balance: %s gap %.3f ns slow, %.3f ns fast, spread %.3f ns slow, %.3f ns fast" $name \
+    [boundary_gap $inst slow [dict get $boundary $name]] [boundary_gap $inst fast [dict get $boundary $name]] \
+    [boundary_spread $inst slow [dict get $top $name]] [boundary_spread $inst fast [dict get $top $name]]]
 }
 puts "clock balance: [llength $resized] delay buffers resized, $added buffers added at partition clock pins"
 

@@ -55,35 +55,52 @@ source [file join [file dirname [info script]] clock_report.tcl]
 # insertion delay, while the port registers, which alone exchange data with
 # the top, sit 0.1 ns short of it. Left so, the partitions launch about
 # 0.2 ns early until the balance after routing, and repair pads hundreds of
-# hold paths into the top's registers. Buffers at each clock pin, each sized
-# to bring the estimated gap closest to 0.07 ns and kept only where that
-# gains, balance the port registers to the top's before any repair. Routed
-# wires make a partition 0.02 to 0.08 ns later than estimated, the more so
-# behind a weak buffer, so only the two strongest sizes are tried. The
-# balance after routing can delay an early partition but cannot speed up a
-# late one, so the target sits at the later end of that range.
+# hold paths into the top's registers.
 source [file join [file dirname [info script]] partition_clock.tcl]
-set gap_target 0.07
-set delay_sizes {sg13g2_buf_16 sg13g2_buf_8}
+set partitions [get_cells -filter "ref_name == lrc_stripe" *]
+
+# the top's boundary registers in one latency window
+# Gates on the census FIFOs, seam lanes and arbiter put some of them below
+# a gate, so the ungated ones are delayed to within 0.08 ns of the latest
+# at the slow corner before the partitions are balanced to them.
+set boundary {}
+foreach inst $partitions {
+  dict set sides [get_full_name $inst] [boundary_sides $inst]
+  foreach name [concat {*}[dict values [dict get $sides [get_full_name $inst]]]] { dict set boundary $name 1 }
+}
+lassign [port_clock_range [dict keys $boundary] slow] count low high
+puts [format "port clock: %d top boundary registers %.3f to %.3f ns at slow after the tree" $count $low $high]
+hold_port_window [dict keys $boundary] slow 0.08 {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} top
+detailed_placement
+estimate_parasitics -placement
+
+# A chain of delay stages at each clock pin, each stage sized from buffers
+# and the kit's delay cells for the smallest boundary spread at either
+# corner, and kept only where it gains. One buffer moves a partition about
+# 0.16 ns, the sizes and delay cells in steps of 0.02 to 0.1 ns. Routed
+# wires make a partition 0.05 to 0.08 ns later than estimated, so the spread
+# is judged with the partition that much later, and the balance after
+# routing trims what remains.
+set routing_shift 0.065
+set delay_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set dbu [[ord::get_db_block] getDefUnits]
-foreach inst [get_cells -filter "ref_name == lrc_stripe" *] {
+foreach inst $partitions {
   set name [get_full_name $inst]
-  set registers [boundary_registers $inst]
-  set gap [boundary_gap $inst slow $registers]
+  set top [boundary_top [dict get $sides $name] {slow fast}]
+  set spread [tcl::mathfunc::max {*}[lmap corner {slow fast} { boundary_spread $inst $corner $top $routing_shift }]]
   set sizes {}
-  while {$gap > $gap_target && [llength $sizes] < 4} {
+  while {[llength $sizes] < 4} {
     lassign [[[ord::get_db_block] findITerm $name/core_clk] getAvgXY] found x y
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name/core_clk] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
-    set best [list none $gap]
+    estimate_parasitics -placement
+    set best [list none $spread]
     foreach size $delay_sizes {
       replace_cell $buffer $size
-      estimate_parasitics -placement
-      set trial [boundary_gap $inst slow $registers]
-      if {abs($trial - $gap_target) < abs([lindex $best 1] - $gap_target)} {
-        set best [list $size $trial]
-      }
+      set trial [tcl::mathfunc::max {*}[lmap corner {slow fast} { boundary_spread $inst $corner $top $routing_shift }]]
+      if {$trial < [lindex $best 1] - 0.002} { set best [list $size $trial] }
     }
     if {[lindex $best 0] eq "none"} {
       remove_buffers [get_cells [get_full_name $buffer]]
@@ -92,12 +109,12 @@ foreach inst [get_cells -filter "ref_name == lrc_stripe" *] {
     }
     replace_cell $buffer [lindex $best 0]
     set_dont_touch $buffer
-    estimate_parasitics -placement
-    set gap [boundary_gap $inst slow $registers]
+    set spread [lindex $best 1]
     lappend sizes [lindex $best 0]
   }
-  puts [format "clock: %s gap %.3f ns slow, %.3f ns fast, after %d buffers (%s)" $name $gap \
-    [boundary_gap $inst fast $registers] [llength $sizes] [join $sizes]]
+  puts [format "clock: %s spread %.3f ns slow, %.3f ns fast with %.3f ns for routing, gap %.3f ns slow, after %d stages (%s)" \
+    $name [boundary_spread $inst slow $top $routing_shift] [boundary_spread $inst fast $top $routing_shift] $routing_shift \
+    [boundary_gap $inst slow [boundary_registers $inst]] [llength $sizes] [join $sizes]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -134,7 +134,7 @@ $(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan $(TOP_FLOW)/scan_stitch.tcl $(TOP_F
 
 criffel_lrc-cts: $(TOP_STAMPS)/cts
 $(TOP_STAMPS)/cts: $(TOP_STAMPS)/place $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl \
-  $(TOP_FLOW)/partition_clock.tcl $(TOP_SDC) FORCE
+  $(TOP_FLOW)/partition_clock.tcl $(TOP_ROOT)/flow/lib/port_clock.tcl $(TOP_SDC) FORCE
 	@$(stamp_same) || { \
 	  $(call top_stage,do-cts,4_cts); \
 	  $(stamp_write); }
@@ -151,7 +151,8 @@ $(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/di
 # detailed routing, with the partitions' clock pins balanced on its wires
 criffel_lrc-route: $(TOP_STAMPS)/route
 $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt $(TOP_FLOW)/antennas.tcl $(TOP_FLOW)/clock_balance.tcl \
-  $(TOP_FLOW)/partition_clock.tcl $(TOP_FLOW)/eco_timing.tcl $(TOP_ROOT)/flow/lib/corner_spef.tcl \
+  $(TOP_FLOW)/partition_clock.tcl $(TOP_ROOT)/flow/lib/port_clock.tcl $(TOP_FLOW)/eco_timing.tcl \
+  $(TOP_ROOT)/flow/lib/corner_spef.tcl \
   $(TOP_ROOT)/flow/lib/extract_def.tcl \
   $(TOP_STRIPE_VIEWS)/lrc_stripe_slow.latency $(TOP_STRIPE_VIEWS)/lrc_stripe_fast.latency FORCE
 	@$(stamp_same) || { \
