@@ -13,7 +13,7 @@ KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 .PHONY: help FORCE
 help:
 	@echo "lrc_stripe: lrc_stripe-synth -floorplan -place -cts -grt -route -finish -views -gds -equiv -rtl-equiv -ir-modes"
-	@echo "criffel_lrc: criffel_lrc-take-views -synth -floorplan -place -cts -grt -route -finish -gds -flat-timing"
+	@echo "criffel_lrc: criffel_lrc-take-views -synth -floorplan -place -cts -grt -route -finish -gds -flat-timing -flat-timing-control"
 	@echo "             criffel_lrc-rtl-equiv -ir-modes"
 	@echo "function: bench bench-controls bench-starts bench-sim unit mbist-faults mbist-faults-controls cases xcheck"
 	@echo "checks: ci signoff hold-share handoff"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold the flat timing logs of the top level to the plan's clock and slack targets.
 
-Usage: check_flat_timing.py FLAT_DIR [--skew NS] [--boundary NS] [--macro-pins N]
+Usage: check_flat_timing.py FLAT_DIR [--skew NS] [--boundary NS] [--boundary-goal NS] [--macro-pins N]
 """
 import argparse
 import pathlib
@@ -27,6 +27,8 @@ def main():
     parser.add_argument("flat_dir", type=pathlib.Path)
     parser.add_argument("--skew", type=float, default=0.8)
     parser.add_argument("--boundary", type=float, default=0.2)
+    # the project's own goal at every partition edge, under the limit
+    parser.add_argument("--boundary-goal", type=float, default=0.18)
     parser.add_argument("--macro-pins", type=int, default=8)
     # no timed scan_en path has more slack than the settle cycles and the
     # capture cycle together, which the tester's edges give
@@ -117,9 +119,14 @@ def main():
                     failures.append(f"no boundary lines for {partition} {' and '.join(pair)} at {corner}")
                     continue
                 spread = max(high for _, high in ranges) - min(low for low, _ in ranges)
-                print(f"boundary {corner} {partition} {pair[0]} / {pair[1]}: {spread:.3f} ns (limit {args.boundary})")
+                print(f"boundary {corner} {partition} {pair[0]} / {pair[1]}: {spread:.3f} ns "
+                      f"(goal {args.boundary_goal}, limit {args.boundary})")
                 if spread > args.boundary:
-                    failures.append(f"{partition} {pair[0]} and {pair[1]} spread {spread:.3f} ns at {corner}")
+                    failures.append(f"{partition} {pair[0]} and {pair[1]} spread {spread:.3f} ns at {corner} "
+                                    f"over the limit of {args.boundary}")
+                elif spread > args.boundary_goal:
+                    failures.append(f"{partition} {pair[0]} and {pair[1]} spread {spread:.3f} ns at {corner} "
+                                    f"over the goal of {args.boundary_goal}")
 
     for failure in failures:
         print("FAIL", failure)

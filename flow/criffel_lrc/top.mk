@@ -68,7 +68,7 @@ top_check = python3 $(TOP_ROOT)/scripts/check_top_floorplan.py --def $(TOP_BUILD
   --config $(TOP_FLOW)/config.mk --stripe-lef $(TOP_STRIPE_LEF) --cell-lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: criffel_lrc-take-views criffel_lrc-stub criffel_lrc-synth criffel_lrc-floorplan criffel_lrc-place criffel_lrc-cts \
-        criffel_lrc-grt criffel_lrc-route criffel_lrc-finish criffel_lrc-gds criffel_lrc-flat-timing \
+        criffel_lrc-grt criffel_lrc-route criffel_lrc-finish criffel_lrc-gds criffel_lrc-flat-timing criffel_lrc-flat-timing-control \
         criffel_lrc-ir criffel_lrc-ir-modes criffel_lrc-check-floorplan criffel_lrc-clean
 
 # the partition's latest complete views
@@ -206,6 +206,25 @@ criffel_lrc-flat-timing: $(TOP_STAMPS)/finish
 	    grep -h '^flat .* partition by its view$$' $(TOP_FLAT)/views/$$mode.$$corner.log || exit 1; \
 	  done; \
 	done
+
+# The check must fail on logs whose only fault is one edge spread past the
+# goal and under the limit: the slow func log's u_stripe0 input registers
+# are stretched to 0.19 ns past the earliest of the top's drivers.
+TOP_FLAT_CONTROL = $(TOP_BUILD)/flat_control
+criffel_lrc-flat-timing-control:
+	@for mode in func mbist shift capture; do for corner in slow fast; do \
+	  test -s $(TOP_FLAT)/$$mode.$$corner.log || { echo "flat-timing-control FAIL: no $(TOP_FLAT)/$$mode.$$corner.log"; exit 1; }; \
+	done; done
+	@rm -rf $(TOP_FLAT_CONTROL) && mkdir -p $(TOP_FLAT_CONTROL) && cp $(TOP_FLAT)/*.log $(TOP_FLAT_CONTROL)/
+	@python3 -c 'import re, sys; f = sys.argv[1]; text = open(f).read(); \
+	  drivers = re.search(r"^flat boundary slow u_stripe0 top drivers +\d+ registers (\S+) to", text, re.M); \
+	  line = re.compile(r"^(flat boundary slow u_stripe0 partition input registers +\d+ registers )\S+ to \S+ ns$$", re.M); \
+	  assert drivers and len(line.findall(text)) == 1, "boundary lines not found once"; low = float(drivers[1]); \
+	  open(f, "w").write(line.sub(lambda m: f"{m[1]}{low:.3f} to {low + 0.19:.3f} ns", text))' $(TOP_FLAT_CONTROL)/func.slow.log
+	@out=$$(python3 $(TOP_ROOT)/scripts/check_flat_timing.py $(TOP_FLAT_CONTROL) 2>&1); \
+	if echo "$$out" | grep -q "^FAIL u_stripe0 top drivers and partition input registers spread 0.190 ns at slow over the goal"; then \
+	  echo "flat-timing-control: fails on a 0.19 ns spread as expected"; \
+	else echo "$$out" | tail -5; echo "flat-timing-control FAIL: a 0.19 ns spread at u_stripe0 passed or failed otherwise"; exit 1; fi
 
 # static drop at the workload, with the partitions at the power of their
 # own sign-off run; the drop at 1.25 times the load is 1.25 times this one
