@@ -13,7 +13,8 @@ KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 .PHONY: help FORCE
 help:
 	@echo "lrc_stripe: lrc_stripe-synth -floorplan -place -cts -grt -route -finish -views -gds -equiv -rtl-equiv -ir-modes"
-	@echo "criffel_lrc: criffel_lrc-take-views -synth -floorplan -place -cts -grt -route -finish -gds -flat-timing -flat-timing-control"
+	@echo "            lrc_stripe-clock-power"
+	@echo "criffel_lrc: criffel_lrc-take-views -synth -floorplan -place -cts -grt -route -finish -gds -flat-timing -flat-timing-control -clock-power"
 	@echo "             criffel_lrc-rtl-equiv -ir-modes"
 	@echo "function: bench bench-controls bench-starts bench-sim unit mbist-faults mbist-faults-controls cases xcheck"
 	@echo "checks: ci signoff hold-share handoff"
@@ -153,6 +154,29 @@ $(STRIPE_STAMPS)/gds: $(STRIPE_STAMPS)/finish $(STRIPE_FLOW_COMMON) FORCE
 	  $(call STRIPE_PNR,do-gds,gds) && \
 	  cp $(STRIPE_RESULTS)/6_final.gds $(STRIPE)/lrc_stripe.gds && \
 	  $(stamp_write); }
+
+# clock power against skew for the tree's buffer choices, each tree built on
+# the placed partition in a session of its own; gated branches are priced
+# at CLOCK_POWER_DUTY, the workload's mean gate enable in Power run 01
+CLOCK_TREE_BASE = -sink_clustering_enable -sink_clustering_size 7 -repair_clock_nets -max_skew 0.5
+CLOCK_CHOICES = default leaf_buf_2 strong
+CLOCK_CHOICE_default =
+CLOCK_CHOICE_leaf_buf_2 = -sink_clustering_buffer sg13g2_buf_2
+CLOCK_CHOICE_strong = -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+CLOCK_POWER_DUTY = 0.18
+CLOCK_POWER_THREADS = 4
+
+# $(call clock_power,name,database,sdc,macros,slow libs,typ libs,folder[,mode])
+clock_power = CLOCK_POWER_NAME=$(1) CLOCK_POWER_DB=$(2) CLOCK_POWER_SDC=$(3) CLOCK_POWER_MACROS="$(4)" \
+	CLOCK_POWER_SLOW_LIBS="$(5)" CLOCK_POWER_TYP_LIBS="$(6)" $(if $(8),CLOCK_POWER_MODE=$(8)) \
+	CLOCK_POWER_ARGS="$(CLOCK_TREE_BASE) $(CLOCK_CHOICE_$(1))" CLOCK_POWER_DUTY=$(CLOCK_POWER_DUTY) \
+	CLOCK_POWER_CLOCK=core_clk CLOCK_POWER_THREADS=$(CLOCK_POWER_THREADS) \
+	$(call pnr_script,flow/lib/clock_power.tcl,$(7)/$(1).log) && grep '^clock power' $(7)/$(1).log
+
+.PHONY: lrc_stripe-clock-power
+lrc_stripe-clock-power: $(STRIPE_STAMPS)/place
+	@mkdir -p $(STRIPE)/clock_power
+	@$(foreach choice,$(CLOCK_CHOICES),$(call clock_power,$(choice),$(STRIPE_RESULTS)/3_place.odb,constraints/lrc_stripe_views.sdc,$(STRIPE_MACROS),,,$(STRIPE)/clock_power) &&) true
 
 # equivalence with the synthesized netlist
 include tools/equiv.mk

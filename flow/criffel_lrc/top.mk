@@ -53,6 +53,7 @@ TOP_REVISION_VERSION = 3
 
 TOP_RTL = $(wildcard $(TOP_ROOT)/rtl/*.v)
 TOP_SDC = $(wildcard $(TOP_ROOT)/constraints/criffel_lrc*.sdc) $(TOP_ROOT)/constraints/tester.tcl
+TOP_FLOW_SDC_FILE = $(TOP_ROOT)/constraints/criffel_lrc.sdc
 
 # $(call top_stage,orfs targets,log name)
 top_stage = mkdir -p $(TOP_BUILD)/logs && ulimit -v 25000000 && \
@@ -68,7 +69,7 @@ top_check = python3 $(TOP_ROOT)/scripts/check_top_floorplan.py --def $(TOP_BUILD
   --config $(TOP_FLOW)/config.mk --stripe-lef $(TOP_STRIPE_LEF) --cell-lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: criffel_lrc-take-views criffel_lrc-stub criffel_lrc-synth criffel_lrc-floorplan criffel_lrc-place criffel_lrc-cts \
-        criffel_lrc-grt criffel_lrc-route criffel_lrc-finish criffel_lrc-gds criffel_lrc-flat-timing criffel_lrc-flat-timing-control \
+        criffel_lrc-grt criffel_lrc-route criffel_lrc-finish criffel_lrc-gds criffel_lrc-flat-timing criffel_lrc-flat-timing-control criffel_lrc-clock-power \
         criffel_lrc-ir criffel_lrc-ir-modes criffel_lrc-check-floorplan criffel_lrc-clean
 
 # the partition's latest complete views
@@ -225,6 +226,11 @@ criffel_lrc-flat-timing-control:
 	if echo "$$out" | grep -q "^FAIL u_stripe0 top drivers and partition input registers spread 0.190 ns at slow over the goal"; then \
 	  echo "flat-timing-control: fails on a 0.19 ns spread as expected"; \
 	else echo "$$out" | tail -5; echo "flat-timing-control FAIL: a 0.19 ns spread at u_stripe0 passed or failed otherwise"; exit 1; fi
+
+# clock power against skew for the tree's choices (CLOCK_CHOICES in the Makefile)
+criffel_lrc-clock-power: $(TOP_STAMPS)/place
+	@mkdir -p $(TOP_BUILD)/clock_power
+	@$(foreach choice,$(CLOCK_CHOICES),$(call clock_power,$(choice),$(TOP_RESULTS)/3_place.odb,$(TOP_FLOW_SDC_FILE),,$(TOP_STRIPE_SLOW_LIB),$(TOP_STRIPE_TYP_LIB),$(TOP_BUILD)/clock_power,flow) &&) true
 
 # static drop at the workload, with the partitions at the power of their
 # own sign-off run; the drop at 1.25 times the load is 1.25 times this one
