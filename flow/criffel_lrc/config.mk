@@ -45,7 +45,10 @@ export GPL_ROUTABILITY_DRIVEN       = 1
 export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # clock tree
-export CTS_ARGS                = -sink_clustering_size 7 -repair_clock_nets -max_skew 0.5
+# Leaves of buf_2 took the tree from 11.3 to 9.3 mW at the typical corner,
+# with less skew, in the what-if of make criffel_lrc-clock-power.
+export CTS_ARGS                = -sink_clustering_size 7 -repair_clock_nets -max_skew 0.5 \
+                                 -sink_clustering_buffer sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
 # Repair pads no hold path that already meets, since each pad costs area

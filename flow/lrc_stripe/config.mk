@@ -65,7 +65,10 @@ export POST_GLOBAL_PLACE_TCL = $(STRIPE_FLOW)/place.tcl
 # Leaf clusters stop at 7 sinks, under the kit's fan-out limit of 8, so a
 # lockup latch added after the tree finds room on its source's leaf net. The
 # tree's timing repair runs in the hook, after the constraints are read again.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 7 -repair_clock_nets -max_skew 0.5
+# Leaves of buf_2 took the tree from 15.3 to 11.3 mW at the typical corner
+# and full clock, with less skew, in the what-if of make lrc_stripe-clock-power.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 7 -repair_clock_nets -max_skew 0.5 \
+  -sink_clustering_buffer sg13g2_buf_2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(STRIPE_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.1
