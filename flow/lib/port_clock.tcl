@@ -26,11 +26,54 @@ proc port_clock_range {registers corner} {
   list [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
+# how far a group's latencies lie outside the window
+proc window_miss {times floor late} {
+  expr {max(0.0, $floor - [tcl::mathfunc::min {*}$times]) + max(0.0, [tcl::mathfunc::max {*}$times] - $late)}
+}
+
+# A group short of the window by less than one buffer's delay is hung on
+# the net above its leaf instead, beside the leaf buffer, where the sizes
+# move it by a few tens of ps either way. That net must have room and stay
+# inside the registers' scan branch. Where no size gains, the buffer goes
+# back onto the leaf.
+proc sibling_leaf {buffer names corner sizes floor late miss} {
+  set block [ord::get_db_block]
+  set cell [$block findInst [get_full_name $buffer]]
+  set input [$cell findITerm A]
+  set leaf [$input getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  set above [[$driver findITerm A] getNet]
+  if {![string match sg13g2_buf_* [[$driver getMaster] getName]] || $above eq "NULL" || \
+      [llength [$above getBTerms]] || [scan::load_count $above] >= $scan::clock_fanout} {
+    return [list none $miss]
+  }
+  set register [$block findInst [lindex $names 0]]
+  set wanted [scan::branch $register CLK]
+  $input disconnect
+  $input connect $above
+  set best [list none $miss]
+  if {[scan::branch $register CLK] eq $wanted} {
+    estimate_parasitics -placement
+    foreach size $sizes {
+      replace_cell $buffer $size
+      set trial [window_miss [dict values [port_clock_latencies $names $corner]] $floor $late]
+      if {$trial < [lindex $best 1] - 0.001} { set best [list $size $trial] }
+    }
+  }
+  if {[lindex $best 0] eq "none"} {
+    $input disconnect
+    $input connect $leaf
+    estimate_parasitics -placement
+  }
+  return $best
+}
+
 # Gated port registers sit below their gate, so the ungated ones come early.
 # Those more than the window ahead of the latest are delayed, each leaf
-# net's group behind one buffer of the listed sizes that brings it nearest
-# the window's middle. Buffers alone are used, since the scan checks take a
-# buffer in the tree as part of its branch and a delay cell as a new one.
+# net's group behind one buffer of the listed sizes that takes it furthest
+# into the window without passing the latest. Buffers alone are used, since
+# the scan checks take a buffer in the tree as part of its branch and a
+# delay cell as a new one.
 proc hold_port_window {registers corner window sizes label} {
   set block [ord::get_db_block]
   set added 0
@@ -45,11 +88,11 @@ proc hold_port_window {registers corner window sizes label} {
     }
     if {![dict size $groups]} break
 
+    set floor [expr {$late - $window}]
     set inserted {}
     set before {}
     dict for {net names} $groups {
-      set group [dict values [port_clock_latencies $names $corner]]
-      dict set before $names [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+      dict set before $names [window_miss [dict values [port_clock_latencies $names $corner]] $floor $late]
       set pins [get_pins [lmap name $names { string cat $name /CLK }]]
       set buffer [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pins \
         -buffer_name ${label}_port_delay -net_name ${label}_port_delay]
@@ -58,16 +101,17 @@ proc hold_port_window {registers corner window sizes label} {
     }
     estimate_parasitics -placement
 
-    # a group that every size would take further from the middle stays as it was
-    set aim [expr {$late - $window / 2}]
+    # a group that every size would take further out stays as it was
     set kept 0
     foreach {buffer names} $inserted {
       set best [list none [dict get $before $names]]
       foreach size $sizes {
         replace_cell $buffer $size
-        set group [dict values [port_clock_latencies $names $corner]]
-        set mean [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
-        if {abs($mean - $aim) < abs([lindex $best 1] - $aim)} { set best [list $size $mean] }
+        set trial [window_miss [dict values [port_clock_latencies $names $corner]] $floor $late]
+        if {$trial < [lindex $best 1] - 0.001} { set best [list $size $trial] }
+      }
+      if {[lindex $best 0] eq "none"} {
+        set best [sibling_leaf $buffer $names $corner $sizes $floor $late [lindex $best 1]]
       }
       if {[lindex $best 0] eq "none"} {
         remove_buffers [get_cells [get_full_name $buffer]]
@@ -79,7 +123,7 @@ proc hold_port_window {registers corner window sizes label} {
       incr kept
     }
     estimate_parasitics -placement
-    puts [format "port clock: round %d, %d of %d early groups delayed towards %.3f ns" $round $kept [dict size $groups] $aim]
+    puts [format "port clock: round %d, %d of %d early groups delayed into %.3f to %.3f ns" $round $kept [dict size $groups] $floor $late]
     if {!$kept} break
   }
   lassign [port_clock_range $registers $corner] count low high
