@@ -65,10 +65,11 @@ export POST_GLOBAL_PLACE_TCL = $(STRIPE_FLOW)/place.tcl
 # Leaf clusters stop at 7 sinks, under the kit's fan-out limit of 8, so a
 # lockup latch added after the tree finds room on its source's leaf net. The
 # tree's timing repair runs in the hook, after the constraints are read again.
-# Leaves of buf_2 took the tree from 15.3 to 11.3 mW at the typical corner
-# and full clock, with less skew, in the what-if of make lrc_stripe-clock-power.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 7 -repair_clock_nets -max_skew 0.5 \
-  -sink_clustering_buffer sg13g2_buf_2
+# In the what-if of make lrc_stripe-clock-power, leaves of buf_2 (11.3 mW at
+# the typical corner and full clock) and buffers of sizes 4 to 16 (13.9 mW)
+# drew less than this tree (15.3 mW), but with either the tree's repair
+# rebuilt logic in front of the left map and left observe taps off its pins.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 7 -repair_clock_nets -max_skew 0.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(STRIPE_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.1
