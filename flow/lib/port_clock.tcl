@@ -9,11 +9,13 @@ proc port_clock_latency {pin corner} {
 }
 
 # {register latency} of the named registers' clock pins at a corner
+# A clock gate's enable ends a path too, but the gate is no sink: delaying
+# it would move every register below it.
 proc port_clock_latencies {registers corner} {
   set found {}
   foreach name $registers {
     set pin [get_pins -quiet $name/CLK]
-    if {[llength $pin] != 1} continue
+    if {[llength $pin] != 1 || [get_property [get_cells $name] ref_name] in {sg13g2_slgcp_1 sg13g2_lgcp_1}} continue
     set time [port_clock_latency $pin $corner]
     if {$time ne ""} { dict set found $name $time }
   }
@@ -29,6 +31,33 @@ proc port_clock_range {registers corner} {
 # how far a group's latencies lie outside the window
 proc window_miss {times floor late} {
   expr {max(0.0, $floor - [tcl::mathfunc::min {*}$times]) + max(0.0, [tcl::mathfunc::max {*}$times] - $late)}
+}
+
+# A group short of the window by less than one buffer's delay may reach it
+# by a smaller leaf buffer: each size of the leaf's own driver is judged on
+# all the port registers of the leaf, and the first buffer of the group is
+# taken back out.
+proc resized_leaf {buffer names corner floor late miss} {
+  set block [ord::get_db_block]
+  set leaf [[[$block findInst [get_full_name $buffer]] findITerm A] getNet]
+  set driver [[$leaf getFirstOutput] getInst]
+  set size [[$driver getMaster] getName]
+  remove_buffers [get_cells [get_full_name $buffer]]
+  estimate_parasitics -placement
+  if {![string match sg13g2_buf_* $size] || [$driver isDoNotTouch]} { return [list none $miss] }
+  set leaf [[$driver findITerm X] getNet]
+  set others [lmap iterm [$leaf getITerms] { [$iterm getInst] getName }]
+  set others [lsearch -all -inline -not $others [$driver getName]]
+  set judged [dict keys [port_clock_latencies $others $corner]]
+  set best [list $size [window_miss [dict values [port_clock_latencies $judged $corner]] $floor $late]]
+  set sta_driver [get_cells [$driver getName]]
+  foreach trial {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    replace_cell $sta_driver $trial
+    set value [window_miss [dict values [port_clock_latencies $judged $corner]] $floor $late]
+    if {$value < [lindex $best 1] - 0.001} { set best [list $trial $value] }
+  }
+  replace_cell $sta_driver [lindex $best 0]
+  return [list [expr {[lindex $best 0] eq $size ? "none" : "resized"}] [lindex $best 1]]
 }
 
 # A group short of the window by less than one buffer's delay is hung on
@@ -77,6 +106,7 @@ proc sibling_leaf {buffer names corner sizes floor late miss} {
 proc hold_port_window {registers corner window sizes label} {
   set block [ord::get_db_block]
   set added 0
+  set resized 0
   for {set round 1} {$round <= 3} {incr round} {
     set times [port_clock_latencies $registers $corner]
     set late [tcl::mathfunc::max {*}[dict values $times]]
@@ -114,8 +144,9 @@ proc hold_port_window {registers corner window sizes label} {
         set best [sibling_leaf $buffer $names $corner $sizes $floor $late [lindex $best 1]]
       }
       if {[lindex $best 0] eq "none"} {
-        remove_buffers [get_cells [get_full_name $buffer]]
+        set best [resized_leaf $buffer $names $corner $floor $late [lindex $best 1]]
         incr added -1
+        if {[lindex $best 0] eq "resized"} { incr kept; incr resized }
         continue
       }
       replace_cell $buffer [lindex $best 0]
@@ -127,7 +158,7 @@ proc hold_port_window {registers corner window sizes label} {
     if {!$kept} break
   }
   lassign [port_clock_range $registers $corner] count low high
-  puts [format "port clock: %d port registers %.3f to %.3f ns at %s, range %.3f ns, %d delay buffers" \
-    $count $low $high $corner [expr {$high - $low}] $added]
+  puts [format "port clock: %d port registers %.3f to %.3f ns at %s, range %.3f ns, %d delay buffers, %d leaf buffers resized" \
+    $count $low $high $corner [expr {$high - $low}] $added $resized]
   return $added
 }
