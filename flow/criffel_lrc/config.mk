@@ -45,10 +45,13 @@ export GPL_ROUTABILITY_DRIVEN       = 1
 export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # clock tree
-# Leaves of buf_2 took the tree from 11.3 to 9.3 mW at the typical corner,
-# with less skew, in the what-if of make criffel_lrc-clock-power.
+# With the top's gates, buffers of sizes 4 to 16 spread the registers'
+# arrivals over 0.093 ns, against 0.160 for the tool's own choice and 0.258
+# for leaves of buf_2, for 5.8 mW at the typical corner with gated branches
+# at their mean enable, against 5.2 and 4.5 mW (make criffel_lrc-clock-power).
+# The boundary window needs the smaller spread.
 export CTS_ARGS                = -sink_clustering_size 7 -repair_clock_nets -max_skew 0.5 \
-                                 -sink_clustering_buffer sg13g2_buf_2
+                                 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
 # Repair pads no hold path that already meets, since each pad costs area
