@@ -209,8 +209,9 @@ criffel_lrc-flat-timing: $(TOP_STAMPS)/finish
 	done
 
 # The check must fail on logs whose only fault is one edge spread past the
-# goal and under the limit: the slow func log's u_stripe0 input registers
-# are stretched to 0.19 ns past the earliest of the top's drivers.
+# goal and under the limit: in the slow func log, u_stripe0's top drivers
+# are set to 0.05 ns and its input registers to 0.19 ns from the drivers'
+# earliest.
 TOP_FLAT_CONTROL = $(TOP_BUILD)/flat_control
 criffel_lrc-flat-timing-control:
 	@for mode in func mbist shift capture; do for corner in slow fast; do \
@@ -218,10 +219,13 @@ criffel_lrc-flat-timing-control:
 	done; done
 	@rm -rf $(TOP_FLAT_CONTROL) && mkdir -p $(TOP_FLAT_CONTROL) && cp $(TOP_FLAT)/*.log $(TOP_FLAT_CONTROL)/
 	@python3 -c 'import re, sys; f = sys.argv[1]; text = open(f).read(); \
-	  drivers = re.search(r"^flat boundary slow u_stripe0 top drivers +\d+ registers (\S+) to", text, re.M); \
-	  line = re.compile(r"^(flat boundary slow u_stripe0 partition input registers +\d+ registers )\S+ to \S+ ns$$", re.M); \
-	  assert drivers and len(line.findall(text)) == 1, "boundary lines not found once"; low = float(drivers[1]); \
-	  open(f, "w").write(line.sub(lambda m: f"{m[1]}{low:.3f} to {low + 0.19:.3f} ns", text))' $(TOP_FLAT_CONTROL)/func.slow.log
+	  lines = {side: re.compile(rf"^(flat boundary slow u_stripe0 {side} +\d+ registers )(\S+) to \S+ ns$$", re.M) \
+	    for side in ("top drivers", "partition input registers")}; \
+	  assert all(len(line.findall(text)) == 1 for line in lines.values()), "boundary lines not found once"; \
+	  low = float(lines["top drivers"].search(text)[2]); \
+	  text = lines["top drivers"].sub(lambda m: f"{m[1]}{low:.3f} to {low + 0.05:.3f} ns", text); \
+	  text = lines["partition input registers"].sub(lambda m: f"{m[1]}{low:.3f} to {low + 0.19:.3f} ns", text); \
+	  open(f, "w").write(text)' $(TOP_FLAT_CONTROL)/func.slow.log
 	@out=$$(python3 $(TOP_ROOT)/scripts/check_flat_timing.py $(TOP_FLAT_CONTROL) 2>&1); \
 	if echo "$$out" | grep -q "^FAIL u_stripe0 top drivers and partition input registers spread 0.190 ns at slow over the goal"; then \
 	  echo "flat-timing-control: fails on a 0.19 ns spread as expected"; \
