@@ -53,6 +53,7 @@ TOP_REVISION_VERSION = 3
 
 TOP_RTL = $(wildcard $(TOP_ROOT)/rtl/*.v)
 TOP_SDC = $(wildcard $(TOP_ROOT)/constraints/criffel_lrc*.sdc) $(TOP_ROOT)/constraints/tester.tcl
+TOP_FLOW_SDC_FILE = $(TOP_ROOT)/constraints/criffel_lrc.sdc
 
 # $(call top_stage,orfs targets,log name)
 top_stage = mkdir -p $(TOP_BUILD)/logs && ulimit -v 25000000 && \
@@ -68,7 +69,7 @@ top_check = python3 $(TOP_ROOT)/scripts/check_top_floorplan.py --def $(TOP_BUILD
   --config $(TOP_FLOW)/config.mk --stripe-lef $(TOP_STRIPE_LEF) --cell-lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: criffel_lrc-take-views criffel_lrc-stub criffel_lrc-synth criffel_lrc-floorplan criffel_lrc-place criffel_lrc-cts \
-        criffel_lrc-grt criffel_lrc-route criffel_lrc-finish criffel_lrc-gds criffel_lrc-flat-timing \
+        criffel_lrc-grt criffel_lrc-route criffel_lrc-finish criffel_lrc-gds criffel_lrc-flat-timing criffel_lrc-flat-timing-control criffel_lrc-clock-power \
         criffel_lrc-ir criffel_lrc-ir-modes criffel_lrc-check-floorplan criffel_lrc-clean
 
 # the partition's latest complete views
@@ -134,7 +135,7 @@ $(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan $(TOP_FLOW)/scan_stitch.tcl $(TOP_F
 
 criffel_lrc-cts: $(TOP_STAMPS)/cts
 $(TOP_STAMPS)/cts: $(TOP_STAMPS)/place $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_report.tcl \
-  $(TOP_FLOW)/partition_clock.tcl $(TOP_SDC) FORCE
+  $(TOP_FLOW)/partition_clock.tcl $(TOP_ROOT)/flow/lib/port_clock.tcl $(TOP_SDC) FORCE
 	@$(stamp_same) || { \
 	  $(call top_stage,do-cts,4_cts); \
 	  $(stamp_write); }
@@ -151,7 +152,8 @@ $(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/di
 # detailed routing, with the partitions' clock pins balanced on its wires
 criffel_lrc-route: $(TOP_STAMPS)/route
 $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt $(TOP_FLOW)/antennas.tcl $(TOP_FLOW)/clock_balance.tcl \
-  $(TOP_FLOW)/partition_clock.tcl $(TOP_FLOW)/eco_timing.tcl $(TOP_ROOT)/flow/lib/corner_spef.tcl \
+  $(TOP_FLOW)/partition_clock.tcl $(TOP_ROOT)/flow/lib/port_clock.tcl $(TOP_FLOW)/eco_timing.tcl \
+  $(TOP_ROOT)/flow/lib/corner_spef.tcl \
   $(TOP_ROOT)/flow/lib/extract_def.tcl \
   $(TOP_STRIPE_VIEWS)/lrc_stripe_slow.latency $(TOP_STRIPE_VIEWS)/lrc_stripe_fast.latency FORCE
 	@$(stamp_same) || { \
@@ -205,6 +207,34 @@ criffel_lrc-flat-timing: $(TOP_STAMPS)/finish
 	    grep -h '^flat .* partition by its view$$' $(TOP_FLAT)/views/$$mode.$$corner.log || exit 1; \
 	  done; \
 	done
+
+# The check must fail on logs whose only fault is one edge spread past the
+# goal and under the limit: in the slow func log, u_stripe0's top drivers
+# are set to 0.05 ns and its input registers to 0.19 ns from the drivers'
+# earliest.
+TOP_FLAT_CONTROL = $(TOP_BUILD)/flat_control
+criffel_lrc-flat-timing-control:
+	@for mode in func mbist shift capture; do for corner in slow fast; do \
+	  test -s $(TOP_FLAT)/$$mode.$$corner.log || { echo "flat-timing-control FAIL: no $(TOP_FLAT)/$$mode.$$corner.log"; exit 1; }; \
+	done; done
+	@rm -rf $(TOP_FLAT_CONTROL) && mkdir -p $(TOP_FLAT_CONTROL) && cp $(TOP_FLAT)/*.log $(TOP_FLAT_CONTROL)/
+	@python3 -c 'import re, sys; f = sys.argv[1]; text = open(f).read(); \
+	  lines = {side: re.compile(rf"^(flat boundary slow u_stripe0 {side} +\d+ registers )(\S+) to \S+ ns$$", re.M) \
+	    for side in ("top drivers", "partition input registers")}; \
+	  assert all(len(line.findall(text)) == 1 for line in lines.values()), "boundary lines not found once"; \
+	  low = float(lines["top drivers"].search(text)[2]); \
+	  text = lines["top drivers"].sub(lambda m: f"{m[1]}{low:.3f} to {low + 0.05:.3f} ns", text); \
+	  text = lines["partition input registers"].sub(lambda m: f"{m[1]}{low:.3f} to {low + 0.19:.3f} ns", text); \
+	  open(f, "w").write(text)' $(TOP_FLAT_CONTROL)/func.slow.log
+	@out=$$(python3 $(TOP_ROOT)/scripts/check_flat_timing.py $(TOP_FLAT_CONTROL) 2>&1); \
+	if echo "$$out" | grep -q "^FAIL u_stripe0 top drivers and partition input registers spread 0.190 ns at slow over the goal"; then \
+	  echo "flat-timing-control: fails on a 0.19 ns spread as expected"; \
+	else echo "$$out" | tail -5; echo "flat-timing-control FAIL: a 0.19 ns spread at u_stripe0 passed or failed otherwise"; exit 1; fi
+
+# clock power against skew for the tree's choices (CLOCK_CHOICES in the Makefile)
+criffel_lrc-clock-power: $(TOP_STAMPS)/place
+	@mkdir -p $(TOP_BUILD)/clock_power
+	@$(foreach choice,$(CLOCK_CHOICES),$(call clock_power,$(choice),$(TOP_RESULTS)/3_place.odb,$(TOP_FLOW_SDC_FILE),,$(TOP_STRIPE_SLOW_LIB),$(TOP_STRIPE_TYP_LIB),$(TOP_BUILD)/clock_power,flow) &&) true
 
 # static drop at the workload, with the partitions at the power of their
 # own sign-off run; the drop at 1.25 times the load is 1.25 times this one
