@@ -45,13 +45,13 @@ export GPL_ROUTABILITY_DRIVEN       = 1
 export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # clock tree
-# With the top's gates, buffers of sizes 4 to 16 spread the registers'
-# arrivals over 0.093 ns, against 0.160 for the tool's own choice and 0.258
-# for leaves of buf_2, for 5.8 mW at the typical corner with gated branches
-# at their mean enable, against 5.2 and 4.5 mW (make criffel_lrc-clock-power).
-# The boundary window needs the smaller spread.
-export CTS_ARGS                = -sink_clustering_size 7 -repair_clock_nets -max_skew 0.5 \
-                                 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# With the top's gates, the tool's own buffers cost 5.2 mW at the typical
+# corner with gated branches at their mean enable, against 5.8 mW for sizes
+# 4 to 16 and 4.5 mW for leaves of buf_2 (make criffel_lrc-clock-power). Its
+# registers' arrivals spread over 0.160 ns, against 0.093 and 0.258 ns. The
+# buf_2 leaves broke the boundary limit and sizes 4 to 16 its goal in flat
+# timing, while the tool's own choice met both.
+export CTS_ARGS                = -sink_clustering_size 7 -repair_clock_nets -max_skew 0.5
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
 # Repair pads no hold path that already meets, since each pad costs area
