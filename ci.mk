@@ -157,7 +157,8 @@ signoff:
 	$(MAKE) --no-print-directory criffel_lrc-gds criffel_lrc-rtl-equiv
 	signoff run signoff/criffel_lrc.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory lrc_stripe-scan-sim lrc_stripe-mbist-sim criffel_lrc-scan-sim criffel_lrc-mbist-sim \
-	  unit mbist-faults mbist-faults-netlist bench-sim xcheck criffel_lrc-flat-timing criffel_lrc-ir-modes hold-share
+	  unit mbist-faults mbist-faults-netlist bench-sim xcheck criffel_lrc-flat-timing criffel_lrc-flat-timing-control \
+	  criffel_lrc-ir-modes hold-share
 	$(MAKE) --no-print-directory atpg atpg-control handoff
 	$(MAKE) --no-print-directory patterns-sim patterns-xcheck patterns-controls patterns-power stil stil-syntax
 	@while [ ! -f build/controls/bench.status ]; do sleep 10; done; \
