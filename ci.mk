@@ -149,8 +149,8 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
 	@mkdir -p build/controls && rm -f build/controls/bench.status
-	@$(MAKE) --no-print-directory bench-controls BENCH_DIR=build/controls/bench > build/controls/bench.log 2>&1; \
-	  echo $$? > build/controls/bench.status &
+	@{ $(MAKE) --no-print-directory bench-controls BENCH_DIR=build/controls/bench > build/controls/bench.log 2>&1; \
+	  echo $$? > build/controls/bench.status; } &
 	$(MAKE) --no-print-directory lrc_stripe-gds lrc_stripe-views lrc_stripe-equiv lrc_stripe-rtl-equiv
 	signoff run signoff/lrc_stripe.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory criffel_lrc-take-views
