@@ -30,7 +30,50 @@ release      change
 3.0 base     not released: the 2.1 function in the RTL, the top built
              again from it, ID 0x30 and IDCODE version 3; the base of
              the 3.0 power work
+3.0 (v3.0)   new base of both levels from the RTL with the power
+             recovery: clock gates on the top's register banks, the
+             solver, the partition's port registers and the SRAM
+             wrappers' read-data registers; no dropped partner read and
+             no silent left-map write
 ===========  ===========================================================
+
+Release 3.0 keeps the function, ports, registers, pin sides, outline,
+clocks, modes, macros, ID (0x4C524330) and IDCODE (0x34C52001) of the 3.0
+base, and lowers the chip's power in the workload run from 206.9 to
+128.2 mW, in the paced run from 190.8 to 111.2 mW and idle from 116.9 to
+25.6 mW (Power run 02). Both levels are built again from the RTL, so every
+view is new. An integrator of 2.x must take these changes:
+
+==========================  ===============================================
+item                        change from 2.x
+==========================  ===============================================
+ID and IDCODE               0x4C524330 and 0x34C52001, with
+                            ``STATUS.LINE_OVERRUN`` as in 2.1
+all views                   GDS, LEF, Liberty, netlists, SPEF and scan
+                            definitions of both levels are new; every cell
+                            may have moved; the outlines of both levels
+                            are those of 2.0
+pins                        the same sides and layers; the control pins on
+                            the south edge (``core_clk``, ``core_rst_n``,
+                            ``scan_en``, ``test_mode`` and the TAP) moved
+                            along it (generated table in Pins)
+power                       lower in every mode (Power); the grid and its
+                            taps are unchanged
+clock latency at the pins   the top's registers mostly sit behind clock
+                            gates, which move the clock arrival that the
+                            port budgets count from; the Liberty views and
+                            hand-off constraints carry the new latencies
+scan chains                 new lengths and order, more lockup latches
+                            between the gated branches; chain count and
+                            ports unchanged
+pattern set                 new, made on the 3.0 netlists; the sets of
+                            2.x fail on 3.0
+test protocol               unchanged; every new clock gate is open in
+                            shift and follows its functional enable in
+                            capture
+spare cells                 placed again; listed in Spare cells and
+                            revision
+==========================  ===============================================
 
 The 3.0 base is not a release and carries no tag. Against 2.1 it changes
 no port, register, pin, outline, clock, mode or macro, and the partition's

@@ -164,7 +164,7 @@ release                 ID [7:0]        IDCODE [31:28]
 1.0, 1.1, 1.2           0x01            0x1
 2.0                     0x20            0x2
 2.1                     0x21            0x2
-3.0 base, not released  0x30            0x3
+3.0 and its base        0x30            0x3
 ======================  ==============  =================
 
 CONFIG is sampled once a row, in the cycle in which the seam resolver
@@ -190,7 +190,8 @@ ID.RELEASE and the IDCODE version are set in metal. Each of their twelve
 bits has a tie-high and a tie-low cell of its own and is wired to one of
 them, so a later revision changes only the wiring. Releases 1.0 to 1.2 all
 read ID 0x4C524301 and IDCODE 0x14C52001, and cannot be told apart by a
-register.
+register. Release 3.0 reads the values of the 3.0 base, which was never
+released.
 
 TAP
 ---

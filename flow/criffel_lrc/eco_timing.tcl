@@ -8,6 +8,14 @@ set setup_goal 0.30
 set hold_goal 0.02
 set block [ord::get_db_block]
 
+# scan inputs against the flat reference
+# Flat timing counts the port budgets from the mean clock arrival of both
+# levels' registers. The gated top's registers come later than the
+# partitions', so the scan inputs, whose first flops sit behind gates, met
+# hold here by 0.02 ns and missed it flat by 0.011 ns. Their minimum delay
+# is read 0.1 ns earlier for the ECO only.
+set_input_delay {*}$core_outside -min -0.1 [get_ports {scan_in[*]}]
+
 proc corner_worst {side} {
   tcl::mathfunc::min {*}[lmap corner [sta::corners] { worst_slack $side -corner [$corner name] }]
 }
