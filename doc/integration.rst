@@ -40,8 +40,8 @@ release      change
 Release 3.0 keeps the function, ports, registers, pin sides, outline,
 clocks, modes, macros, ID (0x4C524330) and IDCODE (0x34C52001) of the 3.0
 base, and lowers the chip's power in the workload run from 206.9 to
-128.2 mW, in the paced run from 190.8 to 111.2 mW and idle from 116.9 to
-25.6 mW (Power run 02). Both levels are built again from the RTL, so every
+126.9 mW, in the paced run from 190.8 to 109.9 mW and idle from 116.9 to
+24.3 mW (Power run 02). Both levels are built again from the RTL, so every
 view is new. An integrator of 2.x must take these changes:
 
 ==========================  ===============================================

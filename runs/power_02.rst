@@ -12,14 +12,13 @@ of the top-level testbench's ``workload``, ``paced`` and ``idle`` runs, as
 five runs a test (the top, and the partition's final netlist at each of
 ``u_stripe0`` to ``u_stripe3``). The chip is their sum.
 
-The layouts are those of the working build at commit ``28ee789``, copied by
-``make power-layouts`` (their checksums are in ``build/power/layouts.txt``;
-the partition's final DEF has SHA-256 ``aff32c67...`` and the top's
-``0a6e25dd...``). ``make power-breakdown`` then made every figure below and
+The layouts are those of the working build at commit ``34d143f``, which
+the clean checkout of ``runs/signoff_10.rst`` built again, copied by ``make
+power-layouts`` (their checksums are in ``build/power/layouts.txt``; the
+partition's final DEF has SHA-256 ``32355e19...`` and the top's
+``457afdf2...``). ``make power-breakdown`` then made every figure below and
 set the base's figures (``runs/power_01_figures.json``, written by the same
-script on Power run 01's runs) beside them. The sources of that commit
-differ from the signed-off commit only in the sign-off target of
-``ci.mk`` and in tables and pictures generated from these layouts.
+script on Power run 01's runs) beside them.
 
 Goals
 -----
@@ -28,18 +27,18 @@ The breakdown checks the chip against its goals and fails over any of them
 (``make power-tables``; the control ``a chip figure over its goal`` of
 ``make power-controls`` stops it with a goal of 0.001 mW)::
 
-    power_breakdown: goal workload: chip 128.224 mW, at most 170.0 mW: met
-    power_breakdown: goal paced: chip 111.224 mW, at most 150.0 mW: met
-    power_breakdown: goal idle: chip 25.638 mW, at most 50.0 mW: met
+    power_breakdown: goal workload: chip 126.926 mW, at most 170.0 mW: met
+    power_breakdown: goal paced: chip 109.925 mW, at most 150.0 mW: met
+    power_breakdown: goal idle: chip 24.294 mW, at most 50.0 mW: met
 
 ================================  =========  =========  ========  ======
 figure                            base       3.0        goal      state
 ================================  =========  =========  ========  ======
-chip, workload run                206.941    128.224    170       met
-chip, paced run                   190.792    111.224    150       met
-chip, idle run                    116.913    25.638     50        met
-sign-off ``power_mw``, partition  41.382     28.659     35        met
-sign-off's sum at the top         204.053    125.038    170       met
+chip, workload run                206.941    126.926    170       met
+chip, paced run                   190.792    109.925    150       met
+chip, idle run                    116.913    24.294     50        met
+sign-off ``power_mw``, partition  41.382     28.278     35        met
+sign-off's sum at the top         204.053    123.739    170       met
 ================================  =========  =========  ========  ======
 
 All figures are in mW. The sign-off's sum is the top's own cells plus four
@@ -71,6 +70,8 @@ base  3.0 base (``de278cb``)                 38.53 / 38.51   42.29 / 38.20   41.
       sole load enables)
 5     port register windows, trim and tree   10.40 / 9.29    29.67 / 25.64   28.66
       choice (``28ee789``)                   / 4.86          / 5.19
+3.0   the partition at the 2.0 outline, the  10.63 / 9.51    29.29 / 25.27   28.28
+      scan inputs' hold ECO (``34d143f``)    / 5.04          / 4.81
 ====  =====================================  ==============  ==============  =========
 
 Against the plan's estimates, the top's gates saved 27.9 mW in the workload
@@ -84,7 +85,10 @@ in that window. The clock work of step 5 moved the top by 0.74 mW and the
 partition by nothing measurable: the trees' idle gains came with the gates
 of steps 2 and 3, because every gate drives its branch from the branch's
 root, and the tree what-if (``runs/clock_tree_01.rst``) found no cheaper
-buffer choice that the partition's flow could take.
+buffer choice that the partition's flow could take. Step 5's partition
+had followed the smaller cell area to a shorter outline; held at the
+outline of 2.0, with its lower density, it draws 0.38 mW less a stripe in
+every run.
 
 Chip
 ----
@@ -92,15 +96,15 @@ Chip
 ========  ==========  =======  =======  =========
 run       part        base mW  mW       change mW
 ========  ==========  =======  =======  =========
-workload  top         38.526   10.402   -28.123
-workload  partitions  168.415  117.822  -50.593
-workload  chip        206.941  128.224  -78.717
-paced     top         38.507   9.294    -29.213
-paced     partitions  152.285  101.930  -50.355
-paced     chip        190.792  111.224  -79.568
-idle      top         42.492   4.865    -37.627
-idle      partitions  74.422   20.774   -53.648
-idle      chip        116.913  25.638   -91.275
+workload  top         38.526   10.629   -27.897
+workload  partitions  168.415  116.298  -52.118
+workload  chip        206.941  126.926  -80.014
+paced     top         38.507   9.512    -28.995
+paced     partitions  152.285  100.413  -51.872
+paced     chip        190.792  109.925  -80.867
+idle      top         42.492   5.044    -37.448
+idle      partitions  74.422   19.251   -55.171
+idle      chip        116.913  24.294   -92.619
 ========  ==========  =======  =======  =========
 
 By group, the chip:
@@ -108,11 +112,11 @@ By group, the chip:
 ==================  =============  ======  ==========  ======  =========  ======
 group               workload base  3.0     paced base  3.0     idle base  3.0
 ==================  =============  ======  ==========  ======  =========  ======
-clock network       39.905         19.686  38.944      18.159  34.058     10.843
-registers           94.109         45.654  89.924      39.755  79.212     11.564
-combinational       21.726         20.504  18.376      17.236  0.713      0.301
-SRAM 1P 512x32 *    24.496         19.399  21.134      16.774  1.078      1.078
-SRAM 2P 512x16 *    26.664         22.942  22.374      19.261  1.814      1.814
+clock network       39.905         17.759  38.944      16.291  34.058     9.277
+registers           94.109         45.904  89.924      40.001  79.212     11.765
+combinational       21.726         20.883  18.376      17.559  0.713      0.323
+SRAM 1P 512x32 *    24.496         19.400  21.134      16.775  1.078      1.078
+SRAM 2P 512x16 *    26.664         22.941  22.374      19.260  1.814      1.814
 leakage             0.041          0.040   0.041       0.040   0.039      0.038
 ==================  =============  ======  ==========  ======  =========  ======
 
@@ -126,15 +130,15 @@ Top, from the top runs (mW):
 ========================  =============  =====  ==========  =====  =========  =====
 unit                      workload base  3.0    paced base  3.0    idle base  3.0
 ========================  =============  =====  ==========  =====  =========  =====
-seam resolver             12.831         1.306  13.203      1.283  16.167     0.997
-FIFOs and front end       11.113         4.165  10.751      3.396  11.571     0.374
-clock tree                11.250         3.309  11.250      3.066  11.250     2.264
-output arbiter            2.176          0.361  2.152       0.307  2.357      0.047
-register file and port    0.574          0.574  0.575       0.574  0.575      0.574
+seam resolver             12.831         1.307  13.203      1.289  16.167     1.023
+FIFOs and front end       11.113         4.235  10.751      3.454  11.571     0.375
+clock tree                11.250         3.468  11.250      3.222  11.250     2.416
+output arbiter            2.176          0.348  2.152       0.296  2.357      0.047
+register file and port    0.574          0.575  0.575       0.575  0.575      0.575
 MBIST controller          0.381          0.381  0.382       0.381  0.382      0.381
 TAP                       0.108          0.108  0.108       0.108  0.108      0.108
 resets                    0.045          0.045  0.045       0.045  0.045      0.045
-rest                      0.046          0.152  0.042       0.133  0.037      0.074
+rest                      0.046          0.162  0.042       0.141  0.037      0.073
 ========================  =============  =====  ==========  =====  =========  =====
 
 Partitions, the four instances' runs added (mW):
@@ -142,28 +146,28 @@ Partitions, the four instances' runs added (mW):
 =================  =============  ======  ==========  ======  =========  =====
 unit               workload base  3.0     paced base  3.0     idle base  3.0
 =================  =============  ======  ==========  ======  =========  =====
-candidate banks *  28.767         21.439  25.193      18.584  4.370      1.737
-working maps *     27.758         23.928  23.385      20.086  2.505      1.876
-clock tree         28.448         15.643  27.501      14.425  22.691     8.236
-solver             22.956         4.732   22.887      4.133   25.622     1.014
-cost lanes         20.676         20.741  17.864      17.920  4.174      4.208
-diagonal minima    14.989         14.195  12.701      11.963  0.602      0.042
-census window      7.415          7.416   6.121       6.124   0.040      0.040
-compare trees      2.480          2.458   2.212       2.193   0.951      0.959
-observe registers  1.743          1.375   1.477       1.165   0.047      0.048
-winner-take-all    1.070          1.058   0.974       0.964   0.559      0.560
-MBIST collars      0.963          0.957   0.960       0.955   0.947      0.947
-rest               11.150         3.880   11.010      3.419   11.913     1.108
+candidate banks *  28.767         21.477  25.193      18.618  4.370      1.734
+working maps *     27.758         23.924  23.385      20.083  2.505      1.876
+clock tree         28.448         13.566  27.501      12.407  22.691     6.517
+solver             22.956         4.724   22.887      4.126   25.622     1.011
+cost lanes         20.676         20.887  17.864      18.037  4.174      4.182
+diagonal minima    14.989         14.256  12.701      12.013  0.602      0.042
+census window      7.415          7.425   6.121       6.130   0.040      0.039
+compare trees      2.480          2.508   2.212       2.235   0.951      0.954
+observe registers  1.743          1.366   1.477       1.159   0.047      0.048
+winner-take-all    1.070          1.060   0.974       0.965   0.559      0.559
+MBIST collars      0.963          0.945   0.960       0.944   0.947      0.936
+rest               11.150         4.160   11.010      3.696   11.913     1.354
 =================  =============  ======  ==========  ======  =========  =====
 
 The idle gains by unit, which the plan's last review finding asked for, add
-up to 91.3 mW against the 66.9 mW that the idle goal needed: 37.6 mW at the
-top (seam resolver 15.2, FIFOs 11.2, tree 9.0, arbiter 2.3) and 53.6 mW in
-the partitions (solver 24.6, tree 14.5, the rest 10.8, banks and maps 3.3).
-The trees' share is 23.5 mW. The stripes are within 2.4% of each other in
-every run (29.035 to 29.727 mW in the workload run). In the idle run the
+up to 92.6 mW against the 66.9 mW that the idle goal needed: 37.4 mW at the
+top (seam resolver 15.1, FIFOs 11.2, tree 8.8, arbiter 2.3) and 55.2 mW in
+the partitions (solver 24.6, tree 16.2, the rest 10.6, banks and maps 3.3).
+The trees' share is 25.0 mW. The stripes are within 2.5% of each other in
+every run (28.651 to 29.348 mW in the workload run). In the idle run the
 partitions' ungated registers, the cost lanes' history registers that no
-gate covers, and the trees down to the gates still draw 20.8 mW.
+gate covers, and the trees down to the gates still draw 19.3 mW.
 
 SRAM ports
 ----------
@@ -209,7 +213,7 @@ level  registers                 all           behind a     no clock
 =====  ========================  ============  ===========  =============
 top    flops                     5,876         5,267        110 (spares)
 part.  flops                     5,699         5,222        54 (spares)
-part.  lockup latches            137           127          0
+part.  lockup latches            143           118          0
 =====  ========================  ============  ===========  =============
 
 Each gate's mean enable is the share of its clock's pulses that pass it,
@@ -220,30 +224,30 @@ included.
 =========  ============================================  =====  =========  ========  =======  ====
 level      gates                                         count  registers  workload  paced    idle
 =========  ============================================  =====  =========  ========  =======  ====
-top        ``u_census`` FIFO entries                     32     1,648      0.022     0.019    0
-top        ``u_census`` boundary registers               4      335        0.391     0.298    0
-top        ``u_census.u_input_gate``                     1      145        0.862     0.605    0
+top        ``u_census`` FIFO entries                     32     1,641      0.022     0.019    0
+top        ``u_census`` boundary registers               4      336        0.391     0.298    0
+top        ``u_census.u_input_gate``                     1      146        0.862     0.605    0
 top        ``u_census.u_order_gate``                     1      65         0.862     0.605    0
 top        ``u_seam`` lanes' left arrays                 3      1,137      0.046     0.038    0
 top        ``u_seam`` lanes' right arrays                3      993        0.046     0.038    0
-top        ``u_seam`` lanes' check pipelines             3      394        0.048     0.040    0
-top        ``u_seam`` lanes' port registers              3      107        0.093     0.078    0
+top        ``u_seam`` lanes' check pipelines             3      393        0.048     0.040    0
+top        ``u_seam`` lanes' port registers              3      106        0.093     0.078    0
 top        ``u_seam.u_bounds_gate``                      1      115        0.000     0.000    0
 top        ``u_seam.u_statistics_gate``                  1      33         0.158     0.132    0
-top        ``u_output`` buffers                          4      353        0.039     0.032    0
-top        ``u_output.u_output_gate``                    1      90         0.155     0.129    0
+top        ``u_output`` buffers                          4      352        0.039     0.032    0
+top        ``u_output.u_output_gate``                    1      89         0.155     0.129    0
 part.      ``u_solver.u_branch_gate``                    1      11         0.897     0.749    0
 part.      ``u_solver.u_stage_gate``                     1      38         0.870     0.870    0
 part.      ``u_solver.u_address_gate``                   1      19         0.926     0.926    0
-part.      ``u_solver.update`` check, decide, hold       3      127        0.519     0.519    0
+part.      ``u_solver.update`` check, decide, hold       3      126        0.519     0.519    0
 part.      ``u_solver.seam.u_seam_gate``                 1      119        0.067     0.067    0
 part.      ``u_solver.label.u_label_gate``               1      55         0.173     0.173    0
 part.      ``u_solver.out.u_fill_gate``                  1      79         0.173     0.173    0
-part.      ``u_solver.fifo`` slots                       8      720        0.005     0.005    0
+part.      ``u_solver.fifo`` slots                       8      716        0.005     0.005    0
 part.      ``u_solver.u_row_gate``                       1      22         0.000     0.000    0
 part.      ``u_solver.u_clear_gate``                     1      10         0.018     0.000    0.012
 part.      ``u_census_port`` main and skid               2      122        0.179     0.149    0
-part.      ``u_map_port`` main and skid                  2      178        0.039     0.032    0
+part.      ``u_map_port`` main and skid                  2      177        0.039     0.032    0
 part.      ``u_request_gate``                            1      64         0.057     0.048    0
 part.      ``u_reply_gate``                              1      42         0.047     0.039    0
 part.      ``u_front_end.u_sequence_gate``               1      59         0.723     0.604    0
@@ -251,7 +255,7 @@ part.      ``u_front_end.u_right_gate``                  1      27         0.155
 part.      left and right banks' read-data registers     4      133        0.206     0.172    0
 part.      left and right maps' read-data registers      2      35         0.718     0.600    0
 part.      front end's gates of the base                 10     3,450      0.17-.19  .14-.16  0
-part.      observe registers of the base                 6      39         0         0        0
+part.      observe registers of the base                 6      36         0         0        0
 =========  ============================================  =====  =========  ========  =======  ====
 
 The row gate and the bounds gate open for one cycle a row, which rounds to
@@ -261,10 +265,10 @@ after reset. Register power behind a gate and without one:
 =========  ========  ==============  =======  ===============  =======
 level      run       base gated mW   3.0      base ungated mW  3.0
 =========  ========  ==============  =======  ===============  =======
-top        workload  0.000           3.020    25.396           2.047
-top        idle      0.000           0.123    30.530           2.072
-partition  workload  22.840          29.498   45.894           11.110
-partition  idle      0.009           0.018    48.691           9.370
+top        workload  0.000           3.016    25.396           2.047
+top        idle      0.000           0.123    30.530           2.077
+partition  workload  22.840          29.509   45.894           11.354
+partition  idle      0.009           0.018    48.691           9.566
 =========  ========  ==============  =======  ===============  =======
 
 Estimates
