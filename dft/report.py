@@ -58,8 +58,7 @@ def instance_cells(netlists):
                 if cell in modules:
                     for inner, leaf in modules[cell].items():
                         cells[f"{name}/{inner}"] = leaf
-                else:
-                    cells[name] = cell
+                cells[name] = cell
     return cells
 
 
