@@ -393,23 +393,24 @@ sources, so the drop in the chip's grid up to the taps lies outside these
 =====================  ==============  ===============  ===========  ===========
 figure                 lrc_stripe      criffel_lrc      limits       run
 =====================  ==============  ===============  ===========  ===========
-power, workload        41.4 mW         204.1 mW                      Sign-off 09
-drop, workload         0.104%          0.921%           0.32% and    Sign-off 09
+power, workload        28.3 mW         123.7 mW                      Sign-off 10
+drop, workload         0.053%          0.587%           0.32% and    Sign-off 10
                                                         1.28%
-power, shift           25.33 mW        116.42 mW                     Sign-off 09
-power, MBIST           42.38 mW        196.27 mW                     Sign-off 09
-drop, shift at 1.25x,  0.183 and       0.755 and        0.4% and     Sign-off 09
-VDD and VSS            0.166%          0.858%           1.6%
-drop, MBIST at 1.25x,  0.214 and       1.142 and        0.4% and     Sign-off 09
-VDD and VSS            0.139%          1.292%           1.6%
+power, shift           25.43 mW        117.60 mW                     Sign-off 10
+power, MBIST           33.54 mW        147.66 mW                     Sign-off 10
+drop, shift at 1.25x,  0.242 and       0.708 and        0.4% and     Sign-off 10
+VDD and VSS            0.227%          0.799%           1.6%
+drop, MBIST at 1.25x,  0.152 and       0.850 and        0.4% and     Sign-off 10
+VDD and VSS            0.148%          0.967%           1.6%
 =====================  ==============  ===============  ===========  ===========
 
 The top's figures include its four partitions. The shift and MBIST figures
-are those of ``make criffel_lrc-ir-modes`` on the base's layouts, shift at
+are those of ``make criffel_lrc-ir-modes`` on the 3.0 layouts, shift at
 an activity of 0.5; the drop at the patterns' own busiest load is in
-Stuck-at patterns run 04. All drops are static, at the typical corner. The
-power of the base by group, unit and SRAM port, in the workload, paced and
-idle runs, is in Power run 01.
+Stuck-at patterns run 05. All drops are static, at the typical corner. The
+power of 3.0 by group, unit, SRAM port and clock gate, beside the base's,
+in the workload, paced and idle runs, is in Power run 02: 126.9, 109.9 and
+24.3 mW for the chip.
 
 Views and corners
 -----------------

@@ -750,3 +750,25 @@ writes the left map, that a write is left out exactly when its data equals
 the entry read with no write since, and that labelling, output and the seam
 replies never take the data of a suppressed read. The used-read monitor of
 the power breakdown counts only the partner reads that are made.
+
+Clock trees and boundary
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate drives its branch from the branch's root, so the tree below a
+shut gate is idle. The tree's buffers were chosen from a what-if at the
+tree on clock power against the spread of register arrivals (``make
+lrc_stripe-clock-power`` and ``criffel_lrc-clock-power``): the tool's own
+choice stays at both levels, because leaves of ``sg13g2_buf_2`` broke the
+boundary limit at the top and a step of the partition's flow, and buffers
+of sizes 4 to 16 cost more and missed the boundary goal. Leaf clusters stay
+at 7 sinks, one under the kit's fanout limit of 8, and the lockup stage
+adds a leaf buffer where a branch has no room for a latch.
+
+Gates add 0.11 to 0.29 ns of latency at the slow corner, so after the tree
+each level delays its early port registers, gated and ungated together,
+into a window of about 0.08 ns below the latest, by buffers on their leaf
+nets. The top then trims each partition's clock pin with a chain of up to
+four stages sized from buffers and the kit's delay cells, finer than the
+0.16 ns of one buffer, and sizes the stages again on the routed wires. The
+flat boundary spread is held to 0.18 ns at both corners, with margin to
+the 0.2 ns limit.

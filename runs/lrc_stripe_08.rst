@@ -44,4 +44,41 @@ would need more at 62% (with the height set to 900 um it stops with
 Figures
 -------
 
-Filled in from the sign-off run below.
+=====================================  ================================
+figure                                 run 08 (run 07)
+=====================================  ================================
+cells, synthesized                     18,312 (20,437), 5,645 registers
+placed cells, final                    25,684 (27,465)
+standard-cell area, final              555,370 um2 (572,527 um2)
+outline                                1,296.00 x 979.02 um, as 2.0
+clock gates                            49 (16)
+lockup latches                         143 (112), none within a branch
+chain lengths                          705 to 706 flops, 8 chains
+clock latency, slow                    1.43 ns (1.44 ns)
+clock slew, worst                      128 ps (75 ps)
+clock skew (sign-off), port skew       0.796 ns, 0.080 ns (0.513 ns,
+                                       0.103 ns)
+hold buffers                           319, 0.59% of cell area (164,
+                                       0.31%)
+router violations                      0
+wire length                            1,503,499 um (1,563,599 um)
+IR drop at the workload                0.053% (0.104%)
+power at the workload                  28.3 mW (41.4 mW)
+DRC (extra rules on), LVS, antenna     pass
+=====================================  ================================
+
+Sign-off slack by mode and corner (ns), each entry setup / hold:
+
+=========  =================  =================  =================
+mode       slow               typ                fast
+=========  =================  =================  =================
+func       +0.397 / +0.206    +2.368 / +0.153    +2.982 / +0.115
+mbist      +0.397 / +0.206    +2.368 / +0.153    +2.982 / +0.115
+shift      +17.253 / +0.206   +18.368 / +0.153   +18.982 / +0.105
+capture    +7.253 / +0.206    +8.368 / +0.153    +8.982 / +0.105
+=========  =================  =================  =================
+
+The sign-off's clock skew figure spans every register, the gated branches'
+included, and is not held to a limit. The sign-off holds the 821 port
+registers to 0.5 ns about their mean, and they lie within 0.080 ns of it
+at the slow corner.

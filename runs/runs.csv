@@ -40,3 +40,14 @@ criffel_lrc_11c,finish,0.285,0.000,0.062,0,0,,derating 0.20 at global route only
 criffel_lrc_11d,finish,,,,0,0,,every delay buffer resized after routing; gaps moved under 5 ps; rejected
 criffel_lrc_11e,finish,0.285,0.000,0.062,0,0,,partitions balanced 0.06 ns early at the tree; boundary 0.199 ns u_stripe2 and 0.195 ns u_stripe3
 criffel_lrc_11,finish,0.285,0.000,0.042,0,0,617689,3.0 base top: balanced 0.07 ns early at the tree; flat figures; sign-off setup 1.119 hold 0.024; no hold buffer; boundary 0.198 ns slow (u_stripe2); skew 0.587 ns slow; detailed route from 490 violations
+lrc_stripe_08a,finish,0.329,0.000,0.063,,0,,3.0 gates of the solver and port registers (411e3eb); flow figures; own power 30.45 mW
+lrc_stripe_08b,place,,,,,,,suppressed partner reads and silent left writes (d0294d4); stopped at the scan stitch: chain 4 had no flop to end on
+lrc_stripe_08c,finish,0.316,0.000,0.036,,0,,stitch takes a last flop from the closest chain with one (f2ba109); own power 28.66 mW
+lrc_stripe_08d,finish,0.321,0.000,0.059,,0,,port register window and lockup leaves (28ee789); outline followed the cell area to 956.34 um; rejected
+lrc_stripe_08,finish,0.455,0.000,0.034,1,0,555370,3.0 partition at the 2.0 outline (34d143f); sign-off setup 0.397 hold 0.105; port registers 0.075 ns after the tree; power 28.3 mW
+criffel_lrc_12a,finish,1.023,0.000,0.033,,0,,3.0 top gates on the base partition views (67c9366); flow figures; top power 10.67 mW
+criffel_lrc_12b,finish,0.293,0.000,0.068,,0,,gated partition (411e3eb); flat figures; boundary 0.125 ns slow
+criffel_lrc_12c,finish,0.263,0.000,0.027,,0,,partition with suppressed accesses (d0294d4); flat figures; boundary 0.163 ns slow
+criffel_lrc_12d,finish,0.242,0.000,0.054,,0,,boundary window and trim with the tool's own tree (28ee789); flat figures; boundary 0.128 ns; partition outline short; rejected
+criffel_lrc_12e,finish,0.388,0.000,-0.011,,0,,partition at the 2.0 outline; flat hold missed from scan_in[1]; rejected
+criffel_lrc_12,finish,0.388,0.000,0.065,2,0,614231,3.0 top (34d143f): ECO reads scan inputs 0.1 ns earlier; flat figures; boundary 0.168 ns slow and 0.128 ns fast

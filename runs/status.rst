@@ -3,18 +3,102 @@ Status
 
 This page holds the detail behind the README's status: what is closed, what
 was left as it is and why, and the changes made after each RTL freeze. Main
-holds the 3.0 base, the start of the next release, which is not released.
-Its figures come from its clean-checkout run (``runs/signoff_09.rst``) with
-the layouts of ``runs/criffel_lrc_11.rst`` and ``runs/lrc_stripe_07.rst``,
-the patterns of ``runs/atpg_04.rst`` and the power breakdown of
-``runs/power_01.rst``. The figures of release 2.1 come from its
-clean-checkout run (``runs/signoff_08.rst``) and
-``runs/criffel_lrc_eco2.rst``; those of release 2.0 from
-``runs/signoff_07.rst``, with the layouts of ``runs/lrc_stripe_07.rst`` and
-``runs/criffel_lrc_10.rst`` and the patterns of ``runs/atpg_03.rst``. Those
-of release 1.0 come from ``runs/signoff_04.rst``, of 1.1 from
-``runs/signoff_05.rst`` and ``runs/criffel_lrc_eco1.rst``, and of 1.2 from
-``runs/signoff_06.rst``, unless a run is named.
+holds release 3.0. Its figures come from its clean-checkout run
+(``runs/signoff_10.rst``) with the layouts of ``runs/criffel_lrc_12.rst``
+and ``runs/lrc_stripe_08.rst``, the patterns of ``runs/atpg_05.rst`` and
+the power record ``runs/power_02.rst``. The figures of the 3.0 base come
+from ``runs/signoff_09.rst`` with the layouts of
+``runs/criffel_lrc_11.rst`` and ``runs/lrc_stripe_07.rst``, the patterns of
+``runs/atpg_04.rst`` and the power breakdown of ``runs/power_01.rst``. The
+figures of release 2.1 come from its clean-checkout run
+(``runs/signoff_08.rst``) and ``runs/criffel_lrc_eco2.rst``; those of
+release 2.0 from ``runs/signoff_07.rst``, with the layouts of
+``runs/lrc_stripe_07.rst`` and ``runs/criffel_lrc_10.rst`` and the patterns
+of ``runs/atpg_03.rst``. Those of release 1.0 come from
+``runs/signoff_04.rst``, of 1.1 from ``runs/signoff_05.rst`` and
+``runs/criffel_lrc_eco1.rst``, and of 1.2 from ``runs/signoff_06.rst``,
+unless a run is named.
+
+Release 3.0
+-----------
+
+* The top's register banks sit behind 57 clock gates, and 5,267 of its
+  5,876 flops are gated. In each partition 33 more gates cover the solver
+  (one gate over its whole branch while it has no row or command, and gates
+  below it by stage, pass and unit), the port registers, the front end's
+  sequencing and the SRAM wrappers' read-data registers, which MBIST clocks
+  on every read at the macro; 5,222 of 5,699 flops are gated. Every gate's
+  test enable is ``scan_en``.
+* The solver reads a partner's candidate and right-map entry only where its
+  decision can use them, and leaves out a later-pass left-map write that
+  equals the entry read in the same pass. The right banks' duty fell from
+  0.34 to 0.46 to 0.21 to 0.29 and the left maps' write duty from 0.62 to
+  0.33 in the workload run.
+* Assertions check that each gate is shut while its unit has no work, that
+  MBIST reads reach the read-data registers, that every first-pass update
+  writes the left map, that a write is left out exactly when it changes
+  nothing, that no suppressed read's data is used, and the loop's four
+  cycles on each update's own token. Each fires on a planted fault
+  (``make bench-controls``, run by ``make signoff``).
+* The clock flow holds each level's port registers to a window of about
+  0.08 ns after the tree, trims each partition's clock pin with stages
+  sized from buffers and delay cells, adds a leaf buffer where a lockup
+  latch finds no room, and keeps the tool's own tree buffers after a
+  what-if on their power (``runs/clock_tree_01.rst``). The flat boundary
+  spread is 0.168 ns at worst against the goal of 0.18 ns.
+* The chip draws 126.9 mW in the workload run, 109.9 mW in the paced run and
+  24.3 mW idle, against 206.9, 190.8 and 116.9 mW in the base and goals of
+  170, 150 and 50 mW (``runs/power_02.rst``). The partition's sign-off
+  power is 28.3 mW (goal 35) and the top's sign-off sum 123.7 mW (goal
+  170); the power breakdown fails on a chip figure over its goal.
+* The partition keeps the outline of 2.0, which the smaller 3.0 cell area
+  would have shrunk, and the make include stops the layout if the cells
+  would need more.
+
+Weaknesses of release 3.0
+-------------------------
+
+* Most gate assertions restate their gate's enable from the unit's own
+  signals. They catch an enable that is held open or changed, but an enable
+  that is loose in the same way as its assertion would pass. Only the
+  census FIFO has an assertion that the written entry's gate is open;
+  elsewhere a missed load is left to the benches' function checks.
+* Nothing fails if the solver stops suppressing reads: the assertions check
+  that no suppressed read is used, not that every droppable read is left
+  out, and a mutant that reads more only costs power. The monitor's counts
+  in Power run 02 show the suppression at work.
+* The census input gate takes ``cin_valid`` from its port, and several
+  enables cross the partition edge from port registers, so those gates'
+  enables have less time than a register-to-gate path in the same unit.
+* Some enables open more often than their registers load: a FIFO entry's
+  gate on a word that is then dropped, the output register's gate while
+  ``mo_ready`` is low, and the statistics gate for a whole output pass.
+* Global route of both levels ended with one (partition) and two (top)
+  gcell edges over their derated capacity, with free tracks beside them,
+  where the base had none; detailed routing ended without violations.
+* The port register window holds at the tree, but routing widens the top's
+  gated and ungated boundary registers by up to 0.07 ns; no trim works on
+  the routed wires beyond resizing the partition pins' stages.
+* The cheaper partition trees of the what-if (buf_2 leaves, sizes 4 to 16)
+  broke the observe-tap step, so the partition keeps the tool's own tree.
+* The top's ECO reads the scan inputs' minimum delay 0.1 ns earlier than
+  the constraints give, because flat timing counts the port budgets from
+  both levels' mean clock arrival and the flow from the top's alone.
+* The controls of the new assertions build their benches from the unit
+  benches or without C++ optimization, and CI does not run them; ``make
+  signoff`` does.
+* Sign-off's mutants: partition survivors 3, 10, 11, 24, 96 and 99 (26 of
+  30 and 18 of 20 caught, at the bar of 26) and top survivors 13 and 110;
+  their reasons are in ``runs/signoff_10.rst``. Four of the partition's
+  change only power or nothing at the outputs.
+* Carried over from the base: the top's DRC is flat and takes over an hour
+  without a passing partition run in ``build/signoff``; the set-wins-over-
+  clear rule of STATUS[11] is confirmed by an RTL probe alone; the power
+  check's pricing of holding registers and of the 1P SRAMs; density rules
+  and metal fill were not run.
+* Sign-off 10 stopped once in ``atpg-control`` on the pattern report's
+  handling of faults at a partition's pins, and was finished at the
+  commit that mended it in the same build, not run again whole.
 
 The 3.0 base
 ------------
