@@ -83,4 +83,33 @@ routing ended without violations.
 Figures
 -------
 
-Filled in from the sign-off run below.
+=====================================  ================================
+figure                                 run 12 (run 11)
+=====================================  ================================
+cells, synthesized                     25,467 (26,274), 5,766 registers
+placed cells, final                    33,896 (34,455)
+standard-cell area, final              618,689 um2 (617,689 um2)
+die                                    3,015.84 x 2,320.08 um, as 2.0
+clock gates                            57 (0)
+lockup latches in the top's chains     148
+chain lengths                          707 to 708 flops, 8 chains
+port skew (sign-off)                   0.094 ns (0.058 ns)
+hold buffers                           45, 0.05% of cell area (0)
+router violations                      0
+wire length                            2,709,446 um (2,575,009 um)
+IR drop at the workload                0.587% (0.921%)
+power, the sign-off's sum              123.74 mW (204.05 mW)
+DRC (extra rules on), LVS, antenna     pass
+=====================================  ================================
+
+Sign-off slack by mode and corner (ns), each entry setup / hold, with the
+partitions by their views:
+
+=========  =================  =================  =================
+mode       slow               typ                fast
+=========  =================  =================  =================
+func       +1.507 / +0.228    +2.521 / +0.126    +3.045 / +0.065
+mbist      +1.507 / +0.228    +2.521 / +0.126    +3.045 / +0.065
+shift      +7.178 / +0.228    +7.515 / +0.126    +7.689 / +0.065
+capture    +4.716 / +0.228    +6.433 / +0.126    +7.396 / +0.065
+=========  =================  =================  =================
