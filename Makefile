@@ -81,9 +81,25 @@ $(STRIPE_STAMPS)/floorplan: $(STRIPE_STAMPS)/synth $(STRIPE_FLOW_COMMON) flow/li
 	@$(stamp_same) || { \
 	  $(call STRIPE_PNR,do-yosys do-1_synth do-floorplan,floorplan) && \
 	  $(call stripe_def,2_floorplan) && \
-	  $(PYTHON) scripts/check_floorplan.py $(STRIPE)/2_floorplan.def && \
+	  $(PYTHON) scripts/check_floorplan.py $(STRIPE)/2_floorplan.def $(STRIPE_FLOORPLAN_ARGS) && \
 	  $(call stripe_picture,2_floorplan) && \
 	  $(stamp_write); }
+
+STRIPE_FLOORPLAN_ARGS = --cell-area $(STRIPE)/cell_area.txt --flow-config $(STRIPE_CONFIG)
+
+# The floorplan check must fail on the partition's floorplan when it is given
+# 4% less cell area, which puts the outline more than a row over what 62% needs.
+.PHONY: lrc_stripe-floorplan-control
+lrc_stripe-floorplan-control: $(STRIPE_STAMPS)/floorplan
+	@mkdir -p $(STRIPE)/floorplan_control
+	@awk '{ printf "%.1f\n", $$1 * 0.96 }' $(STRIPE)/cell_area.txt > $(STRIPE)/floorplan_control/cell_area.txt
+	@if $(PYTHON) scripts/check_floorplan.py $(STRIPE)/2_floorplan.def --cell-area $(STRIPE)/floorplan_control/cell_area.txt \
+	    --flow-config $(STRIPE_CONFIG) > $(STRIPE)/floorplan_control/check.log 2>&1; then \
+	  echo "lrc_stripe-floorplan-control FAIL: the check passed 4% less cell area"; cat $(STRIPE)/floorplan_control/check.log; exit 1; \
+	elif grep -q '^FAIL starting utilization .* more than a row under' $(STRIPE)/floorplan_control/check.log; then \
+	  echo "lrc_stripe-floorplan-control: $$(grep -m1 '^FAIL starting utilization' $(STRIPE)/floorplan_control/check.log)"; \
+	else \
+	  echo "lrc_stripe-floorplan-control FAIL: the check failed, but not on the utilization"; cat $(STRIPE)/floorplan_control/check.log; exit 1; fi
 
 # placement and scan stitching
 $(STRIPE_STAMPS)/place: $(STRIPE_STAMPS)/floorplan $(STRIPE_FLOW_COMMON) flow/lib/scan.tcl \

@@ -43,7 +43,8 @@ ci-function:
 
 ci-stripe:
 	@mkdir -p $(CI)
-	$(MAKE) --no-print-directory lrc_stripe-finish lrc_stripe-views lrc_stripe-gds lrc_stripe-equiv lrc_stripe-rtl-equiv
+	$(MAKE) --no-print-directory lrc_stripe-finish lrc_stripe-views lrc_stripe-gds lrc_stripe-equiv lrc_stripe-rtl-equiv \
+	  lrc_stripe-floorplan-control
 	$(call flow_gate,lrc_stripe,$(STRIPE_RESULTS)/6_final.odb,constraints/lrc_stripe_func.sdc,,$(STRIPE)/reports/ihp-sg13g2/lrc_stripe/base/5_route_drc.rpt)
 	signoff run signoff/lrc_stripe.toml --early $(STRIPE)/3_place.def --out $(CI)/lrc_stripe_early
 

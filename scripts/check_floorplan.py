@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
-"""Check the floorplan of lrc_stripe in a DEF file: outline, macro rows and
-halos, west-edge pins in interface order, supply pins and the metal5 straps
-over the macros' supply pins."""
+"""Check the floorplan of lrc_stripe in a DEF file: outline, starting
+utilization, macro rows and halos, west-edge pins in interface order, supply
+pins and the metal5 straps over the macros' supply pins.
+
+The starting utilization is the synthesized cell area (--cell-area, the
+synthesis report's file) and the spare modules' area (STRIPE_SPARE_AREA in the
+flow's settings, --flow-config) over the die less the macros and their halos.
+It must be at most 62%, and one row less of height must take it over 62%."""
 
 import argparse
 import os
@@ -32,6 +37,7 @@ PIN_GROUPS = [
 HALO = 10.0
 ROW_HEIGHT = 3.78
 WIDTH = 1296.0
+UTILIZATION = 0.62
 
 
 def tokens(path):
@@ -188,6 +194,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=None, help="macro LEF (default: the kit's SRAMs)")
+    parser.add_argument("--cell-area", required=True, help="file that holds the synthesized cell area in um2")
+    parser.add_argument("--flow-config", required=True, help="the flow's make include, for the spare area and utilization")
     options = parser.parse_args()
 
     design = read_def(options.def_file)
@@ -233,6 +241,32 @@ def main():
             report.check(ordered[-1][2][2] <= die[2] - HALO + 0.01, f"{expected} row: east halo cut")
         for (_, west, west_box), (_, east, east_box) in zip(ordered, ordered[1:]):
             report.check(east_box[0] - west_box[2] >= 2 * HALO - 0.01, f"{west} and {east} are closer than two halos")
+
+    # starting utilization
+    with open(options.cell_area) as text:
+        cell_area = float(text.read().split()[0])
+    settings = {}
+    with open(options.flow_config) as text:
+        for line in text:
+            match = re.match(r"\s*(STRIPE_SPARE_AREA|STRIPE_UTILIZATION)\s*:?=\s*(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = float(match.group(2))
+    for key in ("STRIPE_SPARE_AREA", "STRIPE_UTILIZATION"):
+        if key not in settings:
+            print(f"FAIL {options.flow_config}: no {key}")
+            return 1
+    report.check(abs(settings["STRIPE_UTILIZATION"] - UTILIZATION) < 1e-9,
+                 f"flow setting STRIPE_UTILIZATION {settings['STRIPE_UTILIZATION']}, expected {UTILIZATION}")
+    halo_area = sum((box[2] - box[0] + 2 * HALO) * (box[3] - box[1] + 2 * HALO) for box, _, _ in boxes.values())
+    free = width * height - halo_area
+    load = cell_area + settings["STRIPE_SPARE_AREA"]
+    utilization = load / free
+    one_row_less = load / (free - width * ROW_HEIGHT)
+    report.check(utilization <= UTILIZATION + 1e-9,
+                 f"starting utilization {100 * utilization:.2f}% is over {100 * UTILIZATION:.0f}%")
+    report.check(one_row_less > UTILIZATION,
+                 f"starting utilization {100 * utilization:.2f}% is more than a row under {100 * UTILIZATION:.0f}% "
+                 f"({100 * one_row_less:.2f}% with one row less)")
 
     # rows keep out of the halos
     for row_x, row_y, site, words in design["rows"]:
@@ -295,6 +329,9 @@ def main():
 
     for fault in report.faults:
         print("FAIL", fault)
+    print(f"floorplan: starting utilization {100 * utilization:.2f}% ({cell_area:.0f} um2 of cells and "
+          f"{settings['STRIPE_SPARE_AREA']:.0f} um2 of spares over {free:.0f} um2; {100 * one_row_less:.2f}% "
+          f"with one row less)")
     print(f"floorplan: die {width:.2f} x {height:.2f} um, {len(placed)} macros, "
           f"{len(along)} signal pins, {len(straps)} metal5 straps: "
           + ("fail" if report.faults else "pass"))
