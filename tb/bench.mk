@@ -43,7 +43,25 @@ BENCH_VERILATOR_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module criffel_
                         --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                         +define+FUNCTIONAL +define+RTL_PROBES
 
-.PHONY: cases bench bench-build bench-starts xcheck
+.PHONY: cases bench bench-build bench-starts xcheck mbist-census
+
+# MBIST starts swept across a row's first census words, a bench of its own
+MBIST_CENSUS_DIR ?= $(BENCH_DIR)/mbist_census
+MBIST_CENSUS_BIN = $(MBIST_CENSUS_DIR)/obj/Vmbist_census_tb
+MBIST_CENSUS_FLAGS = --binary --timing -j $(BENCH_JOBS) --top-module mbist_census_tb \
+                     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL
+
+$(MBIST_CENSUS_BIN): tb/mbist_census_tb.sv $(BENCH_DUT_FILES)
+	@mkdir -p $(MBIST_CENSUS_DIR)/obj
+	verilator $(MBIST_CENSUS_FLAGS) --Mdir $(MBIST_CENSUS_DIR)/obj tb/mbist_census_tb.sv $(BENCH_DUT_FILES) \
+	  > $(MBIST_CENSUS_DIR)/build.log 2>&1 || (tail -40 $(MBIST_CENSUS_DIR)/build.log; exit 1)
+
+# passes only on a last line of BENCH PASS
+mbist-census: $(MBIST_CENSUS_BIN)
+	@$(MBIST_CENSUS_BIN) +period_ns=$(BENCH_PERIOD) > $(MBIST_CENSUS_DIR)/run.log 2>&1; \
+	last=$$(grep -v -E '^- |^$$' $(MBIST_CENSUS_DIR)/run.log | tail -n 1); \
+	if [ "$$last" = "BENCH PASS" ]; then echo "mbist-census: pass, $$(grep -m1 '^starts:' $(MBIST_CENSUS_DIR)/run.log)"; \
+	else echo "mbist-census FAIL: $$(grep -m1 -E 'ERROR|BENCH FAIL|%Error' $(MBIST_CENSUS_DIR)/run.log)"; exit 1; fi
 
 cases:
 	cd model && python3 -m unittest -q test_lrc_model
@@ -56,8 +74,9 @@ $(BENCH_BIN): $(BENCH_TB_FILES) $(BENCH_BUILD_FILES)
 
 bench-build: $(BENCH_BIN)
 
-# every run starts from the project root and must end on BENCH PASS
-bench: $(BENCH_BIN)
+# every run starts from the project root and must end on BENCH PASS, and the
+# MBIST start sweep runs after them
+bench: $(BENCH_BIN) $(MBIST_CENSUS_BIN)
 	@failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS) $(BENCH_FAULT_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD)"; \
@@ -76,6 +95,7 @@ bench: $(BENCH_BIN)
 	probe=$$(grep -m1 '^PROBE set and clear in cycle' "$(BENCH_DIR)/test=overrun.log" 2>/dev/null); \
 	if [ -n "$$probe" ]; then echo "overrun probe: $$probe"; \
 	else echo "overrun probe FAIL: the overrun run did not put a clear in the cycle of a set"; failed=1; fi; \
+	$(MAKE) --no-print-directory mbist-census || failed=1; \
 	exit $$failed
 
 # every run again from ten random start states and from all ones
