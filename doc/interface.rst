@@ -84,8 +84,8 @@ most 8). Any other legal interleaving is accepted but can stall the port,
 because a stripe whose FIFO is full holds ``cin_ready`` low. Sending one
 stripe's whole row before the next takes about 6,300 cycles a row.
 
-``cin_ready`` is low while the core domain is in reset, after an accepted
-MBIST start, and when the word's stripe cannot take it. After a core reset it
+``cin_ready`` is low while the core domain is in reset, from the edge at
+which an MBIST start is taken, and when the word's stripe cannot take it. After a core reset it
 stays low until the partitions have cleared their right working maps (about
 520 cycles).
 
@@ -237,7 +237,10 @@ clears it with the flags. In release 1.0 bit 10 reads 0. The status word is held
 when ``done`` rises, and the TAP captures it through synchronizers, so a
 capture after ``done`` reads a settled word. A test takes about 5,200
 cycles. A request while a row is in flight is refused: ``refused`` is set and
-nothing else changes. A request while a test runs or after one has ended is
+nothing else changes, and so is a request that reaches the core at the
+edge at which a census word is taken: that word belongs to a row in flight.
+From the edge at which a start is taken, no census word is taken until a
+core reset. A request while a test runs or after one has ended is
 ignored. After a test the datapath stays stopped until a core reset, which
 also clears the MBIST status. The status can be read through the TAP at any
 time, because the TAP has its own clock and reset.

@@ -132,6 +132,7 @@ module criffel_lrc (
 
   // census input
   wire       mbist_stop;
+  wire       mbist_stopping;
   wire       order_error;
   wire [1:0] order_error_stripe;
   wire       census_empty;
@@ -141,7 +142,7 @@ module criffel_lrc (
     .clk                (core_clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .run                (~mbist_stop),
+    .run                (~mbist_stopping),
     .cin_valid          (cin_valid),
     .cin_ready          (cin_ready),
     .cin_data           (cin_data[49:0]),
@@ -315,13 +316,16 @@ module criffel_lrc (
   wire mbist_start_req;
   wire mbist_start_ack;
 
+  // a census word taken at the edge of a start refuses it, as a row in
+  // flight does
   lrc_mbist_ctrl u_mbist (
     .clk        (core_clk),
     .rst_n      (rst_n),
     .start_req  (mbist_start_req),
     .start_ack  (mbist_start_ack),
-    .idle       (idle),
+    .idle       (idle & ~(cin_valid & cin_ready)),
     .stop       (mbist_stop),
+    .stopping   (mbist_stopping),
     .bist_en    (bist_en),
     .bist_men   (bist_men),
     .bist_wen   (bist_wen),

@@ -6,6 +6,7 @@ module lrc_mbist_ctrl (
   output reg        start_ack,
   input             idle,
   output reg        stop,
+  output            stopping,
 
   output reg        bist_en,
   output reg        bist_men,
@@ -84,6 +85,10 @@ module lrc_mbist_ctrl (
   wire read_value   = (element == 3'd2) | (element == 3'd4);
   wire write_value  = (element == 3'd1) | (element == 3'd3);
   wire element_end  = (&word) & (~two_ops | second);
+
+  // stop as it is after this edge, so that the census port closes at the
+  // edge at which a start is taken
+  assign stopping = stop | ((state == IDLE) & start & idle);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
