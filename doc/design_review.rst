@@ -84,8 +84,9 @@ Power recovery) before its RTL was changed.
        cycles a row. Meeting 3,700 for any burst length would need about 230
        words of FIFO per stripe.
      - high
-     - The row time is guaranteed for bursts of at most 8 words (the FIFO
-       depth) and word-by-word round robin. Other orders are accepted.
+     - The row time is guaranteed when the source serves the stripes in
+       turn, giving each stripe that has words left in the row one word or a
+       burst of at most 8 (the FIFO depth). Other orders are accepted.
      - Testbench cases ``workload`` and ``stalls``
    * - Claims of row N - 1 (or of the state before a core reset) survive into
        row N, so a pixel fails as occluded against a stale claim.

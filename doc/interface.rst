@@ -68,7 +68,11 @@ The order of words is part of the interface:
   gaps, and each stripe's row starts at its first column;
 * the four streams can be interleaved in any way;
 * no word of the next row is sent before every word of the current row of
-  every stripe, and the next row's tag is the current tag plus one, or 0.
+  every stripe, and the next row's tag is the current tag plus one, or 0;
+* every word of a row carries the tag of the row's first word;
+* the first row after a core reset may carry any tag.
+
+Once ``cin_valid`` is high, the word and its tags hold until it is taken.
 
 A word that breaks the order is dropped, and sets ``STATUS.ORDER_ERROR`` and
 records its stripe in ``STATUS.ERROR_STRIPE``. A stream that has broken the
@@ -77,17 +81,20 @@ only a core reset recovers.
 
 Each stripe has an 8-word FIFO and its front end takes one word every
 ``D/16`` = 3 cycles, so the four streams together take about 4 words in 3
-cycles. The row time of 3,700 cycles is guaranteed with ``mo_ready`` held
-high when no stripe receives more than 8 words in a row while another stripe
-has words left in the current row (word-by-word round robin, or bursts of at
-most 8). Any other legal interleaving is accepted but can stall the port,
-because a stripe whose FIFO is full holds ``cin_ready`` low. Sending one
-stripe's whole row before the next takes about 6,300 cycles a row.
+cycles. The row time is the interval between the completions of
+consecutive rows; ROW_CYCLES measures the solver's part of it. A row time of
+3,700 cycles is guaranteed with ``mo_ready`` held high when the source
+serves the stripes in turn, giving each stripe that has words left in the
+current row one word or a burst of at most 8. Any other legal interleaving
+is accepted but can stall the port, because a stripe whose FIFO is full
+holds ``cin_ready`` low. Sending one stripe's whole row before the next
+takes about 6,300 cycles a row.
 
 ``cin_ready`` is low while the core domain is in reset, from the edge at
-which an MBIST start is taken, and when the word's stripe cannot take it. After a core reset it
-stays low until the partitions have cleared their right working maps (about
-520 cycles).
+which an MBIST start is taken, and when the word's stripe cannot take it.
+After a core reset the front ends take the first row while the partitions
+clear their right working maps (about 520 cycles), and its first pass waits
+for the clear.
 
 Map output
 ----------
@@ -123,11 +130,13 @@ The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises
 ``reg_req``; they must hold until ``reg_ack`` rises. The slave performs the
 access in the core domain and raises ``reg_ack``, with ``reg_rdata`` valid
 for a read. The master then lowers ``reg_req`` and the slave lowers
-``reg_ack``. A new request may start once ``reg_ack`` is low. An access
-takes about ten ``cfg_clk`` cycles.
+``reg_ack``. A new request may start once ``reg_ack`` is low. At the rated
+clocks ``reg_ack`` rises at most 6 ``cfg_clk`` cycles after ``reg_req``
+rises (5 or 6, by the clocks' phase).
 
 Addresses are byte addresses of 32-bit registers. An address that is not
 listed reads as zero, and a write to it is acknowledged and has no effect.
+Bits not listed read as 0, and writing them has no effect.
 
 =======  ==========  =====  =====================================================
 address  name        type   content
@@ -135,7 +144,8 @@ address  name        type   content
 0x0000   ID          RO     [31:8] 0x4C5243
                             [7:0] RELEASE, 0x30 in the 3.0 base, 0x21 in
                             2.1, 0x20 in 2.0, 0x01 in 1.x
-0x0004   CONFIG      RW     [1:0] PASSES, reset 3; 2 or 3 passes, 0 and 1 act as 2
+0x0004   CONFIG      RW     [1:0] PASSES, reset 3; 2 or 3 passes; 0 and 1
+                            act as 2 and read back as written
                             [14:8] MARGIN, reset 8; fallback cost margin
                             [16] TOLERANCE, reset 1; consistency tolerance of 1
 0x0008   STATUS      mixed  [0] ORDER_ERROR, sticky, write 1 to clear
@@ -198,7 +208,8 @@ TAP
 
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
 Capture-IR loads ``0101``. There is no boundary-scan register, so EXTEST
-and SAMPLE/PRELOAD are not implemented and their codes select BYPASS.
+and SAMPLE/PRELOAD are not implemented and their codes select BYPASS. Outside
+Shift-IR and Shift-DR ``tdo`` is driven low; there is no output enable.
 
 =============  ======  =====  ==============================================
 instruction    code    DR     function
@@ -226,31 +237,38 @@ m   macro
 ==  ==========================
 
 An MBIST start request is accepted when ``STATUS.IDLE`` is high: census
-input stops (``cin_ready`` low), and March C- runs on all 24 macros at
-once. ``done`` rises no earlier than 8 cycles after the last read command,
-so every fail flag has arrived, and ``pass`` is high when ``done`` is high
-and no fail flag is set. From release 1.1, ``STATUS.MBIST_FAIL`` is high
-while any of the 24 fail flags is set. It follows the flags, so it can rise
-while a test runs and is final once ``STATUS.MBIST_DONE`` is high. From then
-on it is the inverse of the TAP's ``pass`` at every capture. A core reset
-clears it with the flags. In release 1.0 bit 10 reads 0. The status word is held in core-domain registers that stop changing
-when ``done`` rises, and the TAP captures it through synchronizers, so a
-capture after ``done`` reads a settled word. A test takes about 5,200
-cycles. A request while a row is in flight is refused: ``refused`` is set and
-nothing else changes, and so is a request that reaches the core at the
-edge at which a census word is taken: that word belongs to a row in flight.
-From the edge at which a start is taken, no census word is taken until a
-core reset. A request while a test runs or after one has ended is
-ignored. After a test the datapath stays stopped until a core reset, which
-also clears the MBIST status. The status can be read through the TAP at any
-time, because the TAP has its own clock and reset.
+input stops (``cin_ready`` low), and March C- runs on all 24 macros at once.
+``done`` rises no earlier than 8 cycles after the last read command, so
+every fail flag has arrived, and ``pass`` is high when ``done`` is high and
+no fail flag is set. From release 1.1, ``STATUS.MBIST_FAIL`` is high while
+any of the 24 fail flags is set. It follows the flags, so it can rise while
+a test runs and is final once ``STATUS.MBIST_DONE`` is high. From then on it
+is the inverse of the TAP's ``pass`` at every capture. A core reset clears
+it with the flags. In release 1.0 bit 10 reads 0. The status word is held in
+core-domain registers that stop changing when ``done`` rises, and the TAP
+captures it through synchronizers, so a capture after ``done`` reads a
+settled word. A test takes about 5,200 cycles. A request while a row is in
+flight is refused: ``refused`` is set and nothing else changes, and so is a
+request that reaches the core at the edge at which a census word is taken:
+that word belongs to a row in flight. From the edge at which a start is
+taken, no census word is taken until a core reset. An accepted start clears
+``refused``. A request while a test runs or after one has ended is ignored.
+After a test the datapath stays stopped until a core reset, which also
+clears the MBIST status. The status can be read through the TAP at any time,
+because the TAP has its own clock and reset.
 
 Every start needs its own Update-DR of ``MBIST_START`` with bit 0 set. The
-request is a level in the tck domain, held until the core acknowledges it.
-A core that leaves reset acknowledges a request that is still high without
-acting on it, and takes a start only after it has seen the request low.
-A core reset therefore never starts a test by itself, whether it comes
-before the request is acknowledged, during the test or after it.
+request is a level in the tck domain, held until the core acknowledges it. A
+core that leaves reset acknowledges a request that is still high without
+acting on it, and takes a start only after it has seen the request low. The
+TAP raises the request at the rising ``tck`` edge that leaves Update-DR. The
+core domain leaves reset three ``core_clk`` edges after ``core_rst_n``
+rises, and a request that is high at the fifth edge counts as still high:
+one raised less than 4 ``core_clk`` cycles after ``core_rst_n`` rises is
+acknowledged without a test, one raised more than 5 cycles after is taken as
+a start, and one in between either way. A core reset therefore never starts
+a test by itself, whether it comes before the request is acknowledged,
+during the test or after it.
 
 Resets
 ------

@@ -132,9 +132,10 @@ At the seam between stripes ``k - 1`` and ``k`` (``b = 480k``):
   ``x = r + e1(r)`` in stripe ``k`` that is valid or valid by seam with
   ``|d(x) - e1(r)| <= T``: ``r`` gets the claim ``cd = d(x)``.
 
-A right check never replaces an existing claim. The seam step after the
-confirm pass runs too, so a pixel whose partner lies across the seam can
-still be found consistent there.
+A seam step checks each pixel once, on the candidate that it holds when the
+step starts. A right check never replaces an existing claim. The seam step
+after the confirm pass runs too, so a pixel whose partner lies across the
+seam can still be found consistent there.
 
 Labelling and fill
 ~~~~~~~~~~~~~~~~~~
@@ -189,11 +190,13 @@ bound exchange                 a few cycles
 output pass                    480 + latency, four columns a word
 =============================  ===========================================
 
-The row must complete within 3,700 cycles, the 1080i59.94 line period
-(29.66 us at 125 MHz). The workload run of the testbench measures it and
-prints ``FIGURE row_cycles N``. The output pass issues a map update only when
-the stripe's map FIFO has room for all updates in flight, so a macro read is
-never stalled. Time with ``mo_ready`` low comes out of the margin.
+The row time, the interval between the completions of consecutive rows, must
+be at most 3,700 cycles, the 1080i59.94 line period (29.66 us at 125 MHz);
+ROW_CYCLES measures the solver's part of it. The workload run of the
+testbench measures the longest interval and prints ``FIGURE row_cycles N``.
+The output pass issues a map update only when the stripe's map FIFO has room
+for all updates in flight, so a macro read is never stalled. Time with
+``mo_ready`` low comes out of the margin.
 
 Solver loop
 -----------
