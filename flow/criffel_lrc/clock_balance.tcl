@@ -74,6 +74,67 @@ proc route_changed {names rules folder} {
   corner_spef::extract $rules $folder
 }
 
+# the top's side of each edge on the routed wires
+# Routing moves the top's boundary registers apart by up to 0.07 ns against
+# the tree's estimate, and no partition stage can mend a spread that the
+# top's registers on one side of an edge make alone. Where they spread over
+# 0.17 ns at the slow corner, the leaf groups more than that ahead of the
+# side's latest get one sg13g2_buf_2 each, which delays them by about
+# 0.13 ns, and the buffers are routed as an ECO. A group over 0.17 ns ahead
+# stays behind its own side's latest; a register that also stands on
+# another side can pass that side's latest, and the second round takes up
+# what that leaves over 0.17 ns.
+set top_target 0.17
+proc early_top_groups {partitions target} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst $partitions {
+    dict for {side registers} [boundary_sides $inst] {
+      set times [port_clock_latencies $registers slow]
+      set late [tcl::mathfunc::max {*}[dict values $times]]
+      set low [tcl::mathfunc::min {*}[dict values $times]]
+      puts [format "clock balance: %s top %s %.3f to %.3f ns slow, range %.3f ns" [get_full_name $inst] $side \
+        $low $late [expr {$late - $low}]]
+      dict for {name time} $times {
+        if {$time >= $late - $target} continue
+        set net [[$block findITerm $name/CLK] getNet]
+        dict set groups [$net getName] $name 1
+      }
+    }
+  }
+  return $groups
+}
+
+set top_added 0
+for {set round 1} {$round <= 2} {incr round} {
+  set groups [early_top_groups $partitions $top_target]
+  if {![dict size $groups]} break
+  foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
+  global_route -start_incremental
+  dict for {net names} $groups {
+    set leaf [$block findNet $net]
+    if {[$leaf getWire] ne "NULL"} { odb::dbWire_destroy [$leaf getWire] }
+    set pins [get_pins [lmap name [dict keys $names] { string cat $name /CLK }]]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+      -buffer_name top_edge_delay -net_name top_edge_delay]
+    set_dont_touch $buffer
+    incr top_added
+  }
+  detailed_placement
+  foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  corner_spef::extract $extraction_rules $spef_folder
+  puts [format "clock balance: round %d, %d early leaf groups of the top's edges delayed" $round [dict size $groups]]
+}
+if {$top_added} {
+  early_top_groups $partitions $top_target
+  foreach inst $partitions {
+    set name [get_full_name $inst]
+    dict set top $name [boundary_top [boundary_sides $inst] {slow fast}]
+  }
+}
+
 set resized {}
 foreach inst $partitions {
   lappend resized {*}[trim_stages $inst [dict get $top [get_full_name $inst]] $delay_sizes]
@@ -138,7 +199,7 @@ foreach inst $partitions {
     [boundary_gap $inst slow [dict get $boundary $name]] [boundary_gap $inst fast [dict get $boundary $name]] \
     [boundary_spread $inst slow [dict get $top $name]] [boundary_spread $inst fast [dict get $top $name]]]
 }
-puts "clock balance: [llength $resized] delay buffers resized, $added buffers added at partition clock pins"
+puts "clock balance: $top_added buffers at the top's early boundary groups, [llength $resized] delay buffers resized, $added buffers added at partition clock pins"
 
 source [file join [file dirname [info script]] eco_timing.tcl]
 check_antennas

@@ -33,6 +33,13 @@ proc window_miss {times floor late} {
   expr {max(0.0, $floor - [tcl::mathfunc::min {*}$times]) + max(0.0, [tcl::mathfunc::max {*}$times] - $late)}
 }
 
+# the miss of a trial that leaves every register at or before the latest,
+# else a miss no trial can win with, so that no delay moves the window's end
+proc trial_miss {times floor late} {
+  if {[tcl::mathfunc::max {*}$times] > $late + 0.001} { return 1e9 }
+  window_miss $times $floor $late
+}
+
 # A group short of the window by less than one buffer's delay may reach it
 # by a smaller leaf buffer: each size of the leaf's own driver is judged on
 # all the port registers of the leaf, and the first buffer of the group is
@@ -53,7 +60,7 @@ proc resized_leaf {buffer names corner floor late miss} {
   set sta_driver [get_cells [$driver getName]]
   foreach trial {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
     replace_cell $sta_driver $trial
-    set value [window_miss [dict values [port_clock_latencies $judged $corner]] $floor $late]
+    set value [trial_miss [dict values [port_clock_latencies $judged $corner]] $floor $late]
     if {$value < [lindex $best 1] - 0.001} { set best [list $trial $value] }
   }
   replace_cell $sta_driver [lindex $best 0]
@@ -85,7 +92,7 @@ proc sibling_leaf {buffer names corner sizes floor late miss} {
     estimate_parasitics -placement
     foreach size $sizes {
       replace_cell $buffer $size
-      set trial [window_miss [dict values [port_clock_latencies $names $corner]] $floor $late]
+      set trial [trial_miss [dict values [port_clock_latencies $names $corner]] $floor $late]
       if {$trial < [lindex $best 1] - 0.001} { set best [list $size $trial] }
     }
   }
@@ -137,7 +144,7 @@ proc hold_port_window {registers corner window sizes label} {
       set best [list none [dict get $before $names]]
       foreach size $sizes {
         replace_cell $buffer $size
-        set trial [window_miss [dict values [port_clock_latencies $names $corner]] $floor $late]
+        set trial [trial_miss [dict values [port_clock_latencies $names $corner]] $floor $late]
         if {$trial < [lindex $best 1] - 0.001} { set best [list $size $trial] }
       }
       if {[lindex $best 0] eq "none"} {
