@@ -366,9 +366,19 @@ proc scan::scan_stitch {chain_count in_format out_format} {
         set members [lindex $chunks $chain]
 
         # keep each branch together inside the chain, in placement order
+        # A synchronizer's first stage must feed no lockup latch, so it does
+        # not close a branch's run where another flop can.
+        variable last_exclude
         set groups {}
         foreach inst $members {
             dict lappend groups [branch $inst CLK] $inst
+        }
+        dict for {key group} $groups {
+            set at [llength $group]
+            while {$at > 1 && [excluded [[lindex $group $at-1] getName] $last_exclude]} { incr at -1 }
+            if {$at > 0 && $at < [llength $group]} {
+                dict set groups $key [concat [lrange $group $at end] [lrange $group 0 $at-1]]
+            }
         }
         set members [concat {*}[dict values $groups]]
 
@@ -579,8 +589,10 @@ proc scan::new_leaf {net site master loads} {
 }
 
 proc scan::scan_mend {chain_count in_format} {
+    variable last_exclude
     set added 0
     set moved 0
+    set joined 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set links [trace [format $in_format $chain]]
         for {set hop 1} {$hop < [llength $links]} {incr hop} {
@@ -589,6 +601,22 @@ proc scan::scan_mend {chain_count in_format} {
             set wanted [branch $source CLK]
             if {$wanted eq [branch $target CLK]} continue
             if {$lockup ne "NULL" && [branch $lockup GATE_N] eq $wanted} continue
+
+            # A synchronizer's first stage must feed no lockup latch. The
+            # tree can put the next flop of its chain, on the same clock, on
+            # another branch; that flop then moves to a clock net of the
+            # first stage's branch, and the hop after it is mended in turn.
+            if {$lockup eq "NULL" && [excluded [$source getName] $last_exclude]} {
+                if {[clock_root $source] ne [clock_root $target]} {
+                    error "scan: [$target getName] follows the synchronizer stage [$source getName] from another clock"
+                }
+                set clock [clock_net_with_room $source $wanted]
+                set pin [$target findITerm CLK]
+                $pin disconnect
+                $pin connect $clock
+                incr joined
+                continue
+            }
 
             # the latch goes beside the driver of its clock net, so the clock edge stays sharp
             set clock [clock_net_with_room $source $wanted]
@@ -607,6 +635,6 @@ proc scan::scan_mend {chain_count in_format} {
         }
     }
     variable leaves_added
-    puts "scan: after the tree, $added lockup latches added and $moved moved to their source's branch, $leaves_added leaf buffers added"
-    return [expr {$added + $moved}]
+    puts "scan: after the tree, $added lockup latches added and $moved moved to their source's branch, $joined flops moved to a synchronizer stage's branch, $leaves_added leaf buffers added"
+    return [expr {$added + $moved + $joined}]
 }
