@@ -262,7 +262,9 @@ a two-stage synchronizer: ``core_rst_n``, ``cfg_rst_n`` and ``trst_n``. The
 partitions take the synchronized core reset from the top. ``test_mode``
 selects the reset pins directly. Every clock gate takes ``scan_en`` as its
 test enable, so it is open in shift and follows its functional enable in
-capture.
+capture, and is open while its domain's reset is asserted, so that the
+registers below it see clock edges during the reset whatever state they
+start in.
 
 Test
 ----
@@ -336,17 +338,18 @@ has a 10 um halo, the end macros stand one halo from the west and east edges
 and neighbours stand two halos apart. The row is rounded up to whole sites.
 
 Utilization is the standard-cell area over the partition's area less the
-macros and their halos. From release 2.0 the height is the one that puts
-the synthesized cells and the spare modules at 62%, rounded up to whole
-rows (release 1.x counted the synthesized cells alone, and had no spares).
-Every standard-cell row lies in the logic band between the halos of the two
-macro rows. The flow takes the synthesized area from synthesis and the
-spares' area as a setting (``STRIPE_SPARE_AREA`` in the partition's
-configuration, the 54 modules of ``scripts/spare_report.py``).
+macros and their halos. The height is the one that puts the synthesized
+cells and the spare modules at 62%, rounded up to whole rows, so the
+partition starts at 62% within one row. Every standard-cell row lies in the
+logic band between the halos of the two macro rows. The flow takes the
+synthesized area from synthesis and the spares' area as a setting
+(``STRIPE_SPARE_AREA`` in the partition's configuration, the 54 modules of
+``scripts/spare_report.py``), and the floorplan check fails a floorplan
+whose starting utilization is over 62%, or under 62% by more than one row.
 
-The figures below are those of the routed 2.0 partition of run
-lrc_stripe_07. The outline, rows and macro places are read from its DEF,
-the cell areas from synthesis, the spare report and sign-off.
+The figures below are those of the partition of run lrc_stripe_09. The
+outline, rows and macro places are read from its DEF, the cell areas from
+synthesis, the spare report and the final DEF, fill cells left out.
 
 =========================  ================================================  ============
 figure                     arithmetic                                        value
@@ -356,22 +359,20 @@ width                      2,700 sites of 0.48 um                            1,2
 1P macro with its halo     436.64 x 211.34                                   92,279 um2
 2P macro with its halo     422.61 x 239.77                                   101,329 um2
 six macros with halos      4 x 92,279 + 2 x 101,329                          571,776 um2
-synthesized cells          run lrc_stripe_07                                 417,648 um2
+synthesized cells          run lrc_stripe_09                                 401,285 um2
 spare modules              54 of 16 cells with their ties                    12,541 um2
-height at 62%              ((417,648 + 12,541) / 0.62 + 571,776) / 1,296     976.57 um
-height                     259 rows of 3.78 um                               979.02 um
-outline                    1,296.00 x 979.02                                 1,268,810 um2
-free area                  1,268,810 - 571,776                               697,034 um2
-utilization, synthesized   (417,648 + 12,541) / 697,034                      61.7%
-routed cells               with scan, clock tree, repair and taps            572,530 um2
-utilization, routed        572,530 / 697,034                                 82.1%
-logic band                 979.02 - 2 x (191.34 + 20), 147 rows              556.34 um
+height at 62%              ((401,285 + 12,541) / 0.62 + 571,776) / 1,296     956.20 um
+height                     253 rows of 3.78 um                               956.34 um
+outline                    1,296.00 x 956.34                                 1,239,417 um2
+free area                  1,239,417 - 571,776                               667,641 um2
+utilization, synthesized   (401,285 + 12,541) / 667,641                      61.98%
+one row less               (401,285 + 12,541) / (667,641 - 1,296 x 3.78)     62.44%
+routed cells               with scan, tree, repair, diodes and spares        551,149 um2
+utilization, routed        551,149 / 667,641                                 82.6%
+logic band                 956.34 - 2 x (191.34 + 20), 141 rows              533.66 um
 =========================  ================================================  ============
 
-The outline lies under the specification's ceiling of 1,280,000 um2 for
-the 2.0 base; the 1.x partition of run lrc_stripe_06 was 1,296.00 x
-952.56 um (252 rows, 409,729 um2 synthesized, 61.8%), so 2.0 is seven rows
-taller.
+The outline lies under the specification's ceiling of 1,280,000 um2.
 
 Top level and die
 ~~~~~~~~~~~~~~~~~
@@ -395,13 +396,11 @@ east of it is closed to cells and the one west of it is held to 40% density.
 The supply taps are placed on the outermost TopMetal2 straps at the north and
 south edges, above the bands, and take no rows.
 
-The figures below are those of the 2.0 top of run criffel_lrc_10. The
-outline and rows are read from its floorplan DEF and the placed cells from
-its final DEF, fill cells left out. Synthesis counts each partition at the
-1,190,299.5 um2 of its 2.0 timing view, which is taken off to give the
-top's own cells. The taller 2.0 partitions leave the bands 26.46 um lower
-than in release 1.x (run criffel_lrc_09: 187.32 and 187.74 um, 93 band
-rows, 38.9% synthesized and 49.8% routed).
+The figures below are those of the top of run criffel_lrc_13. The outline
+and rows are read from its floorplan DEF and the placed cells from its
+final DEF, fill cells left out. Synthesis counts each partition at the
+1,160,727.5 um2 of its timing view, which is taken off to give the top's
+own cells.
 
 ========================  ==============================================  ==============
 figure                    arithmetic                                      value
@@ -410,15 +409,15 @@ die height                (7,000,000 / 1.3) ^ 0.5 = 2,320.48, on track    2,320.
 die width                 1.3 x 2,320.08 = 3,016.10, on the site          3,015.84 um
 die area                  3,015.84 x 2,320.08                             6,996,990 um2
 spine                     3,015.84 - 2 x 30.24 - 2 x 1,296.00             363.36 um
-south band                (2,320.08 - 2 x 979.02 - 39.90) / 2, on track   160.86 um
-north band                2,320.08 - 2 x 979.02 - 39.90 - 160.86          161.28 um
-band rows                 79 rows, up to 363.36 + 2 x 600 um wide         457,706 um2
-spine rows                with the spine's part of the channel            671,760 um2
-top rows                  457,706 + 671,760                               1,129,466 um2
-top cells, synthesized    5,224,997 - 4 x 1,190,299.5                     463,799 um2
-utilization, synthesized  463,799 / 1,129,466                             41.1%
-top cells, routed         225,512 um2 of them in the bands                618,745 um2
-utilization, routed       618,745 / 1,129,466                             54.8%
+south band                (2,320.08 - 2 x 956.34 - 39.90) / 2, on track   183.54 um
+north band                2,320.08 - 2 x 956.34 - 39.90 - 183.54          183.96 um
+band rows                 91 rows, up to 363.36 + 2 x 600 um wide         528,620 um2
+spine rows                with the spine's part of the channel            655,713 um2
+top rows                  528,620 + 655,713                               1,184,333 um2
+top cells, synthesized    5,101,739 - 4 x 1,160,727.5                     458,830 um2
+utilization, synthesized  458,830 / 1,184,333                             38.7%
+top cells, routed         240,849 um2 of them in the bands                622,562 um2
+utilization, routed       622,562 / 1,184,333                             52.6%
 ========================  ==============================================  ==============
 
 Disparity range

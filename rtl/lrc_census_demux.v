@@ -82,6 +82,7 @@ module lrc_census_demux #(
 
   lrc_clock_gate u_input_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (input_enable),
     .scan_en (scan_en),
     .gclk    (input_clk)
@@ -147,6 +148,7 @@ module lrc_census_demux #(
 
   lrc_clock_gate u_order_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (order_enable),
     .scan_en (scan_en),
     .gclk    (order_clk)
@@ -230,6 +232,7 @@ module lrc_census_demux #(
 
       lrc_clock_gate u_boundary_gate (
         .clk     (clk),
+        .rst_n   (rst_n),
         .enable  (boundary_enable[k]),
         .scan_en (scan_en),
         .gclk    (boundary_clk)

@@ -39,6 +39,7 @@ module lrc_census_window #(
 
   lrc_clock_gate u_hold_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (accept),
     .scan_en   (scan_en),
     .gclk      (hold_clk)
@@ -58,6 +59,7 @@ module lrc_census_window #(
 
   lrc_clock_gate u_window_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (shift),
     .scan_en   (scan_en),
     .gclk      (window_clk)

@@ -70,6 +70,7 @@ module lrc_fifo #(
 
       lrc_clock_gate u_gate (
         .clk     (clk),
+        .rst_n   (rst_n),
         .enable  (entry_enable[e]),
         .scan_en (scan_en),
         .gclk    (entry_clk)

@@ -95,6 +95,7 @@ module lrc_front_end #(
 
   lrc_clock_gate u_sequence_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (sequence_load),
     .scan_en (scan_en),
     .gclk    (sequence_clk)
@@ -261,6 +262,7 @@ module lrc_front_end #(
 
       lrc_clock_gate u_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (s1_valid & history_pick[g]),
         .scan_en   (scan_en),
         .gclk      (history_clk[g])
@@ -322,6 +324,7 @@ module lrc_front_end #(
 
   lrc_clock_gate u_right_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (right_load),
     .scan_en (scan_en),
     .gclk    (right_clk)

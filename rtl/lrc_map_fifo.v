@@ -37,6 +37,7 @@ module lrc_map_fifo #(
 
             lrc_clock_gate u_slot_gate (
                 .clk(branch_clk),
+                .rst_n(rst_n),
                 .enable(slot_open[k]),
                 .scan_en(scan_en),
                 .gclk(slot_clk)

@@ -44,6 +44,7 @@ module lrc_output_arbiter (
 
       lrc_clock_gate u_gate (
         .clk     (clk),
+        .rst_n   (rst_n),
         .enable  (buffer_enable[g]),
         .scan_en (scan_en),
         .gclk    (buffer_clk)
@@ -103,6 +104,7 @@ module lrc_output_arbiter (
 
   lrc_clock_gate u_output_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (output_enable),
     .scan_en (scan_en),
     .gclk    (output_clk)

@@ -48,6 +48,7 @@ module lrc_port_skid #(
 
   lrc_clock_gate u_main_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (main_load),
     .scan_en (scan_en),
     .gclk    (main_clk)
@@ -55,6 +56,7 @@ module lrc_port_skid #(
 
   lrc_clock_gate u_skid_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (skid_load),
     .scan_en (scan_en),
     .gclk    (skid_clk)

@@ -62,6 +62,7 @@ module lrc_right_minima #(
 
       lrc_clock_gate u_inner_gate (
         .clk       (clk),
+        .rst_n     (1'b1),
         .enable    (valid & pick[g]),
         .scan_en   (scan_en),
         .gclk      (inner_clk)
@@ -78,6 +79,7 @@ module lrc_right_minima #(
 
         lrc_clock_gate u_seam_gate (
           .clk       (clk),
+          .rst_n     (1'b1),
           .enable    (valid & pick[g-1]),
           .scan_en   (scan_en),
           .gclk      (seam_clk)

@@ -205,6 +205,7 @@ module lrc_seam_resolver #(
 
   lrc_clock_gate u_statistics_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (statistics_enable),
     .scan_en (scan_en),
     .gclk    (statistics_clk)
@@ -262,6 +263,7 @@ module lrc_seam_resolver #(
 
   lrc_clock_gate u_bounds_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (bounds_enable),
     .scan_en (scan_en),
     .gclk    (bounds_clk)

@@ -113,6 +113,7 @@ module lrc_solver #(
 
     lrc_clock_gate u_branch_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(branch_open),
         .scan_en(scan_en),
         .gclk(solver_clk)
@@ -177,6 +178,7 @@ module lrc_solver #(
 
     lrc_clock_gate u_row_gate (
         .clk(solver_clk),
+        .rst_n(rst_n),
         .enable(row_open),
         .scan_en(scan_en),
         .gclk(row_clk)
@@ -198,6 +200,7 @@ module lrc_solver #(
 
     lrc_clock_gate u_clear_gate (
         .clk(clk),
+        .rst_n(rst_n),
         .enable(init_on),
         .scan_en(scan_en),
         .gclk(clear_clk)
@@ -251,6 +254,7 @@ module lrc_solver #(
 
     lrc_clock_gate u_address_gate (
         .clk(solver_clk),
+        .rst_n(rst_n),
         .enable(address_open),
         .scan_en(scan_en),
         .gclk(address_clk)
@@ -283,6 +287,7 @@ module lrc_solver #(
 
     lrc_clock_gate u_stage_gate (
         .clk(solver_clk),
+        .rst_n(rst_n),
         .enable(stage_open),
         .scan_en(scan_en),
         .gclk(stage_clk)

@@ -42,6 +42,7 @@ module lrc_solver_label (
 
     lrc_clock_gate u_label_gate (
         .clk(branch_clk),
+        .rst_n(rst_n),
         .enable(gate_open),
         .scan_en(scan_en),
         .gclk(label_clk)

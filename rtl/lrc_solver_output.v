@@ -67,6 +67,7 @@ module lrc_solver_output #(
 
     lrc_clock_gate u_fill_gate (
         .clk(branch_clk),
+        .rst_n(rst_n),
         .enable(gate_open),
         .scan_en(scan_en),
         .gclk(fill_clk)

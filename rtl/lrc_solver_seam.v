@@ -62,6 +62,7 @@ module lrc_solver_seam (
 
     lrc_clock_gate u_seam_gate (
         .clk(branch_clk),
+        .rst_n(rst_n),
         .enable(seam_open),
         .scan_en(scan_en),
         .gclk(seam_clk)

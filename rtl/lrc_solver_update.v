@@ -64,6 +64,7 @@ module lrc_solver_update (
 
     lrc_clock_gate u_check_gate (
         .clk(branch_clk),
+        .rst_n(rst_n),
         .enable(read_valid),
         .scan_en(scan_en),
         .gclk(check_clk)
@@ -107,6 +108,7 @@ module lrc_solver_update (
 
     lrc_clock_gate u_decide_gate (
         .clk(branch_clk),
+        .rst_n(rst_n),
         .enable(check_valid),
         .scan_en(scan_en),
         .gclk(decide_clk)
@@ -196,6 +198,7 @@ module lrc_solver_update (
 
     lrc_clock_gate u_hold_gate (
         .clk(branch_clk),
+        .rst_n(rst_n),
         .enable(hold_open),
         .scan_en(scan_en),
         .gclk(hold_clk)

@@ -93,6 +93,7 @@ module lrc_sram_1p512x32 (
 
   lrc_clock_gate u_read_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (read_out),
     .scan_en (scan_en),
     .gclk    (read_clk)

@@ -120,6 +120,7 @@ module lrc_sram_2p512x16 (
 
   lrc_clock_gate u_read_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (read_out),
     .scan_en (scan_en),
     .gclk    (read_clk)

@@ -17,6 +17,7 @@ module lrc_sram_observe (
 
   lrc_clock_gate u_gate (
     .clk     (clk),
+    .rst_n   (1'b1),
     .enable  (capture),
     .scan_en (scan_en),
     .gclk    (capture_clk)

@@ -100,6 +100,7 @@ module lrc_stripe #(
 
   lrc_clock_gate u_request_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (request_load),
     .scan_en (scan_en),
     .gclk    (request_clk)
@@ -470,6 +471,7 @@ module lrc_stripe #(
 
   lrc_clock_gate u_reply_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (reply_load),
     .scan_en (scan_en),
     .gclk    (reply_clk)

@@ -75,6 +75,7 @@ module lrc_top_seam_lane #(
 
   lrc_clock_gate u_left_array_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (left_array_enable),
     .scan_en (scan_en),
     .gclk    (left_array_clk)
@@ -82,6 +83,7 @@ module lrc_top_seam_lane #(
 
   lrc_clock_gate u_right_array_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (right_array_enable),
     .scan_en (scan_en),
     .gclk    (right_array_clk)
@@ -110,6 +112,7 @@ module lrc_top_seam_lane #(
 
   lrc_clock_gate u_check_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (check_enable),
     .scan_en (scan_en),
     .gclk    (check_clk)
@@ -228,6 +231,7 @@ module lrc_top_seam_lane #(
 
   lrc_clock_gate u_port_gate (
     .clk     (clk),
+    .rst_n   (rst_n),
     .enable  (port_enable),
     .scan_en (scan_en),
     .gclk    (port_clk)
