@@ -10,11 +10,21 @@ module lrc_clock_gate (
   // below it see clock edges then. An asynchronous reset that is already low
   // when simulation starts gives no falling edge, and a register behind a
   // shut gate would then keep its start state through the reset.
+  wire gate_open = enable | ~rst_n;
+
   sg13g2_slgcp_1 u_icg (
-    .GATE (enable | ~rst_n),
+    .GATE (gate_open),
     .SCE  (scan_en),
     .CLK  (clk),
     .GCLK (gclk)
   );
+
+  // out of reset the gate opens with its enable alone
+  property open_with_enable;
+    @(posedge clk) disable iff (!rst_n)
+    gate_open == enable;
+  endproperty
+
+  gate_follows_enable: assert property (open_with_enable);
 
 endmodule

@@ -286,9 +286,14 @@ gate_control = \
 	if [ -n "$$fired" ]; then echo "stripe-gate-control $(1): $$fired"; \
 	else echo "stripe-gate-control $(1) FAIL: $(5) ran without $(6) firing"; tail -3 $$dir/run.log; exit 1; fi
 
-STRIPE_GATE_CONTROLS = sequence right skid-main skid-skid request reply bank-idle bank-bist map-idle map-bist
+STRIPE_GATE_CONTROLS = sequence right skid-main skid-skid request reply bank-idle bank-bist map-idle map-bist reset-term
 
 .PHONY: stripe-gate-controls $(addprefix stripe-gate-control-,$(STRIPE_GATE_CONTROLS))
+
+stripe-gate-control-reset-term:
+	@$(call gate_control,reset-term,lrc_clock_gate.v, \
+	  wire gate_open = enable | ~rst_n;, \
+	  wire gate_open = enable | rst_n;,+test=workload,\.gate_follows_enable)
 
 stripe-gate-control-sequence:
 	@$(call gate_control,sequence,lrc_front_end.v, \
