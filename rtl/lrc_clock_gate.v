@@ -19,10 +19,12 @@ module lrc_clock_gate (
     .GCLK (gclk)
   );
 
-  // out of reset the gate opens with its enable alone
+  // out of reset the gate opens with its enable alone; the reset is taken
+  // as sampled at the edge, like the gate's inputs, and one that is unknown,
+  // as in a four-state run before it is driven, counts as asserted
   property open_with_enable;
-    @(posedge clk) disable iff (!rst_n)
-    gate_open == enable;
+    @(posedge clk)
+    (rst_n === 1'b1) |-> (gate_open === enable);
   endproperty
 
   gate_follows_enable: assert property (open_with_enable);

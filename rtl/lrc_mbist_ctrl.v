@@ -87,8 +87,18 @@ module lrc_mbist_ctrl (
   wire element_end  = (&word) & (~two_ops | second);
 
   // stop as it is after this edge, so that the census port closes at the
-  // edge at which a start is taken
-  assign stopping = stop | ((state == IDLE) & start & idle);
+  // edge at which a start is taken. It takes the start as the state machine
+  // below does, so that an unknown request before the TAP's reset leaves it
+  // as it leaves stop.
+  reg stopping_now;
+
+  always @(*) begin
+    stopping_now = stop;
+    if ((state == IDLE) && start && idle)
+      stopping_now = 1'b1;
+  end
+
+  assign stopping = stopping_now;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
