@@ -5,7 +5,7 @@ Criffel-LRC is the stereo left-right consistency and occlusion solver of the
 broadcast stereo chip, built in IHP SG13G2 with ``core_clk`` at 125 MHz. It
 is delivered as one hardened block, ``criffel_lrc``, that contains four
 placed and routed copies of the partition ``lrc_stripe`` (1,296.00 x
-979.02 um, six SRAMs each) in a 2 x 2 grid. The top's own logic is placed in
+960.12 um, six SRAMs each) in a 2 x 2 grid. The top's own logic is placed in
 the north-south spine between the two partition columns and in bands north
 and south of the partition rows. The chip sees only the top's ports, which
 are defined in the interface document, Top-level ports.
@@ -35,6 +35,10 @@ release      change
              solver, the partition's port registers and the SRAM
              wrappers' read-data registers; no dropped partner read and
              no silent left-map write
+main after   not tagged; ID and IDCODE as 3.0. An MBIST start is refused
+v3.0         when a census word is taken at its edge, the partition is
+             960.12 um tall (its cells at 62%), and both levels are built
+             again, so every view is new
 ===========  ===========================================================
 
 Release 3.0 keeps the function, ports, registers, pin sides, outline,
@@ -51,8 +55,9 @@ ID and IDCODE               0x4C524330 and 0x34C52001, with
                             ``STATUS.LINE_OVERRUN`` as in 2.1
 all views                   GDS, LEF, Liberty, netlists, SPEF and scan
                             definitions of both levels are new; every cell
-                            may have moved; the outlines of both levels
-                            are those of 2.0
+                            may have moved; the top's outline is that of
+                            2.0, and the partition's is 979.02 um tall in
+                            v3.0 and 960.12 um in main after it
 pins                        the same sides and layers; the control pins on
                             the south edge (``core_clk``, ``core_rst_n``,
                             ``scan_en``, ``test_mode`` and the TAP) moved

@@ -359,17 +359,17 @@ width                      2,700 sites of 0.48 um                            1,2
 1P macro with its halo     436.64 x 211.34                                   92,279 um2
 2P macro with its halo     422.61 x 239.77                                   101,329 um2
 six macros with halos      4 x 92,279 + 2 x 101,329                          571,776 um2
-synthesized cells          run lrc_stripe_09                                 401,285 um2
+synthesized cells          run lrc_stripe_09                                 401,569 um2
 spare modules              54 of 16 cells with their ties                    12,541 um2
-height at 62%              ((401,285 + 12,541) / 0.62 + 571,776) / 1,296     956.20 um
-height                     253 rows of 3.78 um                               956.34 um
-outline                    1,296.00 x 956.34                                 1,239,417 um2
-free area                  1,239,417 - 571,776                               667,641 um2
-utilization, synthesized   (401,285 + 12,541) / 667,641                      61.98%
-one row less               (401,285 + 12,541) / (667,641 - 1,296 x 3.78)     62.44%
-routed cells               with scan, tree, repair, diodes and spares        551,149 um2
-utilization, routed        551,149 / 667,641                                 82.6%
-logic band                 956.34 - 2 x (191.34 + 20), 141 rows              533.66 um
+height at 62%              ((401,569 + 12,541) / 0.62 + 571,776) / 1,296     956.56 um
+height                     254 rows of 3.78 um                               960.12 um
+outline                    1,296.00 x 960.12                                 1,244,316 um2
+free area                  1,244,316 - 571,776                               672,540 um2
+utilization, synthesized   (401,569 + 12,541) / 672,540                      61.57%
+one row less               (401,569 + 12,541) / (672,540 - 1,296 x 3.78)     62.03%
+routed cells               with scan, tree, repair, diodes and spares        556,184 um2
+utilization, routed        556,184 / 672,540                                 82.7%
+logic band                 960.12 - 2 x (191.34 + 20), 142 rows              537.44 um
 =========================  ================================================  ============
 
 The outline lies under the specification's ceiling of 1,280,000 um2.
@@ -399,7 +399,7 @@ south edges, above the bands, and take no rows.
 The figures below are those of the top of run criffel_lrc_13. The outline
 and rows are read from its floorplan DEF and the placed cells from its
 final DEF, fill cells left out. Synthesis counts each partition at the
-1,160,727.5 um2 of its timing view, which is taken off to give the top's
+1,165,463.8 um2 of its timing view, which is taken off to give the top's
 own cells.
 
 ========================  ==============================================  ==============
@@ -409,15 +409,15 @@ die height                (7,000,000 / 1.3) ^ 0.5 = 2,320.48, on track    2,320.
 die width                 1.3 x 2,320.08 = 3,016.10, on the site          3,015.84 um
 die area                  3,015.84 x 2,320.08                             6,996,990 um2
 spine                     3,015.84 - 2 x 30.24 - 2 x 1,296.00             363.36 um
-south band                (2,320.08 - 2 x 956.34 - 39.90) / 2, on track   183.54 um
-north band                2,320.08 - 2 x 956.34 - 39.90 - 183.54          183.96 um
-band rows                 91 rows, up to 363.36 + 2 x 600 um wide         528,620 um2
-spine rows                with the spine's part of the channel            655,713 um2
-top rows                  528,620 + 655,713                               1,184,333 um2
-top cells, synthesized    5,101,739 - 4 x 1,160,727.5                     458,830 um2
-utilization, synthesized  458,830 / 1,184,333                             38.7%
-top cells, routed         240,849 um2 of them in the bands                622,562 um2
-utilization, routed       622,562 / 1,184,333                             52.6%
+south band                (2,320.08 - 2 x 960.12 - 39.90) / 2, on track   179.76 um
+north band                2,320.08 - 2 x 960.12 - 39.90 - 179.76          180.18 um
+band rows                 89 rows, up to 363.36 + 2 x 600 um wide         516,801 um2
+spine rows                with the spine's part of the channel            658,388 um2
+top rows                  516,801 + 658,388                               1,175,189 um2
+top cells, synthesized    5,120,952 - 4 x 1,165,463.8                     459,097 um2
+utilization, synthesized  459,097 / 1,175,189                             39.1%
+top cells, routed         237,106 um2 of them in the bands                624,094 um2
+utilization, routed       624,094 / 1,175,189                             53.1%
 ========================  ==============================================  ==============
 
 Disparity range

@@ -51,3 +51,11 @@ criffel_lrc_12c,finish,0.263,0.000,0.027,,0,,partition with suppressed accesses 
 criffel_lrc_12d,finish,0.242,0.000,0.054,,0,,boundary window and trim with the tool's own tree (28ee789); flat figures; boundary 0.128 ns; partition outline short; rejected
 criffel_lrc_12e,finish,0.388,0.000,-0.011,,0,,partition at the 2.0 outline; flat hold missed from scan_in[1]; rejected
 criffel_lrc_12,finish,0.388,0.000,0.065,2,0,614231,3.0 top (34d143f): ECO reads scan inputs 0.1 ns earlier; flat figures; boundary 0.168 ns slow and 0.128 ns fast
+lrc_stripe_09a,finish,0.32,0.000,0.06,0,0,,outline from the cells at 62% (d4309f8): 956.34 um tall and 61.98% at the start; flow figures
+lrc_stripe_09b,finish,0.31,0.000,,0,0,,port window without overshoot (5c2169e); port registers within 0.077 ns; flow figures
+lrc_stripe_09,finish,0.30,0.000,0.106,1,0,559575,main (d2d302c): gates open in reset; 960.12 um and 61.57% at the start; sign-off setup 0.249 hold 0.106; power 29.1 mW
+criffel_lrc_13a,finish,0.242,0.000,0.037,,0,,MBIST start mend on partition 09a (574602e); flat figures; boundary 0.198 ns slow over the goal; window crept to 0.142 ns
+criffel_lrc_13b,finish,0.234,0.000,0.044,,0,,window without overshoot; flat figures; routing spread the top's receivers of u_stripe1 to 0.182 ns
+criffel_lrc_13c,finish,0.234,0.000,0.044,,0,,routed top-edge step (5c2169e); flat figures; boundary 0.170 ns; sign-off crossings failed on a lockup after a synchronizer's first stage
+criffel_lrc_13d,finish,0.234,0.000,0.044,,0,,no lockup after a first stage (6d103f1); flat figures; boundary 0.164 ns; gate-level runs failed from a random start
+criffel_lrc_13,finish,0.282,0.000,0.048,0,0,628641,main (d2d302c): gates open in reset; flat figures; sign-off setup 1.366 hold 0.045; boundary 0.147 ns slow and 0.084 ns fast; skew 0.640 ns slow

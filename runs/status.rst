@@ -3,10 +3,14 @@ Status
 
 This page holds the detail behind the README's status: what is closed, what
 was left as it is and why, and the changes made after each RTL freeze. Main
-holds release 3.0. Its figures come from its clean-checkout run
-(``runs/signoff_10.rst``) with the layouts of ``runs/criffel_lrc_12.rst``
-and ``runs/lrc_stripe_08.rst``, the patterns of ``runs/atpg_05.rst`` and
-the power record ``runs/power_02.rst``. The figures of the 3.0 base come
+holds release 3.0 with the changes after its tag (below). Its figures come
+from its clean-checkout run (``runs/signoff_11.rst``) with the layouts of
+``runs/criffel_lrc_13.rst`` and ``runs/lrc_stripe_09.rst``, the patterns
+of ``runs/atpg_06.rst`` and the power record ``runs/power_03.rst``. The
+figures of release 3.0 (tag ``v3.0``) come from ``runs/signoff_10.rst``
+with the layouts of ``runs/criffel_lrc_12.rst`` and
+``runs/lrc_stripe_08.rst``, the patterns of ``runs/atpg_05.rst`` and the
+power record ``runs/power_02.rst``. The figures of the 3.0 base come
 from ``runs/signoff_09.rst`` with the layouts of
 ``runs/criffel_lrc_11.rst`` and ``runs/lrc_stripe_07.rst``, the patterns of
 ``runs/atpg_04.rst`` and the power breakdown of ``runs/power_01.rst``. The
@@ -18,6 +22,85 @@ of ``runs/atpg_03.rst``. Those of release 1.0 come from
 ``runs/signoff_04.rst``, of 1.1 from ``runs/signoff_05.rst`` and
 ``runs/criffel_lrc_eco1.rst``, and of 1.2 from ``runs/signoff_06.rst``,
 unless a run is named.
+
+After release 3.0
+-----------------
+
+Main is not tagged. It keeps the ports, registers, clocks, modes, macros,
+the top's outline, ID (0x4C524330) and IDCODE (0x34C52001) of release 3.0.
+
+* An MBIST start that reaches the core at the edge at which a census word
+  is taken is refused, as a start during a row is, and the census port
+  closes at the edge at which a start is taken (``574602e``). In 3.0 the
+  port closed one edge later, and a start could run with up to two words
+  of a new row taken and lost. ``make bench`` sweeps 28 starts across a
+  row's first words (``tb/mbist_census_tb.sv``); on the 3.0 RTL it fails
+  on 7 of them, on main 13 starts run with no word taken and 15 are
+  refused with their rows whole.
+* The partition's height again follows its cells: 960.12 um puts the
+  synthesized cells and spares at 61.57% (62.03% one row shorter), where
+  3.0 kept the 979.02 um of 2.0 (58.9 to 59.4%). The floorplan check holds
+  the starting utilization to 62% within a row, and CI's
+  ``lrc_stripe-floorplan-control`` sees it fail on 4% less cell area. The
+  top's die, set by its own rule, is unchanged.
+* The port-register window no longer takes a delay that passes the latest
+  register, and the top's routed balance delays the top's boundary leaf
+  groups that routing left over 0.17 ns ahead of their side's latest
+  (``5c2169e``).
+* No lockup latch follows a synchronizer's first stage: the stitch keeps a
+  first stage from closing a branch's run, and after the tree a same-clock
+  flop that the tree moved to another branch joins the first stage's
+  branch (``6d103f1``).
+* Every clock gate is open while its reset is asserted (``8259a03``), and
+  an assertion checks that out of reset it opens with its enable alone
+  (``d2d302c``, with a control in ``make bench-controls``). A reset net
+  that starts low in simulation never falls, so registers with an
+  asynchronous reset behind a shut gate kept their start state through
+  the reset; from two of ten random starts of ``make bench-starts`` the
+  first row came out wrong, on the RTL of release 3.0 too. The assertion
+  takes the reset as sampled at the edge, and the MBIST controller's early
+  stop takes a start as its state machine does, so that the four-state
+  runs stay known (``e7dc430``).
+
+Weaknesses of main
+------------------
+
+* The MBIST start sweep runs with the bench's fixed clocks (``core_clk``
+  8 ns, ``tck`` 50 ns), so the phases between the TAP's request and the
+  core's edges are those that the 28 offsets give; it is in ``make bench``
+  and CI, not in the sign-off's bench, whose list is locked.
+* The routed top-edge step judges each side on its own; a register that
+  stands on two sides can pass the other side's latest, which a second
+  round takes up.
+* A flop that joins a synchronizer stage's branch after the tree moves to
+  another leaf of the same clock, which timing repair then covers.
+* ``make bench-starts`` is not part of CI or ``make signoff``; the
+  sign-off's gate-level runs start from three random states.
+* ``patterns-xcheck`` fails: of 200 sampled faults, one
+  (``u_stripe2/_17663_``, S stuck at 0) reaches a scan output only as an
+  unknown, which the simulator counts as a detection and the pattern
+  generator does not (``runs/atpg_06.rst``). The check and the generator
+  were left as they are.
+* The chip draws 4.1 mW more than release 3.0 in the workload run, all of
+  it in the clock network; the partition's tree is 0.29 ns longer at the
+  slow corner. Which change gave the longer tree was not traced
+  (``runs/power_03.rst``).
+* The gate assertion catches an inverted reset term in the RTL bench, but
+  the sign-off's mutant runs simulate a netlist without assertions, so the
+  top's mutant 96 survives there.
+* Sign-off 11 stopped twice (``unit``, on the new assertion, and ``atpg``,
+  on a missing library of this machine) and was finished in the same
+  build, at the commit that mended the first, with ``--release`` at that
+  commit; it was not run again whole.
+
+Weaknesses of release 3.0
+-------------------------
+
+As found in release 3.0. In main the routed balance also trims the top's
+side of each edge, the top's global route ends with no gcell edge over its
+derated capacity (the partition's with one), and the mutants and the
+sign-off's stop are main's own (``runs/signoff_11.rst``); the other items
+stand.
 
 Release 3.0
 -----------
