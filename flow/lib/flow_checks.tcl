@@ -55,7 +55,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 # clocked only through an observe gate (the observe flops and the lockups
 # beside them in their chains), which case analysis holds shut in func and
 # mbist. Everything else counts, a spare flop that an ECO put to use too.
-# the register that drives a flop's scan input, through buffers
+# the register that drives a flop's scan input, through buffers, delay cells
+# and inverters, which timing repair may have put on the scan wires
 proc scan_source {cell} {
     set block [ord::get_db_block]
     set inst [$block findInst $cell]
@@ -72,7 +73,7 @@ proc scan_source {cell} {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq ""} { return "" }
-        if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+        if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$driver getMaster] getName]]} {
             return [string map {\\ {}} [$driver getName]]
         }
         foreach iterm [$driver getITerms] {
