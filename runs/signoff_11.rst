@@ -31,7 +31,7 @@ rest of ``make signoff`` at ``e7dc430``     every target passes but             
                                             once in ``atpg``
 lrc_stripe ``--release`` (``e7dc430``)      SIGNOFF PASS, 30 passed                 6 min
 criffel_lrc ``--release`` (``e7dc430``)     SIGNOFF PASS, 31 passed                 11 min
-``.ci/run`` at ``e7dc430``, alone           CI_RESULT                               CI_TIME
+``.ci/run`` at ``73331f2``, alone           3 passed, 0 failed                      28 min
 ==========================================  ======================================  ==========
 
 The rest of ``make signoff`` stopped once more, in ``atpg``: the pattern
@@ -136,6 +136,18 @@ hand-off                       views of both levels; 24 constraint sets held
                                ``e7dc43052387+`` (the checkout's recorded
                                figures and pictures not yet committed)
 =============================  ==============================================
+
+CI
+--
+
+``.ci/run`` first ran at ``e7dc430`` and failed in the partition's flow
+gate, which counted one scan input as unconstrained: its scan source is an
+observe register behind an inverter pair that timing repair put on the
+scan wire, and the gate traced scan sources through buffers and delay
+cells only. Commit ``73331f2`` traces through inverters too, and changes
+nothing that a layout or the sign-off reads. ``.ci/run`` then ran alone at
+``73331f2`` in a fresh clone with an empty HOME: 3 passed, 0 failed in
+1,683 s, within its aim of 30 minutes.
 
 Not run
 -------
